@@ -1,0 +1,49 @@
+{
+  "top": "kokkola_klt",
+  "files": [
+    "rtl/klt_pkg.sv",
+    "rtl/klt_clock_gate.sv",
+    "rtl/klt_reset_sync.sv",
+    "rtl/klt_sram_256x128.sv",
+    "rtl/klt_sram_256x64.sv",
+    "rtl/klt_request_ingress.sv",
+    "rtl/klt_fill_ingress.sv",
+    "rtl/klt_scheduler.sv",
+    "rtl/klt_sample_gen.sv",
+    "rtl/klt_grid_interp.sv",
+    "rtl/klt_window_gather.sv",
+    "rtl/klt_template_unit.sv",
+    "rtl/klt_residual_accum.sv",
+    "rtl/klt_translation_update.sv",
+    "rtl/klt_pixel_bus.sv",
+    "rtl/kokkola_klt.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "fab_clk", "period_ns": 1.25, "target_ns": 1.25}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "fab_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "kokkola_klt_tb",
+    "files": ["tb/kokkola_klt_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/klt_model.c",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": ["constraints/kokkola_klt_func.sdc"]
+  },
+  "goal": {"figure": "bench_cycles_per_iteration", "claimed": 64},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,188 @@
+.. ===========================================================================
+.. design_review.rst : Kokkola-KLT review findings and their fixes
+.. ===========================================================================
+
+==========================================
+Kokkola-KLT Design Review
+==========================================
+
+1 Findings
+==========
+
+Kokkola-KLT was reviewed twice before design work, first its architecture and
+then the design plan, by working concrete cases through them. Every fault
+below was shown with a failing case. Rows R1 to R12 come from the
+architecture and rows S1 to S5 from the plan. Section numbers in the fix
+column refer to the Kokkola-KLT Interface Specification unless the
+Kokkola-KLT Design Plan is named.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A grid-relative fraction of 252 to 255 (in 1/256) rounded half to even
+       to five bits gives a weight of 32. The weight wraps to 0, an error of
+       one node spacing, or carries the cell into row or column 32, which
+       reads the next camera's grid or wraps address 256 to 0. About 3% of
+       samples and 87% of iterations were affected.
+     - high
+     - The grid-relative coordinate is rounded to 5 fraction bits before the
+       split, which keeps every weight within 0 to 31. The bounds test uses
+       the rounded cell (0 to 30), and the model follows the same order
+       (section 7.3).
+     - weights run (fractions 252 to 255), bounds run (cells 30 and 31 in
+       both axes)
+   * - R2
+     - The macro's own capture of the address was not counted. With an
+       address register in the channel, each macro read takes two stages and
+       the sample path grows from 11 to 13 cycles.
+     - medium
+     - The S1 and S5 logic drive the macro address pins directly. A channel
+       or wire register counts against the four spare cycles, and the count
+       is kept in the Kokkola-KLT Design Plan, section 4.1.
+     - first placement record (S1 and S5 into addr_in at SS), sample-path
+       latency assertion in every testbench run
+   * - R3
+     - The read-skip floor was overstated. With a patch row step of (+2, +2)
+       fisheye pixels, bank 3 skips only one read per row, which gives 8 free
+       cycles per bank per iteration instead of 16.
+     - medium
+     - The floor is one skipped read per patch row at the spacing bound. That
+       gives 64 free cycles per bank in 512 cycles against 18 fill writes per
+       feature (Kokkola-KLT Design Plan, section 4.3, and section 8).
+     - spacing run (rotated patch at the bound with no loss, and beyond the
+       bound with the write-wait stall)
+   * - R4
+     - The residual field of a result record had no source. Bx and By are
+       gradient-weighted sums and read 0 for a flat template whatever the
+       error.
+     - medium
+     - A third 32-bit accumulator Sa sums the absolute residuals, and the
+       record carries Sa of the last iteration (sections 6.1 and 7.6).
+     - every testbench run (residual field against the model)
+   * - R5
+     - After a reset was asserted the handshake outputs stayed high for up to
+       three edges, and one beat was accepted at the edge at which the logic
+       entered reset.
+     - high
+     - A two-flop synchronizer plus one register. The logic resets from the
+       last register and the handshake registers from the OR of the
+       synchronizer output and the last register, which drops them one cycle
+       early and raises them after release (sections 9.1 and 9.2).
+     - reset runs (core, fabric, both), with a beat offered in every cycle
+       around assertion and release
+   * - R6
+     - A core reset in the middle of a grid load or a fill packet lost the
+       framing. Later node beats were decoded as requests, the camera kept a
+       half-written grid, and stale fills were paired with new requests.
+     - high
+     - Every packet ends with tlast, and each ingress drops beats through
+       the next tlast after a core reset or a framing error. A request for a
+       camera whose configured flag is 0 retires with UNCONFIGURED. Fills are
+       matched by tag (sections 4.2 to 4.4 and 5.2).
+     - core reset run (reset in a grid load and in a fill packet), errors run
+   * - R7
+     - A flat or single-edge template gives a Hessian determinant of 0, a
+       division by zero with no model result. An oblique edge gives an
+       increment of about 17 pixels.
+     - high
+     - A template with 64 det <= tr^2 retires with ILL_CONDITIONED before its
+       first iteration, and the increment is saturated to four sample steps
+       before the position update. The model does the same (sections 7.5 and
+       7.7).
+     - hessian run (flat, straight-edge and oblique-edge templates)
+   * - R8
+     - The held window word could go stale. A refilled slot, or the first
+       read after reset, could match the held address and reuse old pixels.
+     - medium
+     - Each bank's held word has a valid bit that reset and any write to the
+       bank clear (Kokkola-KLT Design Plan, section 3.1, and section 12).
+     - reuse run (refilled slot whose first sample hits the previous
+       feature's last word, and word 0 read right after reset)
+   * - R9
+     - The throughput goal counted cycles per retired feature, and early
+       convergence hid a scheduler bubble. An iteration of 89 cycles passed
+       as 356 cycles per feature.
+     - high
+     - The locked goal bench_cycles_per_iteration is at most 64, measured as
+       the spacing of iteration starts in steady state. The workload also
+       reports cycles per eight-iteration feature (section 8).
+     - workload run
+   * - R10
+     - The limit cells = 100000 was called a ceiling on synthesized cells,
+       but the size check allows 1.5 times the value.
+     - medium
+     - The wording is fixed. The value stays at twice the 50,000 estimate,
+       because synthesis settings alone move the count by half (Kokkola-KLT
+       Design Plan, section 9).
+     - size check of the first full sign-off run
+   * - R11
+     - Setting FEATURES_IN_FLIGHT for the cell count moves only a few thousand
+       cells. At 14 no window slot is left for a fill to run ahead, and a
+       feature stays 7,168 cycles in flight.
+     - medium
+     - The rule stays, because the range 6 to 14 is given for choice after
+       trial synthesis. The time in flight is stated (section 8), throughput
+       holds at 14, and the core is sized after the value is set
+       (Kokkola-KLT Design Plan, sections 4.2 and 6.1).
+     - first full synthesis record (cell count at the chosen value), workload
+       run at that value
+   * - R12
+     - The power mesh could not reach the straps below it. M6 and M8 both run
+       horizontally, and with M7 kept for signals the M9 feed reached neither
+       the cells nor the macros' M4 pins.
+     - medium
+     - Sparse M7 straps, 0.544 um pairs at a 21.6 um pitch, leave 92.9% of
+       the M7 tracks to signals (Kokkola-KLT Design Plan, sections 7.1 and
+       7.2).
+     - grid and IR checks of the first full sign-off run
+   * - S1
+     - Tracks were lost at the camera seam where u wraps, because no
+       configured value described a full turn. A feature that converged at
+       u = 102 with a turn of 100 reseeded camera 0 at cell 102.
+     - high
+     - The global configuration carries the turn length, and the one-step
+       wrap W is applied to accepted positions, to every updated position
+       and to the grid-relative coordinate (sections 4.1 and 7.1).
+     - converge run (handoffs across the seam)
+   * - S2
+     - A fill that arrived while its request was held behind a configuration
+       packet was dropped, and the request then waited for it forever.
+     - high
+     - While no request is waiting, the fill header is held with fill_tready
+       low (section 5.2).
+     - order run
+   * - S3
+     - One bad or missing fill blocked the tracker until reset.
+     - high
+     - A matched fill of the wrong length retires its request with
+       FILL_ERROR. A fill whose tag matches a younger waiting request retires
+       the older waiting requests with FILL_MISSING (sections 5.2 and 6.2).
+     - errors run
+   * - S4
+     - The rule of dropping beats through the next tlast discarded good
+       packets after a reset and after a short packet.
+     - medium
+     - After a core reset the source sends a one-beat null packet first on
+       each input stream, and after an early tlast the next beat starts a new
+       packet (sections 4.4 and 5.2).
+     - errors run, reset runs
+   * - S5
+     - The fill of a rejected request could be taken by a later request with
+       the same track ID, which gave a wrong result with no error status.
+     - high
+     - Each request carries a sequence tag assigned by the source, the fill
+       header carries it back, and fills are matched by tag (sections 4.1,
+       5.1 and 5.2).
+     - errors run
+
+The last column names the run that must cover each row. Results are kept in
+the run records.

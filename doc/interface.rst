@@ -1,0 +1,595 @@
+.. ===========================================================================
+.. interface.rst : Kokkola-KLT ports, formats and behaviour
+.. ===========================================================================
+
+==========================================
+Kokkola-KLT Interface Specification
+==========================================
+
+1 Design
+========
+
+Kokkola-KLT refines the positions of image features for the four fisheye
+cameras of a parking-assist SoC. A feature request names a track, a camera
+and a predicted position in the shared spherical projection. The block
+samples an 8 x 8 patch around that position, maps each sample through the
+camera's distortion grid into the fisheye image, and runs up to eight
+inverse-compositional Gauss-Newton translation steps (Kanade-Lucas-Tomasi)
+against the feature's template. It returns the refined position, the
+residual, the iteration count, a converged flag and a status. A converged
+position inside a camera overlap also produces a handoff record for the
+neighbouring camera.
+
+The behaviour below is complete at the ports. Every result equals the
+reference model's result bit for bit. Internal organisation, memory maps and
+the pipeline are given in the design plan (Kokkola-KLT Design Plan).
+
+2 Ports
+=======
+
+The block has two clocks and two resets. The table lists every port.
+
+============== ===== ====== =========== ==============================================
+Port           Dir   Width  Clock       Function
+============== ===== ====== =========== ==============================================
+core_clk       in    1                  Core clock, 941 ps
+core_rst_n     in    1      async       Core reset, active low
+req_tvalid     in    1      core_clk    Request stream valid
+req_tready     out   1      core_clk    Request stream ready
+req_tdata      in    128    core_clk    Request stream data
+req_tlast      in    1      core_clk    Request stream end of packet
+fill_tvalid    in    1      core_clk    Fill stream valid
+fill_tready    out   1      core_clk    Fill stream ready
+fill_tdata     in    64     core_clk    Fill stream data
+fill_tlast     in    1      core_clk    Fill stream end of packet
+res_tvalid     out   1      core_clk    Result stream valid
+res_tready     in    1      core_clk    Result stream ready
+res_tdata      out   128    core_clk    Result stream data
+res_tlast      out   1      core_clk    Result stream end of packet
+fab_clk        in    1                  Fabric clock, 1250 ps
+fab_rst_n      in    1      async       Fabric reset, active low
+pxw_s_valid    in    1      fab_clk     Pixel write bus valid, south
+pxw_s_data     in    512    fab_clk     Pixel write bus data, south
+pxw_n_valid    out   1      fab_clk     Pixel write bus valid, north
+pxw_n_data     out   512    fab_clk     Pixel write bus data, north
+scan_en        in    1      core_clk    Scan shift enable
+test_mode      in    1      static      Test mode
+scan_in        in    16     core_clk    Core scan chain inputs
+scan_out       out   16     core_clk    Core scan chain outputs
+fab_scan_in    in    4      fab_clk     Fabric scan chain inputs
+fab_scan_out   out   4      fab_clk     Fabric scan chain outputs
+============== ===== ====== =========== ==============================================
+
+The three streams follow the AXI4-Stream handshake. A beat transfers at a
+rising edge of core_clk at which both tvalid and tready are 1. Every output
+is driven directly by a register. In functional operation scan_en and
+test_mode are 0.
+
+3 Number formats
+================
+
+The formats below hold for every port field and every step of the
+computation.
+
+================== ================================================= ============
+Quantity           Format                                            Range
+================== ================================================= ============
+Position u, v      signed 24-bit, 8 fraction bits of a grid unit     +-32768
+Grid node x, y     unsigned 16-bit, 5 fraction bits of a pixel       0 to 2048
+Luma               unsigned 8-bit                                    0 to 255
+Weight             unsigned 5-bit, in 1/32                           0 to 31
+Accumulator        signed 32-bit                                     
+Sample step        unsigned 16-bit, 8 fraction bits of a grid unit   
+Band edge          unsigned 16-bit, 8 fraction bits of a grid unit   
+Turn length        unsigned 16-bit, 8 fraction bits of a grid unit   0 = no wrap
+Threshold          unsigned 16-bit, 8 fraction bits of a sample step 
+Window origin      unsigned 12-bit, whole fisheye pixels             0 to 4095
+================== ================================================= ============
+
+Every narrowing rounds half to even. For an integer n and a shift s of at
+least 1, RNE(n, s) is the integer nearest to n / 2^s, taking the even one of
+two equally near integers. For a rational a / b with b > 0, RNE(a / b) is
+defined the same way. All other arithmetic is exact on integers.
+
+4 Request stream
+================
+
+4.1 Packets
+-----------
+
+Every packet ends with req_tlast. Bits 127:124 of its first beat give the
+packet type.
+
+==== ===================== ======= ===================================================
+Type Packet                Beats   Effect
+==== ===================== ======= ===================================================
+0    Null                  1       None
+1    Feature request       1       Starts tracking one feature
+2    Camera configuration  1       Sets one camera's origin, step and bands
+3    Global configuration  1       Sets the threshold and the turn length
+4    Grid load             257     Loads one camera's 32 x 32 distortion grid
+5-15 Reserved              any     Dropped through its tlast
+==== ===================== ======= ===================================================
+
+Bits not listed in the field tables are ignored.
+
+The feature request carries these fields.
+
+========= ========= =================================================
+Bits      Field     Meaning
+========= ========= =================================================
+127:124   type      1
+123:122   camera    Camera 0 to 3
+121:106   track     Track ID, returned in the records
+105:98    tag       Sequence tag, assigned by the source
+97:74     u         Predicted position, first axis
+73:50     v         Predicted position, second axis
+========= ========= =================================================
+
+The camera configuration carries these fields.
+
+========= ========== =================================================
+Bits      Field      Meaning
+========= ========== =================================================
+127:124   type       2
+123:122   camera     Camera 0 to 3
+121:98    origin_u   Grid origin, first axis (position format)
+97:74     origin_v   Grid origin, second axis (position format)
+73:58     step       Sample step
+57:42     band_low   Lower overlap band edge, grid-relative
+41:26     band_high  Upper overlap band edge, grid-relative
+========= ========== =================================================
+
+The global configuration carries these fields.
+
+========= ========== =================================================
+Bits      Field      Meaning
+========= ========== =================================================
+127:124   type       3
+121:106   threshold  Convergence threshold
+105:90    turn       Length of one full turn of u, 0 for no wrap
+========= ========== =================================================
+
+A grid load starts with an opener beat (type 4, camera in bits 123:122),
+followed by 256 node beats in raster order, four nodes a beat. Node beat n
+(0 to 255) carries the nodes of row n >> 3 and columns 4 x (n & 7) to
+4 x (n & 7) + 3. Node q (0 to 3) of the beat lies in bits 32q + 31 to 32q.
+Its x is the lower 16 bits and its y the upper 16 bits. The last node beat
+carries req_tlast.
+
+4.2 Configuration registers
+---------------------------
+
+The configuration registers are listed below. Reset clears all of them.
+
+================== ======= ====== ==============================================
+Register           Count   Width  Set by
+================== ======= ====== ==============================================
+origin_u[c]        4       24     Camera configuration
+origin_v[c]        4       24     Camera configuration
+step[c]            4       16     Camera configuration
+band_low[c]        4       16     Camera configuration
+band_high[c]       4       16     Camera configuration
+configured[c]      4       1      Cleared by a grid opener, set by a complete load
+threshold          1       16     Global configuration
+turn               1       16     Global configuration
+================== ======= ====== ==============================================
+
+4.3 Order of effect
+-------------------
+
+Packets take effect in stream order. A configuration packet (types 2, 3 and
+4) takes effect only after every feature accepted before it has retired and
+its records have been accepted by the result queue. Until then req_tready
+stays low at the configuration packet's first beat, so later requests wait
+behind it. A feature request is accepted when a feature slot is free (14
+slots), and it takes the lowest-numbered free slot. A request for a camera
+whose configured flag is 0 needs no slot. It
+retires at acceptance with status UNCONFIGURED.
+
+A grid opener clears the camera's configured flag when it takes effect. The
+256 node beats are then accepted at up to one beat a cycle. The flag is set
+when the 256th node beat arrives with req_tlast. A grid load whose tlast
+comes early leaves the flag clear, and the beat after that tlast starts a
+new packet. A grid load whose 256th node beat has no tlast leaves the flag
+clear, and the ingress drops beats through the next tlast.
+
+4.4 Framing
+-----------
+
+After a core reset, the request ingress drops beats through the next tlast,
+because a packet may have been cut by the reset. The source must therefore
+send a null packet as its first packet after every core reset. A one-beat
+packet (types 0 to 3) whose beat has no tlast is dropped, and the ingress
+drops beats through the next tlast.
+
+5 Fill stream
+=============
+
+5.1 Packets
+-----------
+
+The fill stream carries one 81-beat fill packet for each feature request.
+The first beat is a header, then 72 window beats and 8 template beats. The
+header carries these fields.
+
+========= ========= =================================================
+Bits      Field     Meaning
+========= ========= =================================================
+63:48     track     Track ID (not used for matching)
+47:40     tag       Sequence tag of the request that the fill serves
+39:28     origin_x  Window origin, fisheye pixels
+27:16     origin_y  Window origin, fisheye pixels
+========= ========= =================================================
+
+Window beat 3y + b (y = 0 to 23, b = 0 to 2) carries pixels x = 8b to 8b + 7
+of window row y, pixel x in bits 8 (x & 7) + 7 to 8 (x & 7). Window pixel
+(x, y) is the fisheye pixel (origin_x + x, origin_y + y). Template beat j
+(0 to 7) carries template row j, template luma T(i, j) in bits 8i + 7 to 8i.
+A one-beat packet (a header with tlast) is a null packet and is ignored.
+
+5.2 Matching and errors
+-----------------------
+
+A request that has been given a slot waits for its fill. A feature request
+is waiting at most 4 cycles after its beat transfers, provided a slot is free
+and no configuration packet is ahead of it. Fills are matched by tag against
+the waiting requests, oldest first, at the moment the header is examined.
+
+============================================ ==================================================
+Case at the header                           Outcome
+============================================ ==================================================
+No request is waiting                        The header is held, fill_tready low, until one is
+Oldest waiting request has the tag           The fill goes to it
+A younger waiting request has the tag        Every older waiting request retires with
+                                             FILL_MISSING, then the fill goes to the match
+No waiting request has the tag               The packet is dropped through its tlast
+============================================ ==================================================
+
+A matched fill whose tlast comes before beat 81 retires its request with
+FILL_ERROR, and the beat after that tlast starts a new packet. A matched fill
+whose 81st beat has no tlast retires its request with FILL_ERROR, and the
+ingress drops beats through the next tlast. After a core reset the fill
+ingress drops beats through the next tlast, so the source must send a null
+fill packet as its first fill packet after every core reset.
+
+A fill for a request that retired as UNCONFIGURED matches nothing and is
+dropped, provided no waiting request carries the same tag. The source must
+keep tags unique among requests that have not retired.
+
+6 Result stream
+===============
+
+6.1 Records
+-----------
+
+Every record is one beat with res_tlast set. Bits 127:124 give the record
+type. A result record carries these fields.
+
+========= ============ =================================================
+Bits      Field        Meaning
+========= ============ =================================================
+127:124   type         1
+123:120   status       Status code, table below
+119:118   camera       Camera of the request
+117:102   track        Track ID of the request
+101:94    tag          Tag of the request
+93:70     u            Position, first axis
+69:46     v            Position, second axis
+45:42     iterations   Position updates applied, 0 to 8
+41        converged    1 exactly when status is CONVERGED
+40:9      residual     Sum of absolute residuals
+8:0       zero         0
+========= ============ =================================================
+
+A handoff record carries these fields.
+
+========= ============ =================================================
+Bits      Field        Meaning
+========= ============ =================================================
+127:124   type         2
+123:120   zero         0
+119:118   camera       Neighbouring camera that takes the track
+117:102   track        Track ID
+101:94    tag          Tag of the request
+93:70     u            Converged position, first axis
+69:46     v            Converged position, second axis
+45:0      zero         0
+========= ============ =================================================
+
+6.2 Status codes
+----------------
+
+The status codes and the fields they carry are listed below.
+
+==== ================ =============================== ============ ===========
+Code Status           Position                        Iterations   Residual
+==== ================ =============================== ============ ===========
+0    CONVERGED        After the last update           1 to 8      Last update's
+1    MAX_ITERATIONS   After the eighth update         8           Eighth update's
+2    OUT_OF_GRID      Before the failing iteration    0 to 7      0
+3    OUT_OF_WINDOW    Before the failing iteration    0 to 7      0
+4    ILL_CONDITIONED  As accepted                     0           0
+5    UNCONFIGURED     As accepted                     0           0
+6    FILL_ERROR       As accepted                     0           0
+7    FILL_MISSING     As accepted                     0           0
+==== ================ =============================== ============ ===========
+
+"As accepted" is the request's position after the wrap of section 7.1.
+
+6.3 Order
+---------
+
+Records leave in retirement order, which is not request order. A handoff
+record follows its result record with no other record between them. The
+order of records of two features in flight at the same time is free, also
+when they share a track ID. When res_tready is low, records queue inside the
+block. Once the queue is full, features that are ready to retire wait in
+their slots, and iteration stops.
+
+7 Tracking computation
+======================
+
+7.1 Positions and the seam
+--------------------------
+
+The four cameras form a ring. Camera c has the neighbours (c + 3) mod 4 and
+(c + 1) mod 4. When turn is not 0, positions in u are kept in the range 0 to
+turn - 1 LSB by the one-step wrap
+
+::
+
+    W(a) = a - turn   if a >= turn
+           a + turn   if a < 0
+           a          otherwise
+
+When turn is 0, W(a) = a. A request's u is replaced by W(u) at acceptance.
+The axis v never wraps.
+
+7.2 Samples
+-----------
+
+Iteration n of a feature at position (u, v) on camera c samples 64 points.
+Sample k (0 to 63) has column i = k mod 8 and row j = k div 8, and lies at
+
+::
+
+    u_k = u + (i - 4) * step[c]
+    v_k = v + (j - 4) * step[c]
+
+7.3 Grid interpolation
+----------------------
+
+The grid-relative coordinate is rounded to 5 fraction bits before it is split
+into cell and weight. That keeps every weight within 0 to 31.
+
+::
+
+    gu = RNE(W(u_k - origin_u[c]), 3)        5 fraction bits
+    gv = RNE(v_k - origin_v[c], 3)
+    cx = floor(gu / 32)     wx = gu mod 32
+    cy = floor(gv / 32)     wy = gv mod 32
+
+The sample is inside the grid when 0 <= cx <= 30 and 0 <= cy <= 30. With
+N(r, s) the node of row r and column s of camera c's grid, and the weights
+
+::
+
+    w00 = (32 - wx) (32 - wy)    w10 = wx (32 - wy)
+    w01 = (32 - wx) wy           w11 = wx wy
+
+the fisheye coordinate of the sample is
+
+::
+
+    X = RNE((w00 N(cy,cx).x + w10 N(cy,cx+1).x + w01 N(cy+1,cx).x + w11 N(cy+1,cx+1).x), 10)
+    Y = the same with the y components
+
+7.4 Pixel interpolation
+-----------------------
+
+The window of the feature has the origin (origin_x, origin_y) of its fill.
+
+::
+
+    fx = X - 32 origin_x        px = floor(fx / 32)     ax = fx mod 32
+    fy = Y - 32 origin_y        py = floor(fy / 32)     ay = fy mod 32
+
+The sample is inside the window when 0 <= px <= 22 and 0 <= py <= 22. With
+P(x, y) the window pixel and the weights a00 to a11 formed from ax and ay as
+in section 7.3, the interpolated luma is
+
+::
+
+    I_k = RNE(a00 P(px,py) + a10 P(px+1,py) + a01 P(px,py+1) + a11 P(px+1,py+1), 10)
+
+7.5 Template, gradients and Hessian
+-----------------------------------
+
+The template luma of sample k is T_k = T(i, j). Its gradients are central
+differences with the edge sample repeated.
+
+::
+
+    gx_k = T(min(i+1, 7), j) - T(max(i-1, 0), j)
+    gy_k = T(i, min(j+1, 7)) - T(i, max(j-1, 0))
+
+    Hxx = sum gx_k^2     Hxy = sum gx_k gy_k     Hyy = sum gy_k^2     (k = 0 to 63)
+    tr  = Hxx + Hyy      det = Hxx Hyy - Hxy^2
+
+The template is ill-conditioned when 64 det <= tr^2. A flat template and a
+single straight edge are ill-conditioned. Such a feature
+retires with ILL_CONDITIONED before its first iteration. Otherwise, with E
+the bit length of tr (tr >= 2^(E-1) and tr < 2^E), the inverse Hessian is
+
+::
+
+    Ixx = RNE( Hyy 2^(E+14) / det)
+    Ixy = RNE(-Hxy 2^(E+14) / det)
+    Iyy = RNE( Hxx 2^(E+14) / det)
+
+Each entry fits a signed 24-bit value.
+
+7.6 Residuals and accumulators
+------------------------------
+
+For each sample of an iteration
+
+::
+
+    e_k = I_k - T_k
+    Bx  = sum gx_k e_k      By = sum gy_k e_k      Sa = sum |e_k|
+
+Bx, By and Sa are 32-bit accumulators, cleared at the start of each
+iteration. Because they add integers without rounding, the order of the
+samples does not change them.
+
+7.7 Translation update
+----------------------
+
+After the 64th sample of an iteration the increment, in sample steps with 8
+fraction bits, is
+
+::
+
+    dx = SAT(RNE(Ixx Bx + Ixy By, E + 5))
+    dy = SAT(RNE(Ixy Bx + Iyy By, E + 5))
+
+where SAT limits a value to -1024 to 1024 (four sample steps). The position
+moves against the increment
+
+::
+
+    u' = W(u - RNE(dx step[c], 8))
+    v' = v - RNE(dy step[c], 8)
+
+The iteration converges when |dx| <= threshold and |dy| <= threshold.
+
+7.8 Retirement
+--------------
+
+An iteration in which any sample lies outside the grid applies no update, and
+the feature retires with OUT_OF_GRID. Otherwise, an iteration in which any
+sample lies outside the window applies no update, and the feature retires
+with OUT_OF_WINDOW. Otherwise the update is applied and the iteration count
+rises by one. The feature retires with CONVERGED when the iteration converged,
+and with MAX_ITERATIONS after the eighth update. The residual field of both
+is Sa of the last iteration.
+
+7.9 Handoff
+-----------
+
+After a CONVERGED result, the converged position u' is compared with the
+bands of its camera c.
+
+::
+
+    g = W(u' - origin_u[c])
+    g <  band_low[c]     handoff to camera (c + 3) mod 4
+    g >= band_high[c]    handoff to camera (c + 1) mod 4
+
+Otherwise no handoff record is sent.
+
+8 Throughput
+============
+
+The datapath takes one sample a cycle, so an iteration occupies it for 64
+cycles. Iterations of different features interleave, in round-robin order
+over the slots, and the samples of one iteration issue back to back. With at
+least two features in flight and no result backpressure, iteration starts
+are spaced exactly 64 cycles apart, and one eight-iteration feature retires
+every 512 cycles. FEATURES_IN_FLIGHT features (the RTL parameter, 6 to 14)
+iterate at once. A feature spends about FEATURES_IN_FLIGHT x 512 cycles in
+flight.
+
+Fills use the window banks' free cycles. This costs no throughput when
+consecutive samples within a patch row lie at most two fisheye pixels apart
+in each axis (the spacing bound). A fill write that has waited 64 cycles
+stalls sample issue for one cycle.
+
+9 Resets
+========
+
+9.1 Core reset
+--------------
+
+core_rst_n is asynchronous at the pin and is synchronized to core_clk. Let
+A0 be the first rising edge of core_clk at which core_rst_n is sampled low,
+and R0 the first rising edge at which it is sampled high again. The latencies
+are listed below.
+
+============================== =====================================================
+Event                          Edge
+============================== =====================================================
+req_tready, fill_tready,       Low after edge A0 + 2
+res_tvalid forced low
+Logic enters reset             Edge A0 + 3
+Logic leaves reset             Edge R0 + 3 is the first edge of normal operation
+Handshake outputs free         Can be high after edge R0 + 3
+First transfer possible        Edge R0 + 4
+============================== =====================================================
+
+A beat accepted at edge A0 + 2 or earlier that has not left the block is
+discarded at edge A0 + 3, with every feature in flight, every queued record
+and the configuration registers. Grid, window and template memory contents
+are kept but unused, because reset clears the configured flags and the
+fill state. core_rst_n must stay low for at least four core_clk periods.
+
+9.2 Fabric reset
+----------------
+
+fab_rst_n is synchronized to fab_clk in the same way, with edges A0 and R0 of
+fab_clk. pxw_n_valid is forced low after edge A0 + 2, and both pipeline
+stages enter reset at edge A0 + 3. A beat presented at edge A0 or earlier is
+delivered, and beats presented from edge A0 + 1 to edge R0 + 2 are lost. The
+first beat carried is the one presented at edge R0 + 3. fab_rst_n must stay
+low for at least four fab_clk periods.
+
+9.3 Resets together and alone
+-----------------------------
+
+Each reset acts only on its own domain. The pixel write bus keeps running
+through a core reset, and the tracker keeps running through a fabric reset.
+Both resets asserted together, each for its minimum length, act as each does
+alone. Nothing crosses between the two clock domains.
+
+10 Pixel write bus
+==================
+
+The pixel write bus crosses the block in exactly two fab_clk cycles. A beat
+presented on pxw_s_valid and pxw_s_data at edge n appears on pxw_n_valid
+and pxw_n_data after edge n + 1, for the downstream register to take at edge
+n + 2. pxw_n_data holds the last carried beat while pxw_n_valid is 0.
+
+11 Test
+=======
+
+In the shift mode scan_en and test_mode are 1, both clocks run at 5 ns,
+every clock gate is forced open and both reset synchronizers are bypassed,
+so each domain's reset follows its pin. The core clock has 16 scan chains and
+the fabric clock 4. A chain shifts one bit a cycle from scan_in[i] to
+scan_out[i] (fab_scan_in[i] to fab_scan_out[i]). Chains never mix clocks,
+and none ends on a synchronizer's first stage. test_mode must be 0 in
+functional operation.
+
+12 Shared resources
+===================
+
+The cases in which two requests meet on one identifier or resource are
+listed below with their outcome.
+
+============================================ =======================================================
+Case                                         Outcome
+============================================ =======================================================
+Two requests with one track ID               Both are tracked independently; order of records free
+Two waiting requests with one tag            A fill goes to the older one (the source must not do it)
+Request behind a configuration packet        Waits; stream order is the order of effect
+Fill for a request held behind configuration Header held with fill_tready low until a request waits
+Slot                                         One feature from acceptance to retirement
+Window bank, read and fill write             A slot being filled is never sampled; a write clears
+                                             the bank's held read word, so no stale word is reused
+Template memory, read and write              Writes take cycles with no read; a slot being written
+                                             is never read
+Grid memory, read and write                  Written only by a grid load, after every feature drained
+Result with handoff                          Handoff record follows its result record directly
+============================================ =======================================================

@@ -1,0 +1,690 @@
+.. ===========================================================================
+.. plan.rst : Kokkola-KLT implementation, floorplan and clocking
+.. ===========================================================================
+
+==========================================
+Kokkola-KLT Design Plan
+==========================================
+
+1 Design
+========
+
+Kokkola-KLT refines image feature positions for the four fisheye cameras of
+a parking-assist SoC. It is one flat ASAP7 level, kokkola_klt, closed at
+1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C) with hold also met at
+FF. The block holds nine SRAM macros and about 50,000 placed cells. Its
+behaviour at the ports is given in the Kokkola-KLT Interface Specification.
+This plan covers the implementation.
+
+The datapath takes one patch sample per cycle. A sample runs from its sphere
+coordinate through the camera's distortion grid to a fisheye coordinate,
+through the feature's window to an interpolated luma, and from there to a
+gradient-weighted residual that is accumulated over the 64 samples of an
+iteration. The translation update then moves the feature and tests
+convergence. Features interleave by iteration, and the number that iterate
+at once is the RTL parameter FEATURES_IN_FLIGHT, planned at 8 and legal from
+6 to 14. It is set once, after the first synthesis, to the value whose placed
+cell count comes nearest 50,000, and the core is then sized from a synthesis
+at that value.
+
+The 512-bit pixel write bus of the ISP crosses the block from the south edge
+to the north edge on the fabric clock. It shares nothing with the tracker except
+the floorplan.
+
+2 Units
+=======
+
+Each unit is one or more modules under rtl/, one module per file. SRAMs,
+clock gates and synchronizers sit behind the wrappers klt_sram_256x128,
+klt_sram_256x64, klt_clock_gate and klt_reset_sync. The units are listed
+below.
+
+======================= ========================== ==================================================
+Unit                    Module                     Job
+======================= ========================== ==================================================
+Top                     kokkola_klt                Port registers, unit wiring, reset synchronizers
+Request ingress         klt_request_ingress        Packet decode, configuration registers, grid-load
+                                                   beat assembly into the grid banks
+Fill ingress            klt_fill_ingress           Header check, window beat assembly into the window
+                                                   banks, template rows to the template unit
+Feature scheduler       klt_scheduler              Feature table, slot allocation, iteration issue,
+                                                   retirement, seam handoff, result records
+Sample generator        klt_sample_gen             The 64 sphere coordinates of an iteration
+Grid interpolator       klt_grid_interp            Grid cell and weights, four grid bank reads,
+                                                   bilinear node interpolation
+Window gather           klt_window_gather          Window-relative coordinate, four window bank
+                                                   reads, bilinear pixel interpolation
+Template unit           klt_template_unit          Gradients, Hessian, conditioning test and inverse,
+                                                   template macro writes and per-sample reads
+Residual accumulator    klt_residual_accum         Residual, gradient-weighted residual, the three
+                                                   32-bit accumulators (Bx, By, Sa)
+Translation update      klt_translation_update     Increment from the inverse Hessian, saturation,
+                                                   position update, convergence test
+Through bus             klt_pixel_bus              Two fab_clk stages of the pixel write bus
+======================= ========================== ==================================================
+
+3 Memories
+==========
+
+3.1 Banks and maps
+------------------
+
+Nine kit macros are used. All are single-port, and rd_out is unknown after a
+cycle without ce_in, and each read result is registered before reuse. Their
+Liberty views are typical only. Every figure in this plan that involves a
+macro is therefore an estimate carrying a 10% derate. The banks and their
+maps are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 6 60
+
+   * - Instances
+     - Macro
+     - Count
+     - Content and map
+   * - Grid banks GB0 to GB3
+     - fakeram_256x128 (16.72 x 84.0 um)
+     - 4
+     - Bank = node row parity x 2 + node column parity. A word is four nodes
+       {x, y} of one camera, one node row and four consecutive columns of that
+       parity. Address = camera x 64 + (row >> 1) x 4 + (col >> 3).
+   * - Window banks WB0 to WB3
+     - fakeram_256x64 (16.72 x 42.0 um)
+     - 4
+     - Bank = pixel row parity x 2 + pixel column parity. Slot s (0 to 13)
+       holds the bank's 12 x 12 pixels (bank coordinates bx, by) as 18 tiles
+       of 4 x 2 pixels, one tile a word. Address = s x 18 + (by >> 1) x 3 +
+       (bx >> 2), byte = (by & 1) x 4 + (bx & 3). Words 252 to 255 are unused.
+   * - Template TM
+     - fakeram_256x128
+     - 1
+     - Template slot t (0 to 15) holds 16 words. A word is four samples, each
+       32 bits of luma and x and y gradients.
+
+The grid banks are written only during a grid load, which the scheduler
+starts after the features in flight have drained. The template macro is read
+once every four samples, and its writes take the cycles in between. The
+window banks are read on every sample. The window gather keeps the last word
+read from each bank with a valid bit, which reset and any write to that bank
+clear, and skips a read whose word address equals a valid held word. Pending
+fill writes, two words deep per bank, take the skipped cycles. A write that
+has waited 64 cycles stalls sample issue for one cycle.
+
+3.2 Macro pins
+--------------
+
+The macro input count sets the hold-buffer load of the floorplan (section
+6.3). The inputs of each macro, taken from its pin list, are counted below.
+The clock pin is left out because it is driven by the clock tree and takes
+no hold buffer.
+
+================= ======= ===== ===== ====== ======== ====== =======
+Macro             addr_in we_in ce_in wd_in  Inputs   Count  Total
+================= ======= ===== ===== ====== ======== ====== =======
+fakeram_256x128   8       1     1     128    138      5      690
+fakeram_256x64    8       1     1     64     74       4      296
+All macros                                                   986
+================= ======= ===== ===== ====== ======== ====== =======
+
+The nine macros have 986 inputs that need hold buffers, or 995 pins with
+the clocks.
+
+The macro timing figures used in this plan come from the typical view and
+are listed below.
+
+================== ============ =================
+Figure             Typical      With 10% derate
+================== ============ =================
+Clock to rd_out    218 ps       240 ps
+Input setup        50 ps        55 ps
+Input hold         50 ps        55 ps
+================== ============ =================
+
+In the typical-only view the hold figure applies at all corners, FF
+included, where the cell delays are shortest.
+
+4 Sample path and schedule
+==========================
+
+4.1 Stages
+----------
+
+The sample path runs from the sphere coordinate register (S0) to the weighted
+residual register (S11) in 11 cycles, against a limit of 15. The S1 logic
+drives the grid macros' address pins and the S5 logic the window macros'
+address pins directly, and the macro's input capture serves as the register
+of that stage. The stages are listed below.
+
+======= ===================================================================
+Stage   Work
+======= ===================================================================
+S0      Sphere coordinate (u, v) of the sample
+S1      Grid-relative coordinate rounded half to even to 5 fraction bits,
+        split into cell index and 5-bit weights, grid bounds on the rounded
+        cell, grid bank addresses to the macro pins
+S2      Grid bank read and node select, weight products
+S3      Eight node-by-weight products, reduced to carry-save form per
+        coordinate
+S4      Carry-propagate sum, rounding to the 16-bit fisheye coordinate
+S5      Window-relative coordinate, window bounds, pixel weights, window
+        bank addresses, read-reuse compare
+S6      Window bank read and byte select
+S7      Pixel interpolation products
+S8      Sum and rounding to the interpolated luma
+S9      Residual against the template luma
+S10     Gradient-weighted residual products
+S11     Weighted residual register
+S12     Accumulate
+======= ===================================================================
+
+The stage count is kept in the table below. A register added in a macro
+channel, or any other wire stage that the floorplan needs, is entered here
+and counts against the spare cycles.
+
+============================= ==========
+Item                          Cycles
+============================= ==========
+Limit, S0 to S11              15
+Planned stages, S0 to S11     11
+Wire registers                0
+Spare                         4
+============================= ==========
+
+No wire register is planned. The longest wire in the path, the climb to the
+grid address pins, fits the S1 budget without one (section 8.2).
+
+Because the accumulators add integers without rounding, the order of samples
+within an iteration does not change any result.
+
+4.2 Throughput
+--------------
+
+The scheduler issues the 64 samples of one iteration back to back and takes
+features in round-robin order. An iteration occupies the datapath
+for 64 cycles, and one eight-iteration feature retires every 8 x 64 = 512
+cycles. A feature spends about FEATURES_IN_FLIGHT x 512 cycles in flight,
+which is listed below for the legal range.
+
+==================== ============ ==========
+FEATURES_IN_FLIGHT   Cycles       Time
+==================== ============ ==========
+6                    3,072        2.9 us
+8 (planned)          4,096        3.9 us
+14                   7,168        6.7 us
+==================== ============ ==========
+
+A feature is eligible again once its previous iteration's update is written
+back, about 25 cycles after its last sample issues. Twelve of these are the
+path to S12, and the rest is the translation update with its one pipelined
+multiplier. Another feature's iteration occupies the datapath for 64 cycles
+meanwhile, which leaves about 39 cycles of margin. Any two eligible features
+therefore keep the datapath busy, and the rate holds at every legal
+FEATURES_IN_FLIGHT.
+
+A feature needs one window slot and one template slot from its fill until it
+retires. The 14 window slots and 16 template slots let fills run ahead of the
+features in flight. At 14 features in flight no fill can run ahead, but the
+other 13 features keep the datapath busy while a replacement fills.
+
+4.3 Window read-skip floor
+--------------------------
+
+Fills cost no throughput when consecutive samples within a patch row lie at
+most two fisheye pixels apart in each axis (the spacing bound of the
+Kokkola-KLT Interface Specification, section 8). Within that bound a bank
+coordinate moves at most one step per sample. Over the seven steps of a
+patch row the tile row (by >> 1) can then change at most four times and the
+tile column (bx >> 2) at most twice. A row of eight samples needs at most
+1 + 4 + 2 = 7 reads in each bank, so at least one read per row is skipped in
+any patch orientation.
+
+The resulting free cycles are compared with the fill writes below.
+
+====================================== ==========
+Figure                                 Value
+====================================== ==========
+Free cycles per bank per iteration     8
+Free cycles per bank per 512 cycles    64
+Fill writes per feature per bank       18
+Features retired per 512 cycles        1
+====================================== ==========
+
+The 64 free cycles cover the 18 writes with 46 to spare.
+
+5 Clocks, resets and test
+=========================
+
+5.1 Clocks
+----------
+
+The block has two clocks, listed below. They are asynchronous to each other
+and no signal crosses between them.
+
+========== =========== =========== ========== ========= ============ ====================
+Clock      Period      Frequency   Setup unc. Hold unc. Shift mode   Domain
+========== =========== =========== ========== ========= ============ ====================
+core_clk   941 ps      1.0625 GHz  28 ps      8 ps      5 ns         All logic except
+                                                                     klt_pixel_bus
+fab_clk    1,250 ps    800 MHz     38 ps      8 ps      5 ns         klt_pixel_bus only
+========== =========== =========== ========== ========= ============ ====================
+
+The two modes are func and shift. In shift both clocks run at 200 MHz.
+Clock gates (ICGx cells behind klt_clock_gate) gate each pipeline stage group
+by its valid, each feature table entry, the configuration registers and the
+pixel bus stages. Sign-off checks the skew at the port registers, and the
+clock trees are balanced there.
+
+5.2 Resets
+----------
+
+Each reset is asynchronous at its pin and is synchronized in its own domain
+by a two-flop synchronizer (klt_reset_sync) followed by one more register.
+Every other register is reset synchronously, because the kit's scan flops
+have no asynchronous reset. The logic takes its reset from the last register.
+The handshake registers (req_tready, fill_tready, res_tvalid, and pxw_n_valid
+in the fabric domain) take the OR of the synchronizer output and the last
+register. They drop one cycle before the logic enters reset and rise only
+after it has left, which keeps each port from accepting a transfer while the
+logic behind it is in reset. A reset of one domain leaves the other domain
+running. The latencies, the fate of beats accepted around assertion and each
+reset's minimum length are given in the Kokkola-KLT Interface Specification,
+section 9.
+
+5.3 Test
+--------
+
+Every register is a scan flop. The scan structure is listed below.
+
+================ ========= ============ ====================================
+Domain           Chains    Ports        Length
+================ ========= ============ ====================================
+core_clk         16        scan_in,     measured at the first full
+                           scan_out     synthesis
+fab_clk          4         fab_scan_in, about 257 (1,026 bus flops and
+                           fab_scan_out 3 reset flops)
+================ ========= ============ ====================================
+
+Chains never mix clocks, and no chain ends on a synchronizer's first stage.
+In shift, scan_en and test_mode are 1, the clock gates are forced open and
+both reset synchronizers are bypassed, so each domain's reset follows its pin.
+
+6 Floorplan
+===========
+
+6.1 Core and die
+----------------
+
+The core is sized for 52% utilization by cells and macros, and the die is a
+rectangle 1.3 times as wide as it is tall. The cell area is the planning
+estimate until the first full synthesis at the chosen FEATURES_IN_FLIGHT
+replaces it in the first row below. The outline is fixed at RTL freeze.
+
+==================================== =============================================
+Item                                 Value
+==================================== =============================================
+Cell area                            6,500 um2 (planning estimate, replaced by the
+                                     first full synthesis)
+Macro area                           5 x 16.72 x 84.0 + 4 x 16.72 x 42.0
+                                     = 7,022.4 + 2,809.0 = 9,831.4 um2
+Core area at 52%                     (6,500 + 9,831.4) / 0.52 = 31,406 um2
+Core height at 1.3:1                 sqrt(31,406 / 1.3) = 155.43 um, rounded up
+                                     to 576 rows of 0.27 um = 155.52 um
+Core margin                          2.16 um on each side
+Die                                  1.3 x (155.52 + 4.32) = 207.792 um wide,
+                                     159.84 um tall
+Core width                           207.792 - 4.32 = 203.472 um (3,768 sites)
+Core                                 203.472 x 155.52 um = 31,644 um2
+Utilization                          16,331.4 / 31,644 = 51.6%
+Utilization with hold buffers        (16,331.4 + 359.4) / 31,644 = 52.7%
+==================================== =============================================
+
+Rounding the height up to whole rows keeps the starting utilization at or
+below 52%. The hold buffers of section 6.3 come after clock tree synthesis
+and are not part of the synthesis figure. They add 1.1 points.
+
+6.2 Macro band
+--------------
+
+The macros stand in one band 84 um tall, directly below the 8 um north strip,
+from x = 14 um eastward in sample-path order. Macros that face a channel are
+mirrored so that their pins face it, and the backs of neighbouring groups are
+2 um apart. The band width follows from the macro width and the gaps:
+
+::
+
+    7 x 16.72 + 3 x 10 (channels) + 3 x 2 (backs) = 153.04 um
+    band from x = 14.00 to 167.04 um, east logic 203.47 - 167.04 = 36.43 um
+
+The macro positions are given below as lower-left corners in micrometres
+from the core's lower-left corner, before snapping to the placement grid
+(0.054 um in x, 0.048 um in y). The band spans y = 63.52 to 147.52 um.
+
+========== ========= ========= ============= =============================
+Instance   x (um)    y (um)    Orientation   Pins face
+========== ========= ========= ============= =============================
+GB0        14.00     63.52     MY            East, channel 1
+GB1        40.72     63.52     R0            West, channel 1
+GB2        59.44     63.52     MY            East, channel 2
+GB3        86.16     63.52     R0            West, channel 2
+WB1        104.88    63.52     MY            East, channel 3
+WB0        104.88    105.52    MY            East, channel 3
+WB3        131.60    63.52     R0            West, channel 3
+WB2        131.60    105.52    R0            West, channel 3
+TM         150.32    63.52     MY            East, east logic
+========== ========= ========= ============= =============================
+
+In R0 and MY the read data pins lie at the low end of each macro edge,
+nearest the datapath below the band. The address, ce_in, we_in and clock
+pins lie at the north end (78.4 to 83.6 um up a 256x128 macro, 38.2 to
+41.7 um up a 256x64 macro), with wd_in between. The S1 logic is therefore
+placed at the north end of channels 1 and 2, and the S5 logic at mid-height
+in channel 3, between the address pins of the lower and upper window banks.
+
+6.3 Channels
+------------
+
+Each channel is 10 um wide, and 8 um of it is left for cells inside the 1 um
+macro halos. It holds the bank muxes, the logic that drives the address pins
+and the hold buffers of the macro inputs that face it. The hold requirement
+of 50 ps at every corner needs about five buffers on each input. With
+BUFx2 cells (0.073 um2) the load per channel is as follows.
+
+=============== ============== ========== ========= ========== ===============
+Channel         Macro inputs   Buffers    Area      Share of   Other content
+                                                    672 um2
+=============== ============== ========== ========= ========== ===============
+1 (GB0, GB1)    2 x 138 = 276  1,380      101 um2   15%        Node select,
+                                                               S1 logic
+2 (GB2, GB3)    2 x 138 = 276  1,380      101 um2   15%        Node select,
+                                                               S1 logic
+3 (WB0 to WB3)  4 x 74 = 296   1,480      108 um2   16%        Byte select,
+                                                               S5 logic,
+                                                               held words
+East of TM      138            690        50 um2                Template reads
+All             986            4,930      359 um2
+=============== ============== ========== ========= ========== ===============
+
+The area of the muxes and address logic is measured at the first full
+synthesis, and the channel density is checked in the first placement record.
+Each channel also carries 256 read data wires out of its south end (two grid
+banks of 128 bits, or four window banks of 64), against about 600 vertical
+tracks on M3, M5 and M7 in 10 um. The grid bank write data comes from the
+grid-load assembly in the west margin over the macros on M5 to M7, which the
+macros leave free.
+
+6.4 Regions
+-----------
+
+The regions below are a first plan, refined by placement results.
+Coordinates are in micrometres from the core's lower-left corner.
+
+=============== ========================== ==============================================
+Region          Place                      Content
+=============== ========================== ==============================================
+North strip     y 147.52 to 155.52, full   Second pixel bus stage, north pins
+                width
+Macro band      y 63.52 to 147.52,         Grid banks, window banks and template macro
+                x 14.00 to 167.04          with channels 1 to 3 (section 6.2)
+West margin     x 0 to 14.00, beside the   Request and fill ingress, grid-load assembly
+                band                       (1,176 um2)
+East logic      x 167.04 to 203.47, beside Translation update, result records, scan
+                the band                   ports, template hold buffers (3,060 um2)
+Datapath        Below the band, under the  Sample path registers S2 to S12 in
+columns         macro groups               bit-sliced columns, one column per stage, in
+                                           stage order west to east
+South logic     Between the datapath and   Scheduler, sample generator, template unit,
+                the south strip            fill window writes
+South strip     y 0 to 8.00, full width    First pixel bus stage, south pins
+=============== ========================== ==============================================
+
+About 20,300 um2 is left for cells outside the macros, their halos and the
+gaps between backs, and the 6,500 um2 estimate fills about a third of it.
+This leaves room for the denser channels and strips.
+
+The sample path registers from S2 to S12 are placed by script in their
+columns before global placement, and the logic is placed around them. After
+routing at least 95% of them must lie within two rows of their slots.
+
+6.5 Pins
+--------
+
+The ports are placed by edge as listed below, which keeps each stream next
+to the unit that serves it.
+
+====== ======================================================== ======
+Edge   Ports                                                    Layer
+====== ======================================================== ======
+West   core_clk, core_rst_n, req_*, fill_*                      M4
+East   res_*, scan_en, test_mode, scan_in, scan_out             M4
+South  pxw_s_valid, pxw_s_data                                  M7
+South  fab_clk, fab_rst_n, fab_scan_in                          M5
+North  pxw_n_valid, pxw_n_data                                  M7
+North  fab_scan_out                                             M5
+====== ======================================================== ======
+
+The pixel write bus puts bit i at the same x on the south and north edges,
+spread over the die width on M7. The pitch is derived below.
+
+======================================= ===========================================
+Item                                    Value
+======================================= ===========================================
+Signals per edge                        513 bus (pxw_*_valid and 512 data bits)
+                                        and 4 scan, 517 in all
+Width used                              207.792 - 2 x 4.0 (corner keep-out)
+                                        = 199.79 um
+Mean pitch, all 517                     199.79 / 517 = 0.386 um, six M7 tracks
+                                        (0.384 um)
+Bus pin pitch                           199.79 / 513 = 0.389 um, six or seven
+                                        M7 tracks
+======================================= ===========================================
+
+The south edge also carries fab_clk and fab_rst_n on M5, and its 519 pins
+need 519 x 0.384 = 199.30 um, which still fits. The valid bit takes the
+middle position, nearest the clock gates it enables.
+
+Each of the two stages is placed under its pins, the first in the south
+strip and the second in the north strip. One stage is 513 scan flops of
+1.35 um, 692.6 um of row. In a slice of 0.389 um per bit the flops stack at
+least four rows deep, and each stage is given six rows (1.62 um) of its strip,
+57% full. Between the stages the bus crosses the band straight on M7 (M5
+where needed), above the macros' M1 to M4 obstructions. About four bus bits
+in each 21.6 um strap pitch sit over an M7 strap pair (section 7.2) and step
+to a neighbouring free track.
+
+7 Power and layers
+==================
+
+7.1 Layers
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry only the power mesh. The
+layers are used as listed below.
+
+====== ========== ============================================== ==========================
+Layer  Direction  Power                                          Signals
+====== ========== ============================================== ==========================
+M1     Vertical   Row rails, 0.018 um, 0.54 um pitch             Cell pins
+M2     Horizontal Row rails, 0.018 um, 0.54 um pitch             Local
+M3     Vertical                                                  Local, channels
+M4     Horizontal Macro supply pins                              West and east pins
+M5     Vertical   Straps 0.12 um, 0.072 um apart, 5.4 um pitch.  South and north scan,
+                  Over each macro 0.12 um at 2.7 um pitch,       clock and reset pins
+                  joined to the macro's M4 pins
+M6     Horizontal Straps 0.288 um, 0.096 um apart, 5.4 um pitch  Signals
+M7     Vertical   Sparse straps 0.544 um, 0.544 um apart,        Pixel bus crossing, long
+                  21.6 um pitch                                  wires
+M8     Horizontal Mesh 1.6 um, 1.6 um apart, 21.6 um pitch       None
+M9     Vertical   Mesh 1.6 um, 1.6 um apart, 21.6 um pitch,      None
+                  block supply pins
+====== ========== ============================================== ==========================
+
+The sparse M7 straps are needed because M6 and M8 both run horizontally, and
+without them the M9 feed would reach neither the cells nor the macros' M4
+pins.
+
+7.2 M7 strap pitch
+------------------
+
+The pixel bus crosses the macro band on M7, and the straps must leave at least
+80% of the M7 tracks to signals. The kit gives M7 a 0.064 um pitch with
+0.032 um wires, and a spacing of 0.072 um next to any wire wider than
+0.033 um. The strap width is taken from the layer's width table. The
+derivation is shown below.
+
+====================================== ==============================================
+Item                                   Value
+====================================== ==============================================
+Strap width                            0.544 um (width table entry)
+Keep-out of a strap, centre to         0.544 / 2 + 0.072 + 0.032 / 2 = 0.36 um,
+signal centre                          11 or 12 tracks
+VDD and VSS pair, 0.544 um apart       centres 1.088 um apart, 22 to 24 tracks
+Least pitch for 80% free               24 / 0.2 = 120 tracks = 7.68 um
+Planned pitch                          21.6 um = 337.5 tracks
+Tracks free at the planned pitch       1 - 24 / 337.5 = 92.9%
+M7 tracks over the core                203.472 / 0.064 = 3,179
+Pixel bus share                        513 / 3,179 = 16.1%
+====================================== ==============================================
+
+At the planned pitch the straps take about 7% of M7 and the bus 16%, which
+leaves about 77% for the other long wires. Each M6 strap is fed from M7 every
+21.6 um.
+
+7.3 IR drop and threshold voltages
+----------------------------------
+
+Static IR drop must stay within 3% on each rail, using 3 mW for each
+256x128 macro and 2 mW for each 256x64 macro. The budget is given below.
+
+====================================== ==============================================
+Item                                   Value
+====================================== ==============================================
+Drop limit per rail                    0.03 x 0.63 V = 18.9 mV, VDD and VSS each
+Macro power                            5 x 3 mW + 4 x 2 mW = 23 mW (36.5 mA)
+Logic power                            from the sustained workload's activity,
+                                       measured at the first full sign-off run
+====================================== ==============================================
+
+The block is fed at its M9 straps, and the SoC grid above them has its own
+drop. The drops of the two levels add. The block's 3% must therefore be
+agreed with the SoC level as the block's share of the total.
+
+LVT cells are used without restriction. SLVT cells stay at or below 25% of
+the cells, 12,500 at the 50,000 estimate, set by the product's leakage
+budget. RVT is used only for the clock gate cells that the RTL instantiates.
+
+8 Timing budgets
+================
+
+8.1 Ports
+---------
+
+Every stream port is registered at the block edge, and each port path is one
+wire and at most a few gates between the pin and its register. The budgets
+below are the specification's targets. The inside figure is the period less
+the outside delay and the setup uncertainty, before the 5% late derate (for a
+request input to its first register, 941 - 470 - 28 = 443 ps). With
+the derate the inside path may take about 95% of it (422 ps of 443, for
+example). All figures are in ps.
+
+=========================== ===================================== ======== ======== ====== ========
+Interface                   Ports                                 Period   Outside  Unc.   Inside
+=========================== ===================================== ======== ======== ====== ========
+Request in                  req_tvalid, req_tdata, req_tlast      941      470      28     443
+Request out                 req_tready                            941      470      28     443
+Fill in                     fill_tvalid, fill_tdata, fill_tlast   941      470      28     443
+Fill out                    fill_tready                           941      470      28     443
+Result out                  res_tvalid, res_tdata, res_tlast      941      425      28     488
+Result in                   res_tready                            941      425      28     488
+Core scan, func             scan_en, test_mode, scan_in,          941      470      28     443
+                            scan_out
+Pixel bus in                pxw_s_valid, pxw_s_data               1,250    690      38     522
+Pixel bus out               pxw_n_valid, pxw_n_data               1,250    560      38     652
+Fabric scan, func           fab_scan_in, fab_scan_out             1,250    470      38     742
+Every port, shift, core     all core_clk ports                    5,000    1,000    28     3,972
+Every port, shift, fabric   all fab_clk ports                     5,000    1,000    38     3,962
+=========================== ===================================== ======== ======== ====== ========
+
+Each input is driven by BUFx4_ASAP7_75t_R and each output loads 5 fF. The reset pins are asynchronous and are bounded to one
+period of their clock to the synchronizer.
+
+8.2 Macro and internal paths
+----------------------------
+
+The macro paths and the pixel bus path are budgeted below in ps, with the
+macro figures derated by 10%.
+
+===================================== ======== ====== ============== =========
+Path                                  Period   Unc.   Macro figure   Left
+===================================== ======== ====== ============== =========
+S0 register to grid addr_in (S1)      941      28     setup 55       858
+S4 register to window addr_in and     941      28     setup 55       858
+ce_in (S5)
+Grid rd_out to S2 register            941      28     access 240     673
+Window rd_out to S6 register          941      28     access 240     673
+Pixel bus, first to second stage      1,250    38                    1,212
+===================================== ======== ====== ============== =========
+
+The S2 and S6 figures still include the setup of the capturing flop. The
+placed timing at SS of the S1 and S5 paths into addr_in is reported in the
+first placement record. Every macro input also needs at least 50 + 8 = 58 ps
+(63 ps with the derate) from the launching clock edge at every corner, which
+the hold buffers of section 6.3 provide.
+
+The longest wires of these paths are estimated below with the kit's
+extraction figures, as distributed RC before buffering.
+
+==================================== ========= ======== ========== ========
+Wire                                 Layer     Length   R, C       RC / 2
+==================================== ========= ======== ========== ========
+S0 register to grid address pins     M5        135 um   2.6 kohm,  30 ps
+                                                        23 fF
+Pixel bus, first to second stage     M7        148 um   1.9 kohm,  20 ps
+                                                        22 fF
+==================================== ========= ======== ========== ========
+
+The S1 climb runs from the south logic past the datapath columns to the
+address pins near the top of the band. Its 30 ps fit the 858 ps of S1
+without a wire register. The pixel bus wire needs no repeater in the band,
+where no cell can be placed, because 1,212 ps are available between the
+stages.
+
+9 Sign-off
+==========
+
+The block is flat, with no hierarchy below kokkola_klt, so no flat-timing
+script across levels is needed. The sign-off command signoff judges it with
+the configuration in signoff/, which includes the locked limits. Figures
+that rest on the typical-only SRAM views are estimates with a 10% derate,
+and the documents that report them say so. Short scripts of the project cover
+what the command does not measure: utilization, the SLVT share, register
+slot displacement, the scan shift simulation through every chain and the
+four-state reset simulation.
+
+The targets and the planned or measured figures are listed below.
+
+===================================== =================================== ====================================
+Target                                Limit                               Planned figure
+===================================== =================================== ====================================
+Setup at SS                           941 ps and 1,250 ps, uncertainty    measured at the first full sign-off
+                                      28 ps and 38 ps                     run
+Hold at FF                            8 ps uncertainty                    measured at the first full sign-off
+                                                                          run
+Placed WNS                            0 ps or better                      measured at the first full synthesis
+Cell count                            cells = 100000 in the limits        measured at the first full synthesis
+FEATURES_IN_FLIGHT                    6 to 14                             8 until the first full synthesis
+Cycles per iteration                  at most 64                          64
+Sample path                           at most 15 cycles                   11
+Utilization                           52% starting                        51.6% (planning estimate)
+SLVT share                            at most 25% of cells                measured at the first full synthesis
+Static IR drop                        3% per rail                         measured at the first full sign-off
+                                                                          run
+Top signal layer                      M7                                  M7
+M7 tracks free of straps              at least 80%                        92.9%
+Register slot displacement            95% within two rows                 measured at the first full sign-off
+                                                                          run
+===================================== =================================== ====================================
+
+The cells = 100000 entry is twice the 50,000 estimate, because synthesis
+settings alone move the count by half. The size check allows 1.5 times that
+figure in the synthesized netlist.

@@ -1,0 +1,58 @@
+# =============================================================================
+# kokkola_klt.toml
+# Sign-off configuration of the flat block
+# =============================================================================
+
+include  = "signoff/kokkola_klt.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/kokkola_klt/synth/kokkola_klt.v"
+def   = "build/kokkola_klt/final/kokkola_klt.def"
+gds   = "build/kokkola_klt/final/kokkola_klt.gds"
+
+# ---- Modes ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kokkola_klt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kokkola_klt_shift.sdc"]
+
+# ---- Macros -----------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ---- Crossings --------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fab_rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses both reset synchronizers so scan controls the resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n", "fab_rst_n"]
+modes  = ["func"]
+reason = "outside reset pins, each synchronized in its own domain"
+
+# ---- Scan -------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*", "fab_scan_in*", "fab_scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# ---- Power ------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
