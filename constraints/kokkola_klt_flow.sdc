@@ -1,0 +1,20 @@
+# =============================================================================
+# kokkola_klt_flow.sdc
+# Layout constraints covering both modes
+# =============================================================================
+# Functional clocks and budgets with scan_en and test_mode left free, so that
+# repair also sees the scan and bypass paths at the faster clock.
+
+set core_period      941
+set fabric_period    1250
+
+set request_budget   470
+set fill_budget      470
+set result_budget    425
+set scan_budget      470
+set pixel_in_budget  690
+set pixel_out_budget 560
+
+set scan_case        free
+
+source [file join [file dirname [info script]] kokkola_klt_common.sdc]

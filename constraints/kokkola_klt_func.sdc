@@ -1,0 +1,18 @@
+# =============================================================================
+# kokkola_klt_func.sdc
+# Functional mode constraints
+# =============================================================================
+
+set core_period      941
+set fabric_period    1250
+
+set request_budget   470
+set fill_budget      470
+set result_budget    425
+set scan_budget      470
+set pixel_in_budget  690
+set pixel_out_budget 560
+
+set scan_case        0
+
+source [file join [file dirname [info script]] kokkola_klt_common.sdc]
