@@ -20,30 +20,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "fab_clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fab_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "kokkola_klt_tb",
-    "files": ["tb/kokkola_klt_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/klt_tb_pkg.sv",
+      "tb/klt_tb_geometry_pkg.sv",
+      "tb/klt_tb_stream_checker.sv",
+      "tb/klt_tb_reset_checker.sv",
+      "tb/klt_tb_pixel_bus.sv",
+      "tb/kokkola_klt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=converge +seed=2",
+      "+test=weights +seed=3",
+      "+test=bounds +seed=4",
+      "+test=hessian +seed=5",
+      "+test=errors +seed=6",
+      "+test=spacing +seed=7",
+      "+test=reuse +seed=8",
+      "+test=order +seed=9",
+      "+test=reset_core +seed=10",
+      "+test=reset_fabric +seed=11",
+      "+test=stress +seed=12"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/klt_model.c",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/settings.tcl",
-    "sdc": ["constraints/kokkola_klt_func.sdc"]
+    "sdc": [
+      "constraints/kokkola_klt_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_cycles_per_iteration", "claimed": 64},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_cycles_per_iteration",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
