@@ -180,9 +180,9 @@ turn               1       16     Global configuration
 
 Packets take effect in stream order. A configuration packet (types 2, 3 and
 4) takes effect only after every feature accepted before it has retired and
-its records have been accepted by the result queue. Until then req_tready
-stays low at the configuration packet's first beat, so later requests wait
-behind it. A feature request is accepted when a feature slot is free (14
+its records have been accepted by the result queue. Until then the packet
+waits at the head of the request port's three-beat buffer, and req_tready
+falls once that buffer is full, so later requests wait behind it. A feature request is accepted when a feature slot is free (14
 slots), and it takes the lowest-numbered free slot. A request for a camera
 whose configured flag is 0 needs no slot. It
 retires at acceptance with status UNCONFIGURED.
@@ -239,7 +239,8 @@ the waiting requests, oldest first, at the moment the header is examined.
 ============================================ ==================================================
 Case at the header                           Outcome
 ============================================ ==================================================
-No request is waiting                        The header is held, fill_tready low, until one is
+No request is waiting                        The header is held until one is, and fill_tready
+                                             falls once the port's buffer is full
 Oldest waiting request has the tag           The fill goes to it
 A younger waiting request has the tag        Every older waiting request retires with
                                              FILL_MISSING, then the fill goes to the match
@@ -302,18 +303,18 @@ Bits      Field        Meaning
 
 The status codes and the fields they carry are listed below.
 
-==== ================ =============================== ============ ===========
-Code Status           Position                        Iterations   Residual
-==== ================ =============================== ============ ===========
-0    CONVERGED        After the last update           1 to 8      Last update's
-1    MAX_ITERATIONS   After the eighth update         8           Eighth update's
-2    OUT_OF_GRID      Before the failing iteration    0 to 7      0
-3    OUT_OF_WINDOW    Before the failing iteration    0 to 7      0
-4    ILL_CONDITIONED  As accepted                     0           0
-5    UNCONFIGURED     As accepted                     0           0
-6    FILL_ERROR       As accepted                     0           0
-7    FILL_MISSING     As accepted                     0           0
-==== ================ =============================== ============ ===========
+==== ================ ============================= ========== ================
+Code Status           Position                      Iterations Residual
+==== ================ ============================= ========== ================
+0    CONVERGED        After the last update         1 to 8     Last iteration
+1    MAX_ITERATIONS   After the eighth update       8          Eighth iteration
+2    OUT_OF_GRID      Before the failing iteration  0 to 7     0
+3    OUT_OF_WINDOW    Before the failing iteration  0 to 7     0
+4    ILL_CONDITIONED  As accepted                   0          0
+5    UNCONFIGURED     As accepted                   0          0
+6    FILL_ERROR       As accepted                   0          0
+7    FILL_MISSING     As accepted                   0          0
+==== ================ ============================= ========== ================
 
 "As accepted" is the request's position after the wrap of section 7.1.
 
@@ -463,7 +464,9 @@ moves against the increment
     u' = W(u - RNE(dx step[c], 8))
     v' = v - RNE(dy step[c], 8)
 
-The iteration converges when |dx| <= threshold and |dy| <= threshold.
+The iteration converges when ``|dx| <= threshold`` and ``|dy| <= threshold``. The
+new position is kept to 24 bits in two's complement. The source must keep
+positions far enough from the ends of that range that no update wraps.
 
 7.8 Retirement
 --------------
@@ -488,7 +491,8 @@ bands of its camera c.
     g <  band_low[c]     handoff to camera (c + 3) mod 4
     g >= band_high[c]    handoff to camera (c + 1) mod 4
 
-Otherwise no handoff record is sent.
+The lower band is tested first, so with band_low above band_high only the
+lower handoff is sent. Otherwise no handoff record is sent.
 
 8 Throughput
 ============

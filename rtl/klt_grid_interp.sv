@@ -290,7 +290,7 @@ module klt_grid_interp (
     end
   end
 
-  a_no_read_during_load: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_read_during_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(grid_wr_valid && s0_fire));
 
 endmodule

@@ -22,13 +22,13 @@ module klt_residual_accum (
   input  logic [127:0]          s8_tpl_word,
 
   // Iteration sums to the translation update
-  output logic                  iter_valid,
-  output logic [3:0]            iter_slot,
-  output logic                  iter_grid_out,
-  output logic                  iter_window_out,
-  output logic signed [31:0]    iter_bx,
-  output logic signed [31:0]    iter_by,
-  output logic [31:0]           iter_sa
+  output logic                  s12_valid,
+  output logic [3:0]            s12_slot,
+  output logic                  s12_grid_out,
+  output logic                  s12_window_out,
+  output logic signed [31:0]    s12_bx,
+  output logic signed [31:0]    s12_by,
+  output logic [31:0]           s12_sa
 );
 
   // ==========================================================================
@@ -153,19 +153,19 @@ module klt_residual_accum (
   );
 
   always_ff @(posedge s12_clk) begin
-    iter_slot <= s11_slot;
+    s12_slot <= s11_slot;
     if (s12_first) begin
-      iter_grid_out   <= s11_grid_out;
-      iter_window_out <= s11_window_out;
-      iter_bx         <= 32'(s11_bx);
-      iter_by         <= 32'(s11_by);
-      iter_sa         <= 32'(s11_abs);
+      s12_grid_out   <= s11_grid_out;
+      s12_window_out <= s11_window_out;
+      s12_bx         <= 32'(s11_bx);
+      s12_by         <= 32'(s11_by);
+      s12_sa         <= 32'(s11_abs);
     end else begin
-      iter_grid_out   <= iter_grid_out || s11_grid_out;
-      iter_window_out <= iter_window_out || s11_window_out;
-      iter_bx         <= iter_bx + 32'(s11_bx);
-      iter_by         <= iter_by + 32'(s11_by);
-      iter_sa         <= iter_sa + 32'(s11_abs);
+      s12_grid_out   <= s12_grid_out || s11_grid_out;
+      s12_window_out <= s12_window_out || s11_window_out;
+      s12_bx         <= s12_bx + 32'(s11_bx);
+      s12_by         <= s12_by + 32'(s11_by);
+      s12_sa         <= s12_sa + 32'(s11_abs);
     end
   end
 
@@ -174,12 +174,12 @@ module klt_residual_accum (
       s9_valid   <= 1'b0;
       s10_valid  <= 1'b0;
       s11_valid  <= 1'b0;
-      iter_valid <= 1'b0;
+      s12_valid <= 1'b0;
     end else begin
       s9_valid   <= s8_valid;
       s10_valid  <= s9_valid;
       s11_valid  <= s10_valid;
-      iter_valid <= s11_valid && (s11_k == 6'd63);
+      s12_valid <= s11_valid && (s11_k == 6'd63);
     end
   end
 
@@ -198,7 +198,7 @@ module klt_residual_accum (
     end
   end
 
-  a_sample_latency: assert property (@(posedge clk) disable iff (!rst_n)
+  a_sample_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s11_valid == fire_history[10]);
 
 endmodule

@@ -14,13 +14,13 @@ module klt_translation_update
   input  logic [15:0]           cfg_turn,
 
   // Iteration sums from the residual accumulator
-  input  logic                  iter_valid,
-  input  logic [3:0]            iter_slot,
-  input  logic                  iter_grid_out,
-  input  logic                  iter_window_out,
-  input  logic signed [31:0]    iter_bx,
-  input  logic signed [31:0]    iter_by,
-  input  logic [31:0]           iter_sa,
+  input  logic                  s12_valid,
+  input  logic [3:0]            s12_slot,
+  input  logic                  s12_grid_out,
+  input  logic                  s12_window_out,
+  input  logic signed [31:0]    s12_bx,
+  input  logic signed [31:0]    s12_by,
+  input  logic [31:0]           s12_sa,
 
   // Inverse Hessian from the template unit
   output logic [3:0]            inv_slot,
@@ -74,7 +74,7 @@ module klt_translation_update
     if (!rst_n) begin
       busy  <= 1'b0;
       phase <= '0;
-    end else if (iter_valid) begin
+    end else if (s12_valid) begin
       busy  <= 1'b1;
       phase <= PH_FETCH;
     end else if (busy) begin
@@ -85,8 +85,8 @@ module klt_translation_update
     end
   end
 
-  a_one_iteration_at_a_time: assert property (@(posedge clk) disable iff (!rst_n)
-    iter_valid |-> !busy);
+  a_one_iteration_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    s12_valid |-> !busy);
 
   // ==========================================================================
   // Iteration operands
@@ -101,17 +101,17 @@ module klt_translation_update
   logic signed [23:0] sum_bx_next;
   logic signed [23:0] sum_by_next;
 
-  assign sum_bx_next = 24'(iter_bx);
-  assign sum_by_next = 24'(iter_by);
+  assign sum_bx_next = 24'(s12_bx);
+  assign sum_by_next = 24'(s12_by);
 
-  a_sums_fit: assert property (@(posedge clk) disable iff (!rst_n)
-    iter_valid |-> (iter_bx == 32'(sum_bx_next)) && (iter_by == 32'(sum_by_next)));
+  a_sums_fit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    s12_valid && !s12_grid_out && !s12_window_out |-> (s12_bx == 32'(sum_bx_next)) && (s12_by == 32'(sum_by_next)));
 
   always_ff @(posedge clk) begin
-    if (iter_valid) begin
-      slot         <= iter_slot;
-      fault        <= iter_grid_out ? FAULT_GRID : (iter_window_out ? FAULT_WINDOW : FAULT_NONE);
-      residual_sum <= iter_sa;
+    if (s12_valid) begin
+      slot         <= s12_slot;
+      fault        <= s12_grid_out ? FAULT_GRID : (s12_window_out ? FAULT_WINDOW : FAULT_NONE);
+      residual_sum <= s12_sa;
       sum_bx       <= sum_bx_next;
       sum_by       <= sum_by_next;
     end

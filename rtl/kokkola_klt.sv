@@ -391,13 +391,13 @@ module kokkola_klt
   logic               s8_window_out;
   logic [7:0]         s8_luma;
   logic [127:0]       s8_tpl_word;
-  logic               iter_valid;
-  logic [3:0]         iter_slot;
-  logic               iter_grid_out;
-  logic               iter_window_out;
-  logic signed [31:0] iter_bx;
-  logic signed [31:0] iter_by;
-  logic [31:0]        iter_sa;
+  logic               s12_valid;
+  logic [3:0]         s12_slot;
+  logic               s12_grid_out;
+  logic               s12_window_out;
+  logic signed [31:0] s12_bx;
+  logic signed [31:0] s12_by;
+  logic [31:0]        s12_sa;
   logic [3:0]         inv_slot;
   logic signed [23:0] inv_xx;
   logic signed [23:0] inv_xy;
@@ -649,13 +649,13 @@ module kokkola_klt
     .s8_window_out   (s8_window_out),
     .s8_luma         (s8_luma),
     .s8_tpl_word     (s8_tpl_word),
-    .iter_valid      (iter_valid),
-    .iter_slot       (iter_slot),
-    .iter_grid_out   (iter_grid_out),
-    .iter_window_out (iter_window_out),
-    .iter_bx         (iter_bx),
-    .iter_by         (iter_by),
-    .iter_sa         (iter_sa)
+    .s12_valid      (s12_valid),
+    .s12_slot       (s12_slot),
+    .s12_grid_out   (s12_grid_out),
+    .s12_window_out (s12_window_out),
+    .s12_bx         (s12_bx),
+    .s12_by         (s12_by),
+    .s12_sa         (s12_sa)
   );
 
   klt_translation_update u_translation_update (
@@ -664,13 +664,13 @@ module kokkola_klt
     .cfg_step        (cfg_step),
     .cfg_threshold   (cfg_threshold),
     .cfg_turn        (cfg_turn),
-    .iter_valid      (iter_valid),
-    .iter_slot       (iter_slot),
-    .iter_grid_out   (iter_grid_out),
-    .iter_window_out (iter_window_out),
-    .iter_bx         (iter_bx),
-    .iter_by         (iter_by),
-    .iter_sa         (iter_sa),
+    .s12_valid      (s12_valid),
+    .s12_slot       (s12_slot),
+    .s12_grid_out   (s12_grid_out),
+    .s12_window_out (s12_window_out),
+    .s12_bx         (s12_bx),
+    .s12_by         (s12_by),
+    .s12_sa         (s12_sa),
     .inv_slot        (inv_slot),
     .inv_xx          (inv_xx),
     .inv_xy          (inv_xy),
