@@ -4,7 +4,7 @@
 
 module kokkola_klt
 #(
-  parameter int FEATURES_IN_FLIGHT = 8
+  parameter int FEATURES_IN_FLIGHT = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
