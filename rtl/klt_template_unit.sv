@@ -204,9 +204,17 @@ module klt_template_unit
 
   assign grad_lane = {6'd0, grad_y, grad_x, grad_luma};
 
+  // Lanes are written with constant selects. A variable part-select on the
+  // left becomes a shift by a negative amount in the netlist, which the
+  // simulator reads as lane 0 and so clears lanes 1 and 2.
   always_ff @(posedge clk) begin
-    if (grad_valid && (grad_k[1:0] != 2'd3)) begin
-      word_low[32 * grad_k[1:0] +: 32] <= grad_lane;
+    if (grad_valid) begin
+      case (grad_k[1:0])
+        2'd0:    word_low[31:0]  <= grad_lane;
+        2'd1:    word_low[63:32] <= grad_lane;
+        2'd2:    word_low[95:64] <= grad_lane;
+        default: ;
+      endcase
     end
   end
 
