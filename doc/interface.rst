@@ -570,7 +570,9 @@ n + 2. pxw_n_data holds the last carried beat while pxw_n_valid is 0.
 
 In the shift mode scan_en and test_mode are 1, both clocks run at 5 ns,
 every clock gate is forced open and both reset synchronizers are bypassed,
-so each domain's reset follows its pin. The core clock has 16 scan chains and
+so each domain's reset follows its pin. With test_mode at 1, the logic is in
+reset at edge A0 and the handshake outputs are low after it, and the first
+edge of normal operation is R0 (edges as in section 9). The core clock has 16 scan chains and
 the fabric clock 4. A chain shifts one bit a cycle from scan_in[i] to
 scan_out[i] (fab_scan_in[i] to fab_scan_out[i]). Chains never mix clocks,
 and none ends on a synchronizer's first stage. test_mode must be 0 in
