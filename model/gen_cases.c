@@ -1419,6 +1419,157 @@ static void case_errors(void)
 }
 
 /* --------------------------------------------------------------------------
+ * Case: missing
+ * -------------------------------------------------------------------------- */
+
+/* A global configuration ahead of each group waits for the previous group
+ * to retire, so the group finds every slot free and its requests take the
+ * slots from 0 up. Only the last request gets a fill, and the depth older
+ * ones retire with FILL_MISSING when it is matched. */
+static void missing_group(struct stream *st, const struct scene *scene,
+                          int depth)
+{
+    struct klt_window window;
+    int               n;
+
+    req_global(st, scene->settings.threshold, scene->settings.turn);
+    for (n = 0; n < depth; n++)
+        held(st, scene, n % KLT_CAMERAS, random_track(), &window,
+             KLT_FILL_MISSING);
+    plain(st, scene, rng_int(0, KLT_CAMERAS - 1), random_track());
+}
+
+/* A lone request behind a global configuration takes slot 0, and its
+ * fill is broken. */
+static void slot_zero_error(struct stream *st, const struct scene *scene,
+                            int beats, int extra)
+{
+    struct klt_window window;
+    unsigned          tag;
+
+    req_global(st, scene->settings.threshold, scene->settings.turn);
+    tag = held(st, scene, rng_int(0, KLT_CAMERAS - 1), random_track(), &window,
+               KLT_FILL_ERROR);
+    fill_packet(st, tag, 0, &window, beats, extra);
+}
+
+static void case_missing(void)
+{
+    static const int first_depths[] = { 3, 5, 8, 2 };
+    struct scene     scene;
+    struct stream    st;
+    size_t           n;
+
+    rng_seed(0x3155);
+    scene_ring(&scene, 24, 0xb000);
+    start(&st);
+    configure(&st, &scene, 0xf);
+
+    for (n = 0; n < sizeof(first_depths) / sizeof(first_depths[0]); n++)
+        missing_group(&st, &scene, first_depths[n]);
+
+    /* groups of eleven, a count prime to 16, so that the requests taken
+     * before a group run through every remainder modulo 16 */
+    for (n = 0; n < 16; n++)
+        missing_group(&st, &scene, 10);
+
+    /* broken fills in slot 0, which last retired with another status */
+    slot_zero_error(&st, &scene, 40, 0);
+    missing_group(&st, &scene, 3);
+    slot_zero_error(&st, &scene, KLT_FILL_BEATS, 2);
+    req_global(&st, scene.settings.threshold, scene.settings.turn);
+    plain(&st, &scene, 1, random_track());
+    slot_zero_error(&st, &scene, 2, 0);
+    missing_group(&st, &scene, 2);
+
+    write_case("missing", &st, 1, 0);
+}
+
+/* --------------------------------------------------------------------------
+ * Case: defaults
+ * -------------------------------------------------------------------------- */
+
+/* Camera 1 has a grid but no camera or global configuration, so origin,
+ * step, bands, threshold and turn keep their reset value 0. With step 0
+ * every sample of a patch lies at the requested position. */
+static void defaults_feature(struct stream *st, const struct scene *scene,
+                             int32_t u, int32_t v, int symmetric,
+                             int shift, int want)
+{
+    const struct klt_camera *camera = &scene->camera[1];
+    struct klt_point         point;
+    struct klt_window        window;
+    struct klt_hessian       h;
+    struct klt_track         t;
+    int                      tries, i, j;
+
+    if (!klt_grid_map(camera, 0, u, v, &point))
+        point.x = point.y = 32 * 1000;
+    for (tries = 0; tries < 1000; tries++) {
+        int column[4], row[4];
+
+        memset(&window, 0, sizeof(window));
+        cut_window(&window, &scene->image[1], point.x / 32 - 12 + shift,
+                   point.y / 32 - 12);
+        for (i = 0; i < 4; i++) {
+            column[i] = rng_int(0, 60);
+            row[i] = rng_int(0, 60);
+        }
+
+        /* A template that mirrors in both axes gives Bx = By = 0 */
+        for (j = 0; j < KLT_PATCH; j++)
+            for (i = 0; i < KLT_PATCH; i++)
+                window.tmpl[j][i] = (uint8_t)(symmetric ?
+                    60 + column[i < 4 ? i : 7 - i] + row[j < 4 ? j : 7 - j] :
+                    rng_int(20, 230));
+        klt_hessian(&window, &h);
+        if (!h.conditioned)
+            continue;
+        track(scene, 1, &window, u, v, &t);
+        if (t.status != want)
+            continue;
+        feature(st, 1, random_track(), u, v, &window, &t);
+        return;
+    }
+    fail("defaults: no feature found");
+}
+
+static void case_defaults(void)
+{
+    struct scene  scene;
+    struct stream st;
+    unsigned      tag;
+    int           n;
+
+    rng_seed(0xdef);
+    memset(&scene, 0, sizeof(scene));
+    build_lens(&scene.grid[1], &ring_lens[1]);
+    scene.camera[1].grid = &scene.grid[1];
+    scene.image[1].seed = 0xc000;
+    start(&st);
+    req_grid(&st, 1, &scene.grid[1], KLT_GRID_BEATS, 0);
+
+    for (n = 0; n < 4; n++) {
+        int32_t u = rng_int(4 * UNIT, 27 * UNIT);
+        int32_t v = rng_int(4 * UNIT, 27 * UNIT);
+
+        defaults_feature(&st, &scene, u, v, 1, 0, KLT_CONVERGED);
+        defaults_feature(&st, &scene, v, u, 0, 0, KLT_MAX_ITERATIONS);
+    }
+    defaults_feature(&st, &scene, 31 * UNIT + rng_int(8, 200),
+                     rng_int(4 * UNIT, 27 * UNIT), 0, 0, KLT_OUT_OF_GRID);
+    defaults_feature(&st, &scene, rng_int(4 * UNIT, 27 * UNIT),
+                     -rng_int(8, 200), 1, 0, KLT_OUT_OF_GRID);
+    defaults_feature(&st, &scene, rng_int(4 * UNIT, 27 * UNIT),
+                     rng_int(4 * UNIT, 27 * UNIT), 0, 13, KLT_OUT_OF_WINDOW);
+
+    tag = req_feature(&st, 0, random_track(), 15 * UNIT, 15 * UNIT, NULL);
+    intend(&st, tag, KLT_UNCONFIGURED);
+
+    write_case("defaults", &st, 0, 0);
+}
+
+/* --------------------------------------------------------------------------
  * Case: spacing
  * -------------------------------------------------------------------------- */
 
@@ -1490,6 +1641,7 @@ static void case_spacing(void)
         feature(&st, c, random_track(), u, v, &window, &t);
         count[c]++;
     }
+
     write_case("spacing", &st, 0, 0);
 }
 
@@ -1689,5 +1841,7 @@ int main(int argc, char **argv)
     case_reuse();
     case_order();
     case_short();
+    case_missing();
+    case_defaults();
     return 0;
 }

@@ -8,6 +8,7 @@ module klt_tb_pixel_bus (
   input  logic         clk,
   input  logic         strobe,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         dense,
   output logic         pxw_s_valid,
   output logic [511:0] pxw_s_data,
@@ -73,7 +74,9 @@ module klt_tb_pixel_bus (
   // The strobed north values meet edge s, and previous_* is the beat that
   // the south side presented at edge s - 2. That beat is lost when it was
   // presented from A0 + 1 to R0 + 2, which is when the pin was low at edge
-  // s - 3, s - 4 or s - 5.
+  // s - 3, s - 4 or s - 5. With test_mode at 1 the synchronizer is bypassed
+  // and the lost beats are those presented from A0 - 1 to R0 - 1, so the pin
+  // was low at edge s - 1 or s - 2.
   logic         armed        = 1'b0;
   logic         have_carried = 1'b0;
   logic [511:0] last_carried = '0;
@@ -90,7 +93,8 @@ module klt_tb_pixel_bus (
       armed = 1'b1;
 
     if (armed) begin
-      expect_valid = previous_valid && !(low_at[2] || low_at[3] || low_at[4]);
+      expect_valid = previous_valid && !(test_mode ? (low_at[0] || low_at[1])
+                                                   : (low_at[2] || low_at[3] || low_at[4]));
       if (previous_valid && !expect_valid)
         lost++;
 

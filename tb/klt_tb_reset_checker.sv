@@ -8,6 +8,7 @@ module klt_tb_reset_checker (
   input  logic clk,
   input  logic strobe,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic req_tready,
   input  logic fill_tready,
   input  logic res_tvalid,
@@ -35,9 +36,20 @@ module klt_tb_reset_checker (
     releases   = 0;
   end
 
+  // With test_mode at 1 the synchronizer is bypassed, so every latency
+  // is three edges shorter.
+  logic forced_low;
+  logic first_edge;
+
+  always_comb begin
+    forced_low = test_mode ? low_at[0] : (low_at[2] || low_at[3]);
+    first_edge = test_mode ? (low_at[1:0] == 2'b10) : (low_at == 5'b10000);
+  end
+
   always @(posedge strobe) begin
-    // Edges A0 + 3 to R0 + 3 see every handshake output low.
-    if (low_at[2] || low_at[3]) begin
+    // Edges A0 + 3 to R0 + 3 (A0 + 1 to R0 in test mode) see every
+    // handshake output low.
+    if (forced_low) begin
       if (req_tready !== 1'b0 || fill_tready !== 1'b0 || res_tvalid !== 1'b0) begin
         violations++;
         if (violations <= 10) $display("ERROR %0t core reset: handshake outputs must be low (req_tready %b fill_tready %b res_tvalid %b)",
@@ -45,13 +57,14 @@ module klt_tb_reset_checker (
       end
     end
 
-    // Edge R0 + 4 is the first transfer, and both ingress ports are empty.
-    if (low_at == 5'b10000) begin
+    // Edge R0 + 4 (R0 + 1 in test mode) is the first transfer, and both
+    // ingress ports are empty.
+    if (first_edge) begin
       releases++;
       if (req_tready !== 1'b1 || fill_tready !== 1'b1) begin
         violations++;
-        if (violations <= 10) $display("ERROR %0t core reset: edge R0 + 4 must find req_tready and fill_tready high (%b %b)",
-                 $realtime, req_tready, fill_tready);
+        if (violations <= 10) $display("ERROR %0t core reset: edge R0 + %0d must find req_tready and fill_tready high (%b %b)",
+                 $realtime, test_mode ? 1 : 4, req_tready, fill_tready);
       end
     end
   end

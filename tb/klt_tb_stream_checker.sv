@@ -12,6 +12,7 @@ module klt_tb_stream_checker #(
   input  logic             clk,
   input  logic             strobe,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             tvalid,
   input  logic             tready,
   input  logic [WIDTH-1:0] tdata,
@@ -62,7 +63,7 @@ module klt_tb_stream_checker #(
       end
 
       // A held beat may vanish only while the reset forces the handshake low.
-      if (held_valid && !(low_at[2] || low_at[3])) begin
+      if (held_valid && !(test_mode ? low_at[0] : (low_at[2] || low_at[3]))) begin
         if (tvalid !== 1'b1) begin
           violations++;
           if (violations <= 10) $display("ERROR %0t %s: tvalid fell before the beat transferred", $realtime, NAME);

@@ -167,6 +167,7 @@ module kokkola_klt_tb;
     .clk        (core_clk),
     .strobe     (core_strobe),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .tvalid     (req_tvalid),
     .tready     (req_tready),
     .tdata      (req_tdata),
@@ -178,6 +179,7 @@ module kokkola_klt_tb;
     .clk        (core_clk),
     .strobe     (core_strobe),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .tvalid     (fill_tvalid),
     .tready     (fill_tready),
     .tdata      (fill_tdata),
@@ -189,6 +191,7 @@ module kokkola_klt_tb;
     .clk        (core_clk),
     .strobe     (core_strobe),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .tvalid     (res_tvalid),
     .tready     (res_tready),
     .tdata      (res_tdata),
@@ -200,6 +203,7 @@ module kokkola_klt_tb;
     .clk         (core_clk),
     .strobe      (core_strobe),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .req_tready  (req_tready),
     .fill_tready (fill_tready),
     .res_tvalid  (res_tvalid),
@@ -211,6 +215,7 @@ module kokkola_klt_tb;
     .clk         (fab_clk),
     .strobe      (fab_strobe),
     .rst_n       (fab_rst_n),
+    .test_mode   (test_mode),
     .dense       (pixel_dense),
     .pxw_s_valid (pxw_s_valid),
     .pxw_s_data  (pxw_s_data),
@@ -571,11 +576,28 @@ module kokkola_klt_tb;
     req_ready_seen = (req_tready === 1'b1);
   end
 
+  // Stalls of window beats 4 to 72 of a packet. Beat 3 can wait behind a
+  // held header, because the port's buffer holds three beats.
+  int fill_beat_offset  = 0;
+  int fill_stall        = 0;
+  int fill_stall_worst  = 0;
+  int fill_stall_offset = 0;
+
   always @(negedge core_clk) begin
+    if (core_rst_n !== 1'b1)
+      fill_stall = 0;
     if (fill_tvalid && fill_ready_seen) begin
       fill_transfer_cycle[fill_pos] = core_cycle;
+      fill_beat_offset = play_fill[fill_pos][64] ? 0 : fill_beat_offset + 1;
+      fill_stall = 0;
       fill_pos++;
       fill_tvalid = 1'b0;
+    end else if (fill_tvalid && fill_beat_offset >= 4 && fill_beat_offset <= 72) begin
+      fill_stall++;
+      if (fill_stall > fill_stall_worst) begin
+        fill_stall_worst  = fill_stall;
+        fill_stall_offset = fill_beat_offset;
+      end
     end
     if (!fill_tvalid) begin
       if (fill_gate_open(fill_pos) && (core_dense || random_below(100) >= fill_gap_percent)) begin
@@ -709,6 +731,8 @@ module kokkola_klt_tb;
     errors = total_errors();
     $display("INFO %s: %0d records received, %0d discarded by reset, %0d core resets, %0d pixel beats carried, %0d lost in resets",
              test_name, records_received, records_discarded, core_releases, pixel_carried, pixel_lost);
+    $display("INFO %s: longest stall of a window beat %0d cycles, at beat %0d of its fill",
+             test_name, fill_stall_worst, fill_stall_offset);
     $display("INFO %s: errors bench %0d request %0d fill %0d result %0d reset %0d pixel %0d",
              test_name, bench_errors, req_violations, fill_violations, res_violations,
              reset_violations, pixel_violations);
@@ -847,33 +871,35 @@ module kokkola_klt_tb;
   endtask
 
   // Checks that the first beats offered after a core reset transfer at
-  // edge R0 + 4, the first edge that allows it.
+  // edge R0 + 4 (R0 + 1 in test mode), the first edge that allows it.
   task automatic check_first_transfers(input string phase);
+    int latency;
+    latency = test_mode ? 1 : 4;
     wait_cycles(12);
     if (first_request_after_reset < play_req_count &&
         request_transfer_cycle[first_request_after_reset] < 0)
       fail($sformatf("%s: first request beat after the reset did not transfer", phase));
     else if (first_request_after_reset < play_req_count &&
-        request_transfer_cycle[first_request_after_reset] != core_release_edge + 4)
-      fail($sformatf("%s: first request beat after the reset transferred at edge R0 + %0d, expected R0 + 4",
-                     phase, request_transfer_cycle[first_request_after_reset] - core_release_edge));
+        request_transfer_cycle[first_request_after_reset] != core_release_edge + latency)
+      fail($sformatf("%s: first request beat after the reset transferred at edge R0 + %0d, expected R0 + %0d",
+                     phase, request_transfer_cycle[first_request_after_reset] - core_release_edge, latency));
     if (first_fill_after_reset < play_fill_count &&
         fill_transfer_cycle[first_fill_after_reset] < 0)
       fail($sformatf("%s: first fill beat after the reset did not transfer", phase));
     else if (first_fill_after_reset < play_fill_count &&
-        fill_transfer_cycle[first_fill_after_reset] != core_release_edge + 4)
-      fail($sformatf("%s: first fill beat after the reset transferred at edge R0 + %0d, expected R0 + 4",
-                     phase, fill_transfer_cycle[first_fill_after_reset] - core_release_edge));
+        fill_transfer_cycle[first_fill_after_reset] != core_release_edge + latency)
+      fail($sformatf("%s: first fill beat after the reset transferred at edge R0 + %0d, expected R0 + %0d",
+                     phase, fill_transfer_cycle[first_fill_after_reset] - core_release_edge, latency));
   endtask
 
-  // Core reset with a beat offered in every cycle around it, then the short
-  // case from its null packets.
-  task automatic core_reset_in_traffic(input string phase, input int cycles);
+  // Core reset with a beat offered in every cycle around it, then a case
+  // from its null packets.
+  task automatic core_reset_in_traffic(input string phase, input int cycles, input string next_case = "short");
     core_dense = 1'b1;
     wait_cycles(6);
     core_reset(cycles);
     cut_after_core_reset();
-    load_case("short");
+    load_case(next_case);
     append_case();
     check_first_transfers(phase);
     core_dense = 1'b0;
@@ -974,6 +1000,11 @@ module kokkola_klt_tb;
     run_case(name, 100000);
   endtask
 
+  task automatic test_errors();
+    run_case("errors", 100000);
+    run_case("missing", 200000);
+  endtask
+
   // Sequential case twice, with a core reset between, so the second run
   // reads window word 0 of slot 0 first after a reset.
   task automatic test_reuse();
@@ -1013,6 +1044,10 @@ module kokkola_klt_tb;
     wait_done("order", 300000);
   endtask
 
+  // A window beat carries at most two window words, and a fill write waits
+  // at most 64 cycles before it stalls sample issue for a cycle.
+  localparam int FILL_STALL_LIMIT = 160;
+
   // Sustained copies of the eight-iteration features, first those within
   // the spacing bound, then those beyond it. Within the bound, fills must
   // cost no throughput. Beyond it, the write-wait stall may cost some, and
@@ -1039,9 +1074,15 @@ module kokkola_klt_tb;
     result_ready_percent = 100;
     measure_count        = 0;
     measure_on           = 1'b1;
+    fill_stall_worst     = 0;
     append_replay((64 + count - 1) / count, chosen);
     wait_done({"spacing ", label}, 300000);
     measure_on           = 1'b0;
+    $display("INFO spacing %s: longest stall of a window beat %0d cycles, at beat %0d of its fill",
+             label, fill_stall_worst, fill_stall_offset);
+    if (fill_stall_worst > FILL_STALL_LIMIT)
+      fail($sformatf("spacing %s: window beat %0d of a fill waited %0d cycles, more than %0d",
+                     label, fill_stall_offset, fill_stall_worst, FILL_STALL_LIMIT));
     if (measure_throughput({"spacing ", label}, 16)) begin
       $display("INFO spacing %s: %0d features, %0.2f cycles per iteration, %0.2f per eight-iteration feature",
                label, count, measured_cycles_per_iteration, measured_cycles_per_feature);
@@ -1051,17 +1092,58 @@ module kokkola_klt_tb;
     end
   endtask
 
+  // Copies beyond the bound behind held results. Iteration stops once the
+  // record queue is full, so the fills of every slot complete and the slots
+  // hold features ready to run. After the release those keep sample issue
+  // busy in every cycle while the fills of later copies arrive.
+  task automatic spacing_held();
+    bit     chosen [CASE_RECORDS];
+    int     count;
+    longint spacing;
+    count = 0;
+    for (int feature = 0; feature < CASE_RECORDS; feature++)
+      chosen[feature] = 1'b0;
+    for (int feature = 0; feature < case_feature_count; feature++)
+      if (replayable(feature) && record_iterations(expect_result[case_feature_entry[feature]]) == 4'd8) begin
+        spacing = row_spacing(case_req[case_feature_beat[feature]][127:0]);
+        if (spacing > 64) begin
+          chosen[feature] = 1'b1;
+          count++;
+        end
+      end
+    if (count == 0) begin
+      fail("spacing: no eight-iteration feature beyond the bound");
+      return;
+    end
+    result_hold_low  = 1'b1;
+    fill_stall_worst = 0;
+    append_replay((32 + count - 1) / count, chosen);
+    wait_cycles(8000);
+    $display("INFO spacing held results: %0d records received, request beat %0d of %0d, fill beat %0d of %0d at the release",
+             records_received, req_pos, play_req_count, fill_pos, play_fill_count);
+    result_hold_low = 1'b0;
+    wait_done("spacing held results", 300000);
+    $display("INFO spacing held results: longest stall of a window beat %0d cycles, at beat %0d of its fill",
+             fill_stall_worst, fill_stall_offset);
+    if (fill_stall_worst > FILL_STALL_LIMIT)
+      fail($sformatf("spacing held results: window beat %0d of a fill waited %0d cycles, more than %0d",
+                     fill_stall_offset, fill_stall_worst, FILL_STALL_LIMIT));
+  endtask
+
   task automatic test_spacing();
     run_case("spacing", 300000);
     read_configuration(case_req, case_req_beats);
     spacing_copies("within the bound", 1'b0, 1'b1);
     spacing_copies("beyond the bound", 1'b1, 1'b0);
+    spacing_held();
   endtask
 
   // Core reset in the middle of a grid load and in the middle of a fill.
   task automatic test_reset_core();
     int opener;
     int header;
+    int waiting;
+    bit seen_feature;
 
     run_case("short", 200000);
 
@@ -1093,6 +1175,35 @@ module kokkola_klt_tb;
     wait_until_fill(header + case_feature_fill[2] + 20 + random_below(50), 100000);
     core_reset_in_traffic("reset in fill", 4 + random_below(8));
     wait_done("short after fill reset", 200000);
+
+    // Request buffer full behind a configuration packet that waits for the
+    // features in flight. The reset must discard the two feature requests
+    // held behind it, and case defaults then runs on cleared registers.
+    load_case("order");
+    waiting = -1;
+    seen_feature = 1'b0;
+    for (int index = 0; index < case_req_beats && waiting < 0; index++)
+      if (index == 0 || case_req[index - 1][128]) begin
+        if (case_req[index][127:124] == PACKET_FEATURE)
+          seen_feature = 1'b1;
+        else if (seen_feature && case_req[index][127:124] inside {PACKET_CAMERA, PACKET_GLOBAL, PACKET_GRID})
+          waiting = play_req_count + index;
+      end
+    append_case();
+    if (waiting < 0 || play_req[waiting + 1][127:124] != PACKET_FEATURE || !play_req[waiting + 1][128] ||
+        play_req[waiting + 2][127:124] != PACKET_FEATURE || !play_req[waiting + 2][128]) begin
+      fail("reset_core: case order has no configuration packet with two feature requests behind features");
+      finish_run();
+    end
+    wait_until_request(waiting + 3, 100000);
+    wait_cycles(32);
+    $display("INFO reset_core: configuration packet at beat %0d waits, request stream stopped at beat %0d",
+             waiting, req_pos);
+    if (req_pos != waiting + 3)
+      fail($sformatf("reset_core: %0d beats behind a waiting configuration packet transferred, the buffer holds two",
+                     req_pos - waiting - 1));
+    core_reset_in_traffic("reset behind configuration", 4, "defaults");
+    wait_done("defaults after reset", 200000);
   endtask
 
   // Fabric resets while the tracker runs, then both resets together.
@@ -1136,6 +1247,67 @@ module kokkola_klt_tb;
     repeat (8) @(negedge fab_clk);
     pixel_dense = 1'b0;
     wait_done("short after both resets", 200000);
+
+    // Test mode with scan_en at 0, raised while both resets are held
+    set_test_mode(1'b1);
+    load_case("short");
+    append_case();
+    check_first_transfers("test mode");
+    core_dense = 1'b0;
+    repeat (8) @(negedge fab_clk);
+    pixel_dense = 1'b0;
+    repeat (2) begin
+      repeat (200 + random_below(400)) @(negedge fab_clk);
+      pixel_dense = 1'b1;
+      repeat (6) @(negedge fab_clk);
+      length = 4 + random_below(10);
+      fabric_reset(length);
+      $display("INFO %0t fabric reset of %0d cycles in test mode", $realtime, length);
+      repeat (8) @(negedge fab_clk);
+      pixel_dense = 1'b0;
+    end
+    wait_done("short in test mode", 200000);
+
+    load_case("short");
+    header = play_fill_count;
+    append_case();
+    wait_until_fill(header + case_feature_fill[1] + 10 + random_below(60), 100000);
+    core_reset_in_traffic("core reset in test mode", 4 + random_below(8));
+    wait_done("short after a core reset in test mode", 200000);
+  endtask
+
+  // Both resets are held while test_mode changes, so that every checker
+  // sees the pins low for longer than either latency on both sides of it.
+  task automatic set_test_mode(input bit value);
+    core_dense  = 1'b1;
+    pixel_dense = 1'b1;
+    wait_cycles(6);
+    fork
+      begin
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+      end
+      begin
+        @(negedge fab_clk);
+        fab_rst_n = 1'b0;
+      end
+    join
+    repeat (8) @(negedge core_clk);
+    test_mode = value;
+    repeat (8) @(negedge core_clk);
+    fork
+      begin
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        core_release_edge = core_cycle + 1;
+      end
+      begin
+        @(negedge fab_clk);
+        fab_rst_n = 1'b1;
+      end
+    join
+    cut_after_core_reset();
+    $display("INFO %0t test_mode %0d, core released at edge %0d", $realtime, value, core_release_edge);
   endtask
 
   // Long result backpressure with more requests than slots, each feature
@@ -1203,7 +1375,7 @@ module kokkola_klt_tb;
       "weights"      : test_directed("weights");
       "bounds"       : test_directed("bounds");
       "hessian"      : test_directed("hessian");
-      "errors"       : test_directed("errors");
+      "errors"       : test_errors();
       "spacing"      : test_spacing();
       "reuse"        : test_reuse();
       "order"        : test_order();
