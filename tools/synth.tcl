@@ -42,8 +42,11 @@ read_sdc -read_dir /opt/signoff $flow_sdc
 
 # ---- Build ------------------------------------------------------------------
 
-synthesize
+# The stages and hints guide the equivalence proof of every later netlist
+set synth_dir [file dirname $netlist]
+synthesize -stages [file join $synth_dir stages]
 write_netlist $netlist
+write_hints [file join $synth_dir hints]
 
 report_results                 > [file join $reports results.rpt]
 report_cell_usage              > [file join $reports cell_usage.rpt]

@@ -11,8 +11,25 @@ TOOL_THREADS      := 8
 SYNTHESIS         := gatesyn tools/synth.tcl
 SYNTHESIS_SUMMARY := grep -h "FLOW-040"
 
-# Floorplan, scan swap, preplacement and placement: FLOW_BUILD, FLOW_NETLIST
-LAYOUT            := laypnr -threads $(TOOL_THREADS) -exit
+# Layout stages: FLOW_BUILD, FLOW_NETLIST. The hooks file holds options
+# of laypnr's own, which the flow scripts pick up through FLOW_HOOKS.
+LAYOUT_HOOKS      := tools/layout_hooks.tcl
+LAYOUT            := FLOW_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(TOOL_THREADS) -exit
+
+# GDS merge of a DEF in KLayout: STREAM_DEF and STREAM_GDS
+STREAM            := tclsh flow/stream.tcl
 
 # Pictures of a saved DEF: PICTURE_DEF and PICTURE_PNG
 PICTURE           := QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_splash -exit
+
+# Equivalence of a layout netlist with the RTL: database, work folder
+EQUIVALENCE       := tools/equivalence.sh
+
+# ---- Checks -----------------------------------------------------------------
+
+# Four-state simulation of a check's testbench, compiled and run at once. The
+# check adds its sources, cell models (-v) and --top. The RTL's assertions are
+# left out because they fire on the unknown state before reset.
+CHECK_SIMULATE    := poppy sim --no-assert
+# Netlists run from X with the kit's cell models and without their timing
+CHECK_GATE_FLAGS  := -nospecify
