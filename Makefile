@@ -12,9 +12,15 @@ NETLIST   := $(BUILD_DIR)/synth/kokkola_klt.v
 SDC_FILES := $(wildcard constraints/*.sdc)
 SETTINGS  := flow/settings.tcl
 
+# The sign-off configuration reads the final DEF and GDS under these names
+FINAL_DIR := $(BUILD_DIR)/final
+FINAL_DEF := $(FINAL_DIR)/kokkola_klt.def
+FINAL_GDS := $(FINAL_DIR)/kokkola_klt.gds
+
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan preplace place picture check clean FORCE
-all: place
+.PHONY: all synth floorplan scan preplace place stitch resize cts grt route eco gds views \
+        picture final_picture clock_report check clean FORCE
+all: gds
 
 # ---- Content stamps ---------------------------------------------------------
 
@@ -46,7 +52,7 @@ synth: $(NETLIST)
 # stage name, script, database it reads, other inputs
 define layout_stage
 $(BUILD_DIR)/$(1).stamp: $(3) FORCE
-	$$(call stamp,$(3) $(2) $(4) flow/open.tcl flow/constraints.tcl $(SETTINGS) $(SDC_FILES))
+	$$(call stamp,$(3) $(2) $(4) flow/open.tcl flow/constraints.tcl flow/reports.tcl $(SETTINGS) $(LAYOUT_HOOKS) $(SDC_FILES))
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
 	FLOW_BUILD=$(BUILD_DIR) FLOW_NETLIST=$(NETLIST) \
@@ -57,12 +63,79 @@ $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST),flow/macros
 $(eval $(call layout_stage,2_scan,flow/scan.tcl,$(BUILD_DIR)/1_floorplan.odb,))
 $(eval $(call layout_stage,3_preplace,flow/preplace.tcl,$(BUILD_DIR)/2_scan.odb,))
 $(eval $(call layout_stage,4_place,flow/place.tcl,$(BUILD_DIR)/3_preplace.odb,))
+$(eval $(call layout_stage,5_stitch,flow/stitch.tcl,$(BUILD_DIR)/4_place.odb,))
+$(eval $(call layout_stage,6_resize,flow/resize.tcl,$(BUILD_DIR)/5_stitch.odb,))
+$(eval $(call layout_stage,7_cts,flow/cts.tcl,$(BUILD_DIR)/6_resize.odb,))
+$(eval $(call layout_stage,8_grt,flow/grt.tcl,$(BUILD_DIR)/7_cts.odb,))
+$(eval $(call layout_stage,9_route,flow/route.tcl,$(BUILD_DIR)/8_grt.odb,))
+$(eval $(call layout_stage,10_eco,flow/eco.tcl,$(BUILD_DIR)/9_route.odb,))
 
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 scan: $(BUILD_DIR)/2_scan.odb
 preplace: $(BUILD_DIR)/3_preplace.odb
 place: $(BUILD_DIR)/4_place.odb
 	@grep "placed timing" $(BUILD_DIR)/4_place.log
+stitch: $(BUILD_DIR)/5_stitch.odb
+resize: $(BUILD_DIR)/6_resize.odb
+	@grep "6_resize" $(BUILD_DIR)/6_resize.log
+cts: $(BUILD_DIR)/7_cts.odb
+	@grep "7_cts" $(BUILD_DIR)/7_cts.log
+grt: $(BUILD_DIR)/8_grt.odb
+	@grep "8_grt" $(BUILD_DIR)/8_grt.log
+route: $(BUILD_DIR)/9_route.odb
+	@grep "9_route" $(BUILD_DIR)/9_route.log
+eco: $(FINAL_DEF)
+	@grep "10_eco" $(BUILD_DIR)/10_eco.log
+
+# ---- Final database and GDS -------------------------------------------------
+
+$(FINAL_DEF): $(BUILD_DIR)/10_eco.odb
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/10_eco.odb $(FINAL_DIR)/kokkola_klt.odb
+	cp $(BUILD_DIR)/10_eco.def $@
+
+$(FINAL_DIR)/gds.stamp: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) flow/stream.tcl flow/gds.py $(SETTINGS))
+
+$(FINAL_GDS): $(FINAL_DIR)/gds.stamp
+	STREAM_DEF=$(FINAL_DEF) STREAM_GDS=$@ \
+	    $(STREAM) > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+
+gds: $(FINAL_GDS)
+	@grep "^gds:" $(FINAL_DIR)/gds.log
+
+# ---- Hand-off views ---------------------------------------------------------
+
+VIEWS_DIR := $(BUILD_DIR)/views
+CORNERS   := slow typical fast
+VIEWS     := $(VIEWS_DIR)/kokkola_klt.gds $(VIEWS_DIR)/kokkola_klt.lef $(VIEWS_DIR)/kokkola_klt.v \
+             $(VIEWS_DIR)/kokkola_klt.sdc \
+             $(foreach corner,$(CORNERS),$(VIEWS_DIR)/kokkola_klt_$(corner).lib \
+                                         $(VIEWS_DIR)/kokkola_klt_$(corner).spef)
+
+$(VIEWS_DIR)/views.stamp: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) $(BUILD_DIR)/10_eco.spef flow/views.tcl flow/open.tcl flow/constraints.tcl \
+	    flow/reports.tcl $(SETTINGS) $(LAYOUT_HOOKS) $(SDC_FILES))
+
+$(VIEWS_DIR)/kokkola_klt.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/kokkola_klt.lef: $(VIEWS_DIR)/views.stamp
+	FLOW_BUILD=$(BUILD_DIR) VIEW_KIND=abstract $(LAYOUT) flow/views.tcl \
+	    > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/kokkola_klt.v $(VIEWS_DIR)/kokkola_klt.sdc &: $(VIEWS_DIR)/views.stamp
+	FLOW_BUILD=$(BUILD_DIR) VIEW_KIND=netlist $(LAYOUT) flow/views.tcl \
+	    > $(VIEWS_DIR)/netlist.log 2>&1 || { tail -20 $(VIEWS_DIR)/netlist.log; exit 1; }
+
+# Each corner's timing model is written in a session of its own, or the
+# fast model takes the slow corner's clock-to-output times.
+$(VIEWS_DIR)/kokkola_klt_%.lib $(VIEWS_DIR)/kokkola_klt_%.spef &: $(VIEWS_DIR)/views.stamp
+	FLOW_BUILD=$(BUILD_DIR) VIEW_KIND=timing VIEW_CORNER=$* $(LAYOUT) flow/views.tcl \
+	    > $(VIEWS_DIR)/timing_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
+
+views: $(VIEWS)
 
 # ---- Checks and pictures ----------------------------------------------------
 
@@ -73,5 +146,19 @@ picture: $(BUILD_DIR)/4_place.odb
 	PICTURE_DEF=$(BUILD_DIR)/4_place.def PICTURE_PNG=$(BUILD_DIR)/place.png \
 	    $(PICTURE) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
+final_picture: $(FINAL_DEF)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FINAL_DIR)/kokkola_klt.png PICTURE_RESOLUTION=0.2 \
+	    $(PICTURE) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+# Clock latency and skew by register group, of the final layout unless
+# CLOCK_DESIGN names another database
+CLOCK_DESIGN ?= $(FINAL_DIR)/kokkola_klt.odb
+clock_report: $(FINAL_DEF)
+	FLOW_BUILD=$(BUILD_DIR) CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_REPORT=$(BUILD_DIR)/reports/clocks.rpt \
+	    $(LAYOUT) scripts/clock_report.tcl > $(BUILD_DIR)/clock_report.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/clock_report.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/clocks.rpt
+
 clean:
 	rm -rf $(BUILD_DIR)
+include verify.mk

@@ -11,6 +11,11 @@ if {[llength $sdc_misses]} {
     error "[llength $sdc_misses] SDC names match nothing: [join $sdc_misses {; }]"
 }
 
+# Behind a built tree the clocks are propagated
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 source $rc_script
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance

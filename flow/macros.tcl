@@ -33,7 +33,7 @@ proc find_macro {pattern} {
 
 set band_height 0
 foreach column $macro_columns {
-    set height 0
+    set height [expr {([llength [lindex $column 0]] - 1) * $macro_stack_gap}]
     foreach pattern [lindex $column 0] {
         set height [expr {$height + double([[[find_macro $pattern] getMaster] getHeight]) / $dbu}]
     }
@@ -55,7 +55,7 @@ foreach column $macro_columns {
         set master [$inst getMaster]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
-        set y [expr {$y + double([$master getHeight]) / $dbu}]
+        set y [expr {$y + double([$master getHeight]) / $dbu + $macro_stack_gap}]
         set width [expr {max($width, double([$master getWidth]) / $dbu)}]
     }
     if {$index < [llength $macro_gaps]} {

@@ -3,8 +3,9 @@
 # Layout picture of a saved stage
 # =============================================================================
 # Run in openroad with QT_QPA_PLATFORM=offscreen; PICTURE_DEF names the DEF
-# and PICTURE_PNG the image. PICTURE_GRID shows the supply nets, and
-# PICTURE_AREA ("x1 y1 x2 y2" in um) zooms in.
+# and PICTURE_PNG the image. PICTURE_GRID shows the supply nets,
+# PICTURE_AREA ("x1 y1 x2 y2" in um) zooms in and PICTURE_RESOLUTION sets
+# the um per pixel.
 
 source flow/settings.tcl
 
@@ -19,6 +20,9 @@ if {![info exists ::env(PICTURE_GRID)]} {
     lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
 set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
 if {[info exists ::env(PICTURE_AREA)]} {
     lappend options -area $::env(PICTURE_AREA)
     set resolution 0.02

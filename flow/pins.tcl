@@ -56,6 +56,57 @@ for {set slot 0} {$slot < $slots} {incr slot} {
     place_pin -pin_name $north -layer $pin_layer_pixel -location [list $x $die_height] -force_to_die_boundary
 }
 
+# ---- Scan ports -------------------------------------------------------------
+
+# Each chain has its own stretch of the die, and its two ports sit at that
+# stretch, so no chain needs a long wire to reach them. A core chain loops
+# through a horizontal band and enters and leaves it at the east edge. A
+# fabric chain runs north from the south strip through a quarter of the die
+# width, with its ports at the west end of that quarter.
+proc snap_to_track {layer_name value axis} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid  [[ord::get_db_block] findTrackGrid $layer]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    if {$axis eq "x"} {
+        lassign [$grid getGridPatternX 0] origin count step
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+    }
+    set origin [expr {double($origin) / $dbu}]
+    set step   [expr {double($step) / $dbu}]
+    return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+set core_box    [$block getCoreArea]
+set core_left   [expr {double([$core_box xMin]) / $dbu}]
+set core_bottom [expr {double([$core_box yMin]) / $dbu}]
+set core_span_x [expr {double([$core_box dx]) / $dbu}]
+set core_span_y [expr {double([$core_box dy]) / $dbu}]
+
+foreach group $scan_groups {
+    lassign $group clock count in_port out_port layout
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set in_name  "${in_port}\[$chain\]"
+        set out_name "${out_port}\[$chain\]"
+        if {$layout eq "east_loop"} {
+            set y [expr {$core_bottom + ($chain + 0.5) * $core_span_y / $count}]
+            set y_in  [snap_to_track $pin_layer_sides [expr {$y - $scan_port_gap / 2}] y]
+            set y_out [snap_to_track $pin_layer_sides [expr {$y + $scan_port_gap / 2}] y]
+            place_pin -pin_name $in_name  -layer $pin_layer_sides -location [list $die_width $y_in] \
+                -force_to_die_boundary
+            place_pin -pin_name $out_name -layer $pin_layer_sides -location [list $die_width $y_out] \
+                -force_to_die_boundary
+        } else {
+            set x [expr {$core_left + ($chain + 1.0 / 16) * $core_span_x / $count}]
+            set x [snap_to_track $pin_layer_ends $x x]
+            place_pin -pin_name $in_name  -layer $pin_layer_ends -location [list $x 0] \
+                -force_to_die_boundary
+            place_pin -pin_name $out_name -layer $pin_layer_ends -location [list $x $die_height] \
+                -force_to_die_boundary
+        }
+    }
+}
+
 # ---- Other ports by edge ----------------------------------------------------
 
 set_io_pin_constraint -pin_names [port_names $west_pins]  -region left:*

@@ -20,6 +20,7 @@ set lib_dir             [file join $platform_dir lib NLDM]
 set lef_dir             [file join $platform_dir lef]
 set tech_lef            [file join $lef_dir asap7_tech_1x_201209.lef]
 set rc_script           [file join $platform_dir setRC.tcl]
+set rcx_rules           [file join $platform_dir rcx_patterns.rules]
 
 # Liberty views by threshold, slow corner first; the SRAM views come last
 proc corner_libs {vt corner} {
@@ -40,6 +41,14 @@ set cell_lefs [list \
     [file join $lef_dir asap7sc7p5t_28_L_1x_220121a.lef] \
     [file join $lef_dir asap7sc7p5t_28_SL_1x_220121a.lef] \
     [file join $lef_dir asap7sc7p5t_28_R_1x_220121a.lef]]
+set cell_gds [list \
+    [file join $platform_dir gds asap7sc7p5t_28_L_220121a.gds] \
+    [file join $platform_dir gds asap7sc7p5t_28_SL_220121a.gds] \
+    [file join $platform_dir gds asap7sc7p5t_28_R_220121a.gds]]
+set klayout_tech        [file join $platform_dir KLayout asap7.lyt]
+
+# The kit has no layout of the SRAM models, which stay empty in the GDS
+set gds_allow_empty     {fakeram_.*}
 
 # LVT and SLVT build the logic. RVT is read for the clock gates that the RTL
 # instantiates and for the port driver, and is otherwise barred.
@@ -48,6 +57,9 @@ set synthesis_libs      [concat [corner_libs LVT SS] [corner_libs SLVT SS] \
 set slow_libs           $synthesis_libs
 set fast_libs           [concat [corner_libs LVT FF] [corner_libs SLVT FF] \
                                 [corner_libs RVT FF] $sram_libs]
+set typical_libs        [concat [corner_libs LVT TT] [corner_libs SLVT TT] \
+                                [corner_libs RVT TT] $sram_libs]
+set corner_libs_by_name [dict create slow $slow_libs fast $fast_libs typical $typical_libs]
 
 # DFFHQx4 has no scan twin, and the scan flops are swapped in after the
 # floorplan, so neither is used by synthesis.
@@ -87,6 +99,7 @@ set south_strip         8.0
 set macro_band_west     14.0
 set macro_channel       10.0
 set macro_back_gap      2.0
+set macro_stack_gap     0.48
 set macro_halo          1.0
 set macro_grid_x        0.054
 set macro_grid_y        0.048
@@ -102,7 +115,9 @@ set macro_columns {
     {{*u_window_gather*u_wb2* *u_window_gather*u_wb3*} west}
     {{*u_template_unit*u_tm*}                         east}
 }
-# Gap to the next column: channels face pins, backs face backs
+# Gap to the next column: channels face pins, backs face backs. Stacked
+# macros stand apart by macro_stack_gap, because the lowest pin of the upper
+# one lies too near the lower one's M4 blockage for wide-metal spacing.
 set macro_gaps          [list $macro_channel $macro_back_gap $macro_channel \
                               $macro_back_gap $macro_channel $macro_back_gap]
 
@@ -170,6 +185,17 @@ set macro_m5_offset     0.6
 set scan_enable_port    scan_en
 set scan_swap_from      DFFHQN
 set scan_swap_to        SDFH
+set reset_ports         {core_rst_n fab_rst_n}
+set test_control_ports  {scan_en test_mode}
+
+# Chains by clock: count, input and output port buses, and the way each
+# chain runs between its ports
+set scan_groups {
+    {core_clk 16 scan_in     scan_out     east_loop}
+    {fab_clk   4 fab_scan_in fab_scan_out south_north}
+}
+set scan_port_gap       1.0
+set scan_column_width   3.0
 
 # ---- Preplacement -----------------------------------------------------------
 
@@ -186,6 +212,48 @@ set sample_top_gap      2.0
 set place_density       0.62
 set place_seed          1
 set max_utilization     80
+set place_setup_margin  10
+set port_buffer         BUFx2_ASAP7_75t_L
+
+# ---- Clock trees ------------------------------------------------------------
+
+# SRAM clock leaves: their buffer, the reach (um) within which a register
+# leaf is looked for, and how far (ps) they run ahead of the registers' mean
+set sram_clock_pin       clk
+set sram_clock_buffer    BUFx8_ASAP7_75t_SL
+set sram_clock_reach     40.0
+set sram_clock_advance   0
+
+# Options that only the layout tool takes come from its hooks file
+set cts_root_buffer      BUFx24_ASAP7_75t_SL
+set cts_buffers          {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_cluster_size     20
+set cts_cluster_diameter 40
+set cts_tool_options     {}
+
+set cts_setup_margin     10
+set cts_hold_margin      5
+set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+                          HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent  40
+
+# ---- Routing ----------------------------------------------------------------
+
+set grt_setup_margin     5
+set grt_hold_margin      8
+set eco_setup_margin     3
+set eco_hold_margin      5
+set route_slack_floor    -20
+set antenna_margin       10
+set signoff_corner_names {slow SS fast FF typical TT}
+
+# Each gap is filled with cells of its neighbours' threshold voltage
+set fill_cells {}
+foreach vt {L SL R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
 
 # ---- Checks -----------------------------------------------------------------
 

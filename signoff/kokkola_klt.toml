@@ -51,8 +51,3 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*", "fab_scan_in*", "fab_scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
-
-# ---- Power ------------------------------------------------------------------
-
-[power]
-workload = "test=workload"
