@@ -1,0 +1,77 @@
+# =============================================================================
+# verify.mk
+# Model, bench, equivalence and CI targets
+# =============================================================================
+
+SIGNOFF_CONFIG := signoff/kokkola_klt.toml
+SIGNOFF_JOBS   ?= 4
+CASE_NAMES     := workload converge weights bounds hessian errors spacing reuse order short missing defaults
+
+.PHONY: model-check cases-check bench bench-full early equivalence floorplan-check ci
+
+# ---- Reference model --------------------------------------------------------
+
+model-check:
+	$(MAKE) -C model check
+
+# The committed cases must be exactly what the generator writes today.
+cases-check:
+	$(MAKE) -C model ../build/model/gen_cases
+	rm -rf build/cases_regen
+	mkdir -p build/cases_regen
+	build/model/gen_cases build/cases_regen
+	for name in $(CASE_NAMES); do diff -r tests/cases/$$name build/cases_regen/$$name || exit 1; done
+
+# ---- Sign-off groups ----------------------------------------------------------
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+early: $(BUILD_DIR)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/4_place.def --out build/signoff/early
+
+floorplan-check: check
+
+# ---- CI -----------------------------------------------------------------------
+
+CI_STEPS := model-check cases-check place floorplan-check equivalence early bench
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
+
+# ---- Equivalence --------------------------------------------------------------
+
+equivalence: $(BUILD_DIR)/4_place.odb
+	$(EQUIVALENCE) $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/equivalence
+
+# ---- Project checks on the routed layout --------------------------------------
+
+OWN_CHECKS := scan-flush reset-xprop utilization slvt-share slot-displacement
+
+scan-flush: $(FINAL_DEF)
+	BUILD_DIR=$(BUILD_DIR) scripts/check_scan_flush.py
+
+reset-xprop: $(NETLIST)
+	BUILD_DIR=$(BUILD_DIR) scripts/check_reset_xprop.sh
+
+utilization: $(FINAL_DEF)
+	BUILD_DIR=$(BUILD_DIR) openroad -no_splash -no_init -exit scripts/check_utilization.tcl
+
+slvt-share: $(FINAL_DEF)
+	BUILD_DIR=$(BUILD_DIR) openroad -no_splash -no_init -exit scripts/check_slvt_share.tcl
+
+slot-displacement: $(FINAL_DEF)
+	BUILD_DIR=$(BUILD_DIR) scripts/check_slot_displacement.py
+
+checks:
+	STEP_LOG_DIR=build/steps/checks scripts/run_steps.sh $(OWN_CHECKS)
+
+# ---- Whole sign-off -------------------------------------------------------------
+
+# The sign-off command judges the routed block; the project checks then cover
+# what it does not measure. Both always run, and either failing fails the target.
+signoff: $(FINAL_GDS) views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) ; status=$$? ; \
+	    $(MAKE) --no-print-directory checks || status=1 ; exit $$status
+
+.PHONY: checks signoff $(OWN_CHECKS)
