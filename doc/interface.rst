@@ -576,7 +576,9 @@ edge of normal operation is R0 (edges as in section 9). The core clock has 16 sc
 the fabric clock 4. A chain shifts one bit a cycle from scan_in[i] to
 scan_out[i] (fab_scan_in[i] to fab_scan_out[i]). Chains never mix clocks,
 and none ends on a synchronizer's first stage. test_mode must be 0 in
-functional operation.
+functional operation. There scan_out and fab_scan_out show the last register
+of each chain, which can be a data register without reset, so they have no
+defined value and can stay unknown after reset.
 
 12 Shared resources
 ===================
