@@ -33,3 +33,6 @@ EQUIVALENCE       := tools/equivalence.sh
 CHECK_SIMULATE    := poppy sim --no-assert
 # Netlists run from X with the kit's cell models and without their timing
 CHECK_GATE_FLAGS  := -nospecify
+
+# Four-state runs of the bench with the RTL's assertions on
+BENCH_SIMULATE    := poppy sim
