@@ -34,7 +34,7 @@ floorplan-check: check
 
 # ---- CI -----------------------------------------------------------------------
 
-CI_STEPS := model-check cases-check place floorplan-check equivalence early bench
+CI_STEPS := model-check cases-check bench-assertions place floorplan-check equivalence early bench
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -75,3 +75,10 @@ signoff: $(FINAL_GDS) views
 	    $(MAKE) --no-print-directory checks || status=1 ; exit $$status
 
 .PHONY: checks signoff $(OWN_CHECKS)
+
+# ---- Bench in four states -------------------------------------------------------
+
+bench-assertions:
+	BENCH_SIMULATE="$(BENCH_SIMULATE)" scripts/run_bench_sim.sh
+
+.PHONY: bench-assertions
