@@ -48,8 +48,8 @@ The findings are listed below.
      - The S1 and S5 logic drive the macro address pins directly. A channel
        or wire register counts against the four spare cycles, and the count
        is kept in the Kokkola-KLT Design Plan, section 4.1.
-     - first placement record (S1 and S5 into addr_in at SS), sample-path
-       latency assertion in every testbench run
+     - timing of runs R02 and R03 (S1 and S5 into addr_in at SS),
+       sample-path latency assertion in every bench run
    * - R3
      - The read-skip floor was overstated. With a patch row step of (+2, +2)
        fisheye pixels, bank 3 skips only one read per row, which gives 8 free
@@ -67,7 +67,7 @@ The findings are listed below.
      - medium
      - A third 32-bit accumulator Sa sums the absolute residuals, and the
        record carries Sa of the last iteration (sections 6.1 and 7.6).
-     - every testbench run (residual field against the model)
+     - every bench run (residual field against the model)
    * - R5
      - After a reset was asserted the handshake outputs stayed high for up to
        three edges, and one beat was accepted at the edge at which the logic
@@ -77,8 +77,9 @@ The findings are listed below.
        last register and the handshake registers from the OR of the
        synchronizer output and the last register, which drops them one cycle
        early and raises them after release (sections 9.1 and 9.2).
-     - reset runs (core, fabric, both), with a beat offered in every cycle
-       around assertion and release
+     - reset_core and reset_fabric runs (core, fabric, both together and
+       in test mode), with a beat offered in every cycle around assertion
+       and release
    * - R6
      - A core reset in the middle of a grid load or a fill packet lost the
        framing. Later node beats were decoded as requests, the camera kept a
@@ -88,7 +89,8 @@ The findings are listed below.
        the next tlast after a core reset or a framing error. A request for a
        camera whose configured flag is 0 retires with UNCONFIGURED. Fills are
        matched by tag (sections 4.2 to 4.4 and 5.2).
-     - core reset run (reset in a grid load and in a fill packet), errors run
+     - reset_core run (reset in a grid load and in a fill packet, then case
+       defaults on the cleared registers), errors run
    * - R7
      - A flat or single-edge template gives a Hessian determinant of 0, a
        division by zero with no model result. An oblique edge gives an
@@ -123,7 +125,7 @@ The findings are listed below.
      - The wording is fixed. The value stays at twice the 50,000 estimate,
        because synthesis settings alone move the count by half (Kokkola-KLT
        Design Plan, section 9).
-     - size check of the first full sign-off run
+     - size check of run R03
    * - R11
      - Setting FEATURES_IN_FLIGHT for the cell count moves only a few thousand
        cells. At 14 no window slot is left for a fill to run ahead, and a
@@ -133,8 +135,8 @@ The findings are listed below.
        trial synthesis. The time in flight is stated (section 8), throughput
        holds at 14, and the core is sized after the value is set
        (Kokkola-KLT Design Plan, sections 4.2 and 6.1).
-     - first full synthesis record (cell count at the chosen value), workload
-       run at that value
+     - run R01 (cell count at the chosen value), workload run at that
+       value
    * - R12
      - The power mesh could not reach the straps below it. M6 and M8 both run
        horizontally, and with M7 kept for signals the M9 feed reached neither
@@ -143,7 +145,7 @@ The findings are listed below.
      - Sparse M7 straps, 0.544 um pairs at a 21.6 um pitch, leave 92.9% of
        the M7 tracks to signals (Kokkola-KLT Design Plan, sections 7.1 and
        7.2).
-     - grid and IR checks of the first full sign-off run
+     - grid and IR checks of run R03
    * - S1
      - Tracks were lost at the camera seam where u wraps, because no
        configured value described a full turn. A feature that converged at
@@ -166,7 +168,7 @@ The findings are listed below.
      - A matched fill of the wrong length retires its request with
        FILL_ERROR. A fill whose tag matches a younger waiting request retires
        the older waiting requests with FILL_MISSING (sections 5.2 and 6.2).
-     - errors run
+     - errors run (cases errors and missing)
    * - S4
      - The rule of dropping beats through the next tlast discarded good
        packets after a reset and after a short packet.
@@ -174,7 +176,7 @@ The findings are listed below.
      - After a core reset the source sends a one-beat null packet first on
        each input stream, and after an early tlast the next beat starts a new
        packet (sections 4.4 and 5.2).
-     - errors run, reset runs
+     - errors run, reset_core and reset_fabric runs
    * - S5
      - The fill of a rejected request could be taken by a later request with
        the same track ID, which gave a wrong result with no error status.
@@ -184,5 +186,8 @@ The findings are listed below.
        5.1 and 5.2).
      - errors run
 
-The last column names the run that must cover each row. Results are kept in
-the run records.
+The last column names the runs that cover each row, and all of them pass in
+run R03. These are the twelve bench runs, the gate-level simulation of the
+synthesized and final netlists, and the placement and sign-off checks. The
+mutation check leaves six survivors, which are listed with their reasons in
+the testbench notes (tb/README.rst, section 9).

@@ -12,9 +12,10 @@ Kokkola-KLT Design Plan
 Kokkola-KLT refines image feature positions for the four fisheye cameras of
 a parking-assist SoC. It is one flat ASAP7 level, kokkola_klt, closed at
 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C) with hold also met at
-FF. The block holds nine SRAM macros and about 50,000 placed cells. Its
-behaviour at the ports is given in the Kokkola-KLT Interface Specification.
-This plan covers the implementation.
+FF. The block holds nine SRAM macros and 59,488 placed cells (run R03). The
+plan estimated 50,000, and the difference comes from hold repair, which
+added far more buffers than planned (section 6.3). The behaviour at the ports is given in the Kokkola-KLT
+Interface Specification. This plan covers the implementation.
 
 The datapath takes one patch sample per cycle. A sample runs from its sphere
 coordinate through the camera's distortion grid to a fisheye coordinate,
@@ -22,10 +23,26 @@ through the feature's window to an interpolated luma, and from there to a
 gradient-weighted residual that is accumulated over the 64 samples of an
 iteration. The translation update then moves the feature and tests
 convergence. Features interleave by iteration, and the number that iterate
-at once is the RTL parameter FEATURES_IN_FLIGHT, planned at 8 and legal from
-6 to 14. It is set once, after the first synthesis, to the value whose placed
-cell count comes nearest 50,000, and the core is then sized from a synthesis
-at that value.
+at once is the RTL parameter FEATURES_IN_FLIGHT, legal from 6 to 14. It was
+planned at 8 and set once, after the first full synthesis, to the value whose
+placed cell count came nearest 50,000. Run R01 synthesized and placed the
+block at 6, 8 and 14, and the value is 6. The core was then checked against
+the synthesis at 6 (section 6.1).
+
+The cell counts of run R01 are listed below. The placed counts are without
+taps, before any timing repair and with ideal clocks.
+
+==================== ================== ====================== ==================
+FEATURES_IN_FLIGHT   Synthesized cells  Placed cells           Placed setup WNS
+==================== ================== ====================== ==================
+6                    42,269             46,108                 -30.3 ps
+8                    42,288             46,016                 -25.0 ps
+14                   42,387             45,895                 -26.9 ps
+==================== ================== ====================== ==================
+
+The parameter only limits how many of the 14 slots iterate at once, so it
+moves the count by about 200 cells. The value 6 gives the placed count
+nearest 50,000 and also the shortest time in flight (section 4.2).
 
 The 512-bit pixel write bus of the ISP crosses the block from the south edge
 to the north edge on the fabric clock. It shares nothing with the tracker except
@@ -209,10 +226,13 @@ which is listed below for the legal range.
 ==================== ============ ==========
 FEATURES_IN_FLIGHT   Cycles       Time
 ==================== ============ ==========
-6                    3,072        2.9 us
+6 (set in run R01)   3,072        2.9 us
 8 (planned)          4,096        3.9 us
 14                   7,168        6.7 us
 ==================== ============ ==========
+
+At 6 the bench measures 64 cycles per iteration and 512 cycles per
+eight-iteration feature (run R03).
 
 A feature is eligible again once its previous iteration's update is written
 back, about 25 cycles after its last sample issues. Twelve of these are the
@@ -275,6 +295,24 @@ by its valid, each feature table entry, the configuration registers and the
 pixel bus stages. Sign-off checks the skew at the port registers, and the
 clock trees are balanced there.
 
+The clock tree builder is held to 20 ps of skew. Without that bound the first
+trees of run R02 spread the core registers over 63 ps to help setup paths,
+and hold repair grew sharply. The SRAM clock pins hang on the register tree,
+each through its own leaf buffer, and arrive about 13 ps after the register
+mean at SS. They are not clocked early, because the S5 address path has
+little setup slack to give (section 8.2). The clock latencies of run R03
+are listed below.
+
+========== ========== ========== ==========
+Clock      SS         TT         FF
+========== ========== ========== ==========
+core_clk   245 ps     191 ps     162 ps
+fab_clk    226 ps     175 ps     148 ps
+========== ========== ========== ==========
+
+The register skew is 20.7 ps and the register clock pin slew 22.7 ps at TT.
+The port registers sit within 6.9 ps of the mean arrival.
+
 5.2 Resets
 ----------
 
@@ -294,20 +332,23 @@ section 9.
 5.3 Test
 --------
 
-Every register is a scan flop. The scan structure is listed below.
+Every register is a scan flop. The scan structure of run R02 is listed
+below.
 
 ================ ========= ============ ====================================
 Domain           Chains    Ports        Length
 ================ ========= ============ ====================================
-core_clk         16        scan_in,     measured at the first full
-                           scan_out     synthesis
-fab_clk          4         fab_scan_in, about 257 (1,026 bus flops and
-                           fab_scan_out 3 reset flops)
+core_clk         16        scan_in,     702 to 703 flops
+                           scan_out
+fab_clk          4         fab_scan_in, 257 to 258 flops (1,026 bus flops
+                           fab_scan_out and 3 reset flops)
 ================ ========= ============ ====================================
 
 Chains never mix clocks, and no chain ends on a synchronizer's first stage.
-In shift, scan_en and test_mode are 1, the clock gates are forced open and
-both reset synchronizers are bypassed, so each domain's reset follows its pin.
+The two first stages lie inside their chains, at position 188 of chain 7 and
+position 4 of chain 18. In shift, scan_en and test_mode are 1, the clock
+gates are forced open and both reset synchronizers are bypassed, so each
+domain's reset follows its pin.
 
 6 Floorplan
 ===========
@@ -316,15 +357,15 @@ both reset synchronizers are bypassed, so each domain's reset follows its pin.
 ----------------
 
 The core is sized for 52% utilization by cells and macros, and the die is a
-rectangle 1.3 times as wide as it is tall. The cell area is the planning
-estimate until the first full synthesis at the chosen FEATURES_IN_FLIGHT
-replaces it in the first row below. The outline is fixed at RTL freeze.
+rectangle 1.3 times as wide as it is tall. The outline was derived from a
+planning estimate of the cell area and checked against the synthesis of run
+R01 at FEATURES_IN_FLIGHT = 6, which left it unchanged. The derivation is
+given below.
 
 ==================================== =============================================
 Item                                 Value
 ==================================== =============================================
-Cell area                            6,500 um2 (planning estimate, replaced by the
-                                     first full synthesis)
+Cell area                            6,500 um2 (planning estimate)
 Macro area                           5 x 16.72 x 84.0 + 4 x 16.72 x 42.0
                                      = 7,022.4 + 2,809.0 = 9,831.4 um2
 Core area at 52%                     (6,500 + 9,831.4) / 0.52 = 31,406 um2
@@ -339,17 +380,43 @@ Utilization                          16,331.4 / 31,644 = 51.6%
 Utilization with hold buffers        (16,331.4 + 359.4) / 31,644 = 52.7%
 ==================================== =============================================
 
-Rounding the height up to whole rows keeps the starting utilization at or
+Rounding the height up to whole rows keeps the planned utilization at or
 below 52%. The hold buffers of section 6.3 come after clock tree synthesis
-and are not part of the synthesis figure. They add 1.1 points.
+and are not part of the synthesis figure. They were planned to add 1.1
+points.
+
+The measured figures are listed below.
+
+==================================== ============== ==========================
+Item                                 Run            Value
+==================================== ============== ==========================
+Cell area, synthesized               R01            6,666.8 um2
+Cells and macros, synthesized        R01            16,498.2 um2
+Utilization, synthesized             R01            16,498.2 / 31,644 = 52.1%
+Utilization with taps (143 um2)      R01            53.2%
+Cell area, routed                    R03            9,163.4 um2
+Utilization, routed                  R03            60.5%
+==================================== ============== ==========================
+
+The synthesized cells take 166.8 um2 more than the estimate, which puts the
+synthesized utilization 0.1 point above 52%. Because rows of 0.27 um and
+sites of 0.054 um give an exact 1.3:1 die only for an even row count, the
+next outline up has 578 rows and reads 51.8%. The 576 rows are kept, since
+52.1% lies nearer the target. The routed figure is 7.3 points above the
+floorplan, and most of the cells added after placement are the hold buffers
+of section 6.3.
 
 6.2 Macro band
 --------------
 
-The macros stand in one band 84 um tall, directly below the 8 um north strip,
-from x = 14 um eastward in sample-path order. Macros that face a channel are
-mirrored so that their pins face it, and the backs of neighbouring groups are
-2 um apart. The band width follows from the macro width and the gaps:
+The macros stand in one band 84.48 um tall, directly below the 8 um north
+strip, from x = 14 um eastward in sample-path order. Macros that face a
+channel are mirrored so that their pins face it, and the backs of
+neighbouring groups are 2 um apart. The stacked window banks stand 0.48 um
+apart. The plan had them abutting in a band 84 um tall, but in run R02 the
+lowest pin of the upper bank lay too near the M4 blockage of the lower bank.
+The band was therefore extended 0.48 um downward, and the upper banks kept
+their place. The band width follows from the macro width and the gaps:
 
 ::
 
@@ -358,20 +425,20 @@ mirrored so that their pins face it, and the backs of neighbouring groups are
 
 The macro positions are given below as lower-left corners in micrometres
 from the core's lower-left corner, before snapping to the placement grid
-(0.054 um in x, 0.048 um in y). The band spans y = 63.52 to 147.52 um.
+(0.054 um in x, 0.048 um in y). The band spans y = 63.04 to 147.52 um.
 
 ========== ========= ========= ============= =============================
 Instance   x (um)    y (um)    Orientation   Pins face
 ========== ========= ========= ============= =============================
-GB0        14.00     63.52     MY            East, channel 1
-GB1        40.72     63.52     R0            West, channel 1
-GB2        59.44     63.52     MY            East, channel 2
-GB3        86.16     63.52     R0            West, channel 2
-WB1        104.88    63.52     MY            East, channel 3
+GB0        14.00     63.04     MY            East, channel 1
+GB1        40.72     63.04     R0            West, channel 1
+GB2        59.44     63.04     MY            East, channel 2
+GB3        86.16     63.04     R0            West, channel 2
+WB1        104.88    63.04     MY            East, channel 3
 WB0        104.88    105.52    MY            East, channel 3
-WB3        131.60    63.52     R0            West, channel 3
+WB3        131.60    63.04     R0            West, channel 3
 WB2        131.60    105.52    R0            West, channel 3
-TM         150.32    63.52     MY            East, east logic
+TM         150.32    63.04     MY            East, east logic
 ========== ========= ========= ============= =============================
 
 In R0 and MY the read data pins lie at the low end of each macro edge,
@@ -405,8 +472,15 @@ East of TM      138            690        50 um2                Template reads
 All             986            4,930      359 um2
 =============== ============== ========== ========= ========== ===============
 
-The area of the muxes and address logic is measured at the first full
-synthesis, and the channel density is checked in the first placement record.
+Hold repair in run R02 added 11,502 buffers, 10,832 of them HB1 to HB4
+delay cells, against the 4,930 planned above. The plan counted the macro
+inputs alone, but data inputs with a minimum delay of 0 at the mean clock
+arrival and the scan shift paths need hold buffers as well. The area of the
+muxes and address logic is not reported apart from the synthesized total of
+the block (section 6.1). Global routing in run R02 had no overflow,
+with the fullest gcell at 108% and 0.1% of the die above 100%, and the
+router ended with no violation.
+
 Each channel also carries 256 read data wires out of its south end (two grid
 banks of 128 bits, or four window banks of 64), against about 600 vertical
 tracks on M3, M5 and M7 in 10 um. The grid bank write data comes from the
@@ -424,7 +498,7 @@ Region          Place                      Content
 =============== ========================== ==============================================
 North strip     y 147.52 to 155.52, full   Second pixel bus stage, north pins
                 width
-Macro band      y 63.52 to 147.52,         Grid banks, window banks and template macro
+Macro band      y 63.04 to 147.52,         Grid banks, window banks and template macro
                 x 14.00 to 167.04          with channels 1 to 3 (section 6.2)
 West margin     x 0 to 14.00, beside the   Request and fill ingress, grid-load assembly
                 band                       (1,176 um2)
@@ -439,12 +513,15 @@ South strip     y 0 to 8.00, full width    First pixel bus stage, south pins
 =============== ========================== ==============================================
 
 About 20,300 um2 is left for cells outside the macros, their halos and the
-gaps between backs, and the 6,500 um2 estimate fills about a third of it.
-This leaves room for the denser channels and strips.
+gaps between backs. The 6,500 um2 estimate fills about a third of it, and so
+do the 6,666.8 um2 of the synthesis (run R01). The 9,163.4 um2 of cells after
+routing (run R03) fill under half. This leaves room for the denser channels
+and strips.
 
 The sample path registers from S2 to S12 are placed by script in their
 columns before global placement, and the logic is placed around them. After
-routing at least 95% of them must lie within two rows of their slots.
+routing at least 95% of them must lie within two rows of their slots. The
+scripted registers are placed FIXED, so later stages cannot move them.
 
 6.5 Pins
 --------
@@ -561,13 +638,30 @@ Item                                   Value
 ====================================== ==============================================
 Drop limit per rail                    0.03 x 0.63 V = 18.9 mV, VDD and VSS each
 Macro power                            5 x 3 mW + 4 x 2 mW = 23 mW (36.5 mA)
-Logic power                            from the sustained workload's activity,
-                                       measured at the first full sign-off run
+Logic power                            from the sustained workload's activity
+                                       (below)
 ====================================== ==============================================
 
-The block is fed at its M9 straps, and the SoC grid above them has its own
-drop. The drops of the two levels add. The block's 3% must therefore be
-agreed with the SoC level as the block's share of the total.
+The power of run R03 at TT on the workload is listed below. It is an
+estimate, because the SRAM views are typical only.
+
+====================================== ==========
+Figure                                 Power
+====================================== ==========
+Total                                  68.9 mW
+Macros                                 50.1 mW
+Internal                               38.5 mW
+Switching                              6.0 mW
+Leakage                                1.3 mW
+Clock                                  5.6 mW
+====================================== ==========
+
+The macro figure is well above the 23 mW that the drop budget assumes. The
+worst rail drops 1.67% (11.7 mV) in run R03, within the 3% limit. The
+block is fed over the nine M9 pin shapes of each net. The SoC grid above
+them has its own drop, and the drops of the two levels add. The block's 3%
+must therefore be agreed with the SoC level as the block's share of the
+total.
 
 LVT cells are used without restriction. SLVT cells stay at or below 25% of
 the cells, 12,500 at the 50,000 estimate, set by the product's leakage
@@ -625,11 +719,28 @@ Window rd_out to S6 register          941      28     access 240     673
 Pixel bus, first to second stage      1,250    38                    1,212
 ===================================== ======== ====== ============== =========
 
-The S2 and S6 figures still include the setup of the capturing flop. The
-placed timing at SS of the S1 and S5 paths into addr_in is reported in the
-first placement record. Every macro input also needs at least 50 + 8 = 58 ps
-(63 ps with the derate) from the launching clock edge at every corner, which
-the hold buffers of section 6.3 provide.
+The S2 and S6 figures still include the setup of the capturing flop. Every
+macro input also needs at least 50 + 8 = 58 ps (63 ps with the derate) from
+the launching clock edge at every corner, which the hold buffers of section
+6.3 provide.
+
+The placed block of run R01 missed setup by 30.3 ps at SS before any repair,
+with ideal clocks. The slack after each repair stage of run R02 is listed
+below, setup at SS and hold at FF. After detailed routing the hold slack at
+SS is +15.2 ps.
+
+=================================== ========== ==========
+Stage                               Setup      Hold FF
+=================================== ========== ==========
+Placement repair                    +23.7 ps
+Clock tree, after repair            +11.6 ps   +5.6 ps
+Global route, after repair          +16.9 ps   +8.2 ps
+Detailed route, extracted           +20.6 ps   +7.8 ps
+=================================== ========== ==========
+
+After routing the worst setup path runs from u_window_gather.s4_origin_x[0]
+to addr_in of window bank 3, which is the S5 path above. With 20.6 ps to
+spare on it, the SRAM clocks are not advanced (section 5.1).
 
 The longest wires of these paths are estimated below with the kit's
 extraction figures, as distributed RC before buffering.
@@ -661,30 +772,56 @@ what the command does not measure: utilization, the SLVT share, register
 slot displacement, the scan shift simulation through every chain and the
 four-state reset simulation.
 
-The targets and the planned or measured figures are listed below.
+The targets and the measured figures are listed below. Setup and hold are
+in func mode unless shift is named.
 
-===================================== =================================== ====================================
-Target                                Limit                               Planned figure
-===================================== =================================== ====================================
-Setup at SS                           941 ps and 1,250 ps, uncertainty    measured at the first full sign-off
-                                      28 ps and 38 ps                     run
-Hold at FF                            8 ps uncertainty                    measured at the first full sign-off
-                                                                          run
-Placed WNS                            0 ps or better                      measured at the first full synthesis
-Cell count                            cells = 100000 in the limits        measured at the first full synthesis
-FEATURES_IN_FLIGHT                    6 to 14                             8 until the first full synthesis
-Cycles per iteration                  at most 64                          64
+===================================== =================================== =============================== =====
+Target                                Limit                               Figure                          Run
+===================================== =================================== =============================== =====
+Setup at SS                           941 ps and 1,250 ps, uncertainty    +31.2 ps (TT +242.7 ps,         R03
+                                      28 ps and 38 ps                     FF +293.7 ps)
+Setup at SS, shift                    5 ns                                +3,628 ps                       R03
+Hold at FF                            8 ps uncertainty                    +8.0 ps (SS +15.6 ps,           R03
+                                                                          TT +12.2 ps)
+Placed WNS                            0 ps or better                      -30.3 ps before repair,         R01,
+                                                                          +23.7 ps after                  R02
+Cell count                            cells = 100000 in the limits        42,274 synthesized,             R03
+                                                                          59,488 placed
+FEATURES_IN_FLIGHT                    6 to 14                             6                               R01
+Cycles per iteration                  at most 64                          64                              R03
 Sample path                           at most 15 cycles                   11
-Utilization                           52% starting                        51.6% (planning estimate)
-SLVT share                            at most 25% of cells                measured at the first full synthesis
-Static IR drop                        3% per rail                         measured at the first full sign-off
-                                                                          run
+Utilization                           52% starting                        52.1% synthesized,              R01,
+                                                                          60.5% routed                    R03
+SLVT share                            at most 25% of cells                7.0% (4,154 of 59,488)          R03
+Static IR drop                        3% per rail                         1.67% (11.7 mV)                 R03
 Top signal layer                      M7                                  M7
-M7 tracks free of straps              at least 80%                        92.9%
-Register slot displacement            95% within two rows                 measured at the first full sign-off
-                                                                          run
-===================================== =================================== ====================================
+M7 tracks free of straps              at least 80%                        92.9% (planned)
+Register slot displacement            95% within two rows                 100% of 1,102 registers         R03
+===================================== =================================== =============================== =====
 
 The cells = 100000 entry is twice the 50,000 estimate, because synthesis
 settings alone move the count by half. The size check allows 1.5 times that
-figure in the synthesized netlist.
+figure in the synthesized netlist, and the 42,274 cells of run R03 are well
+inside it. The placed WNS target is met only after placement repair (section
+8.2).
+
+Run R03 passes every sign-off check except the one on runs/signoff.csv, the
+record that did not exist yet. Run R04, the same layout with --record, ends
+in SIGNOFF PASS. The results of run R03 are listed below.
+
+===================================== ==================================================
+Check                                 Result
+===================================== ==================================================
+Bench                                 12 of 12 runs pass
+Gate-level simulation                 24 of 24 pass (the bench runs on the synthesized
+                                      and final netlists)
+Equivalence and RTL checks            Pass
+Line coverage                         100%
+Branch coverage                       99.6%
+Mutants caught                        86.7% of 30, and 90% of 20 in control logic
+Timing exceptions                     6, covering 1,612 endpoints
+Scan flush                            Pass on all 20 chains
+DRC                                   0 violations (37,049 markers of stock classes)
+LVS and routing                       Pass, 0 router violations
+Antenna                               N/A (the kit has no antenna rules)
+===================================== ==================================================
