@@ -64,3 +64,20 @@ Utilization rose from 53.2% at the floorplan to 60.5% after routing.
 
 The floorplan check script reads wires only on an unrouted database, so it
 runs on the placed database alone.
+
+5 Clock report
+==============
+
+The project's clock report (make clock_report) gives the insertion delay by
+clock and register group. Its slow-corner lines read::
+
+    clock     corner    group                pins      min     mean      max    skew  off mean
+    core_clk  slow      SRAM pins               9    253.5    256.6    258.9     5.4     15.3
+    core_clk  slow      port registers        478    239.7    242.6    248.2     8.5      4.6
+    core_clk  slow      other flops         10767    237.2    243.7    252.8    15.6      9.2
+    fab_clk   slow      pixel bus stage 2     513    224.4    225.9    227.2     2.8      3.5
+    fab_clk   slow      pixel bus stage 1     513    219.5    221.7    227.6     8.1      4.3
+
+The two pixel-bus stages lie within 4.2 ps of each other in mean insertion
+at SS, and 0.0 ps at FF, so the bus is balanced from the south strip to the
+north strip.
