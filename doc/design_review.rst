@@ -190,4 +190,4 @@ The last column names the runs that cover each row, and all of them pass in
 run R03. These are the twelve bench runs, the gate-level simulation of the
 synthesized and final netlists, and the placement and sign-off checks. The
 mutation check leaves six survivors, which are listed with their reasons in
-the testbench notes (tb/README.rst, section 9).
+the testbench notes (Kokkola-KLT Top-Level Testbench, section 9).
