@@ -75,3 +75,9 @@ compare points on 20,000 random cycles rather than a proof. The kit has no
 antenna rules, so that check does not apply. The project checks (scan flush,
 four-state reset, utilization, SLVT share, slot displacement) were run on
 the same layout and all pass.
+
+4 Picture
+=========
+
+runs/layout.png is the routed layout of run R04, drawn from the final DEF by
+flow/picture.tcl at 0.45 um a pixel (make final_picture draws it at 0.2).
