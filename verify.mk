@@ -27,22 +27,26 @@ cases-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-early: $(BUILD_DIR)/4_place.def
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/4_place.def --out build/signoff/early
+# CI's flow ends with the chains stitched after the first global placement
+CI_DATABASE := $(BUILD_DIR)/5_stitch
 
-floorplan-check: check
+early: $(CI_DATABASE).odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(CI_DATABASE).def --out build/signoff/early
+
+floorplan-check: $(CI_DATABASE).odb
+	CHECK_DESIGN=$(CI_DATABASE).odb FLOW_BUILD=$(BUILD_DIR) $(LAYOUT) scripts/check_floorplan.tcl
 
 # ---- CI -----------------------------------------------------------------------
 
-CI_STEPS := model-check cases-check bench-assertions place floorplan-check equivalence early bench
+CI_STEPS := model-check cases-check bench-assertions stitch floorplan-check equivalence early bench
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
 # ---- Equivalence --------------------------------------------------------------
 
-equivalence: $(BUILD_DIR)/4_place.odb
-	$(EQUIVALENCE) $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/equivalence
+equivalence: $(CI_DATABASE).odb
+	$(EQUIVALENCE) $(CI_DATABASE).odb $(BUILD_DIR)/equivalence
 
 # ---- Project checks on the routed layout --------------------------------------
 
