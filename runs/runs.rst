@@ -23,8 +23,14 @@ R02   Global route, repaired        +16.9    0      +8.2     0        n/a   n/a
 R02   Detailed route, ECO           +20.6    0      +7.8     0        0     9,163
 R03   Whole sign-off                +31.2    0      +8.0     0        0     9,163
 R04   Whole sign-off, recorded      +31.2    0      +8.0     0        0     9,163
+R05   make signoff, clean clone     +31.2    0      +8.0     0        0     9,163
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
 yet. R04 is the same layout run with --record and ends in SIGNOFF PASS.
-R01 area is the movable area at global placement, taps included.
+R05 is make signoff in a fresh clone of commit f8dc75f, which rebuilt the
+block from the RTL and ended in SIGNOFF PASS,
+its record check matching runs/signoff.csv on all 17 figures, and all five
+project checks passing. The lock check was not applicable there, because the
+clone had no locked limits beside it. R01 area is the movable area at global
+placement, taps included.
