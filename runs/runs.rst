@@ -28,7 +28,7 @@ R05   make signoff, clean clone     +31.2    0      +8.0     0        0     9,16
 
 R03 failed only its record check, because runs/signoff.csv did not exist
 yet. R04 is the same layout run with --record and ends in SIGNOFF PASS.
-R05 is make signoff in a fresh clone of commit f8dc75f, which rebuilt the
+R05 is make signoff in a fresh clone of commit 0423744, which rebuilt the
 block from the RTL and ended in SIGNOFF PASS,
 its record check matching runs/signoff.csv on all 17 figures, and all five
 project checks passing. The lock check was not applicable there, because the
