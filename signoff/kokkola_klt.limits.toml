@@ -75,3 +75,10 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 2.0 }
 [[goal]]
 figure = "bench_cycles_per_iteration"
 max = 64
+
+# Outline fixed at RTL freeze: die 207.792 x 159.84 um (1.3:1), core 203.472 x
+# 155.52 um, 52.1% utilization at synthesis
+[[goal]]
+figure = "die_area_um2"
+min = 33213
+max = 33214
