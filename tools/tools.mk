@@ -21,6 +21,8 @@ STREAM            := tclsh flow/stream.tcl
 
 # Pictures of a saved DEF: PICTURE_DEF and PICTURE_PNG
 PICTURE           := QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_splash -exit
+# Highlights need the GUI, which runs offscreen and ends at the script's exit
+PICTURE_GUI       := QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_splash -gui
 
 # Equivalence of a layout netlist with the RTL: database, work folder
 EQUIVALENCE       := tools/equivalence.sh
