@@ -19,7 +19,7 @@ FINAL_GDS := $(FINAL_DIR)/kokkola_klt.gds
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan preplace place stitch resize cts grt route eco gds views \
-        picture final_picture clock_report check clean FORCE
+        picture placement_picture final_picture clock_report check clean FORCE
 all: gds
 
 # ---- Content stamps ---------------------------------------------------------
@@ -145,6 +145,13 @@ check: $(BUILD_DIR)/4_place.odb
 picture: $(BUILD_DIR)/4_place.odb
 	PICTURE_DEF=$(BUILD_DIR)/4_place.def PICTURE_PNG=$(BUILD_DIR)/place.png \
 	    $(PICTURE) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+
+# Cells without wires: slot registers, pixel bus stages and control units
+# highlighted over the macros
+placement_picture: $(FINAL_DEF)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FINAL_DIR)/placement.png PICTURE_RESOLUTION=0.25 \
+	    PICTURE_PLACEMENT=$(BUILD_DIR)/slot_map.tsv $(PICTURE_GUI) flow/picture.tcl \
+	    > $(FINAL_DIR)/placement_picture.log 2>&1
 
 final_picture: $(FINAL_DEF)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FINAL_DIR)/kokkola_klt.png PICTURE_RESOLUTION=0.2 \

@@ -5,7 +5,8 @@
 # Run in openroad with QT_QPA_PLATFORM=offscreen; PICTURE_DEF names the DEF
 # and PICTURE_PNG the image. PICTURE_GRID shows the supply nets,
 # PICTURE_AREA ("x1 y1 x2 y2" in um) zooms in and PICTURE_RESOLUTION sets
-# the um per pixel.
+# the um per pixel. PICTURE_PLACEMENT draws the cells without wires and
+# highlights register groups, which needs openroad's -gui option.
 
 source flow/settings.tcl
 
@@ -27,4 +28,38 @@ if {[info exists ::env(PICTURE_AREA)]} {
     lappend options -area $::env(PICTURE_AREA)
     set resolution 0.02
 }
+# ---- Placement view ---------------------------------------------------------
+
+# Slot registers from the slot map, then the registers of the units that own
+# the pixel bus stages and the control logic, each in a highlight group
+if {[info exists ::env(PICTURE_PLACEMENT)]} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    set block [ord::get_db_block]
+    set slots [dict create]
+    set slot_file [open $::env(PICTURE_PLACEMENT)]
+    gets $slot_file
+    while {[gets $slot_file line] >= 0} {
+        dict set slots [lindex [split $line \t] 0] 1
+    }
+    close $slot_file
+    set groups {u_pixel_bus 1 u_scheduler 2 u_template_unit 3 u_request_ingress 4
+                u_fill_ingress 4 u_translation_update 5}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $slots $name]} {
+            gui::highlight_inst $name 0
+        } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            set unit [lindex [split $name .] 0]
+            if {[dict exists $groups $unit]} {
+                gui::highlight_inst $name [dict get $groups $unit]
+            }
+        }
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    lappend options -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+}
+
 save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
+exit

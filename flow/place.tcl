@@ -70,6 +70,27 @@ stop_on_faults $faults "before placement"
 global_placement -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
 
+# ---- Slot registers ---------------------------------------------------------
+
+# The sample-path registers hold their slots through global placement, so the
+# logic is placed around them. From here on they are free to be legalized,
+# resized and moved like any other cell.
+set slot_file [open [file join $build_dir slot_map.tsv]]
+gets $slot_file
+set released 0
+while {[gets $slot_file line] >= 0} {
+    set name [lindex [split $line \t] 0]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend faults "slot register $name is not in the design"
+        continue
+    }
+    $inst setPlacementStatus PLACED
+    incr released
+}
+close $slot_file
+puts "place: $released slot registers released after global placement"
+
 # ---- Repair -----------------------------------------------------------------
 
 estimate_parasitics -placement

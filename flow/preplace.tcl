@@ -226,7 +226,7 @@ set top_row [nearest_row [expr {$band_south - round(($macro_halo + $sample_top_g
 set top_index [lsearch -integer -exact $row_heights $top_row]
 
 set slot_file [open [file join $build_dir slot_map.tsv] w]
-puts $slot_file "instance\tstage\tword\tbit\tx_um\ty_um"
+puts $slot_file "instance\tmaster\tstage\tlane\tword\tbit\trow\tx_um\ty_um"
 set column_west $band_west
 set slot_count 0
 set slot_misses {}
@@ -246,7 +246,9 @@ foreach stage [lsort -integer [dict keys $stages]] {
                 continue
             }
             lassign $spot slot_x slot_y
-            puts $slot_file [format "%s\t%d\t%s\t%d\t%.3f\t%.3f" [$inst getName] $stage $word $bit \
+            puts $slot_file [format "%s\t%s\t%d\t%d\t%s\t%d\t%d\t%.3f\t%.3f" [$inst getName] \
+                [[$inst getMaster] getName] $stage [expr {$lane + $bit / $sample_lane_bits}] $word $bit \
+                [lsearch -integer -exact $row_heights $slot_y] \
                 [expr {double($slot_x) / $dbu}] [expr {double($slot_y) / $dbu}]]
             incr slot_count
         }

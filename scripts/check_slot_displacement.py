@@ -38,14 +38,14 @@ def read_slots(path):
     with open(path) as table:
         header = table.readline().rstrip("\n").split("\t")
         try:
-            columns = [header.index(name) for name in ("instance", "x_um", "y_um")]
+            columns = [header.index(name) for name in ("instance", "master", "stage", "x_um", "y_um")]
         except ValueError:
-            fail(f"{path} has no instance, x_um and y_um columns")
+            fail(f"{path} has no instance, master, stage, x_um and y_um columns")
         for number, line in enumerate(table, 2):
             fields = line.rstrip("\n").split("\t")
             try:
-                name, x, y = (fields[column] for column in columns)
-                slots[name] = (float(x), float(y))
+                name, master, stage, x, y = (fields[column] for column in columns)
+                slots[name] = (master, int(stage), float(x), float(y))
             except (IndexError, ValueError):
                 fail(f"{path}:{number} cannot be read: {line.strip()!r}")
     return slots
@@ -70,7 +70,8 @@ def read_components(path):
         if not match:
             fail(f"{path} component cannot be read: {statement[:80]!r}")
         place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
-        places[match.group(1)] = (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None
+        places[match.group(1)] = ((match.group(2), int(place.group(1)) / scale, int(place.group(2)) / scale)
+                                  if place else None)
     return places
 
 
@@ -95,30 +96,50 @@ def main():
     # ---- Distances ----------------------------------------------------------
 
     distances = {}
+    resized = {}
     lost = []
-    for name, (slot_x, slot_y) in slots.items():
+    for name, (master, stage, slot_x, slot_y) in slots.items():
         place = places.get(name)
         if place is None:
             lost.append(name)
             distances[name] = math.inf
         else:
-            distances[name] = math.hypot(place[0] - slot_x, place[1] - slot_y) / pitch
+            distances[name] = math.hypot(place[1] - slot_x, place[2] - slot_y) / pitch
+            if place[0] != master:
+                resized[name] = (master, place[0])
+
+    def shown(rows):
+        return "missing" if math.isinf(rows) else f"{rows:.1f} rows"
+
+    # ---- By stage column ----------------------------------------------------
+
+    print(f"{'stage':>5} {'registers':>9} {'within':>7} {'share':>7} {'mean':>6} {'worst':>6} {'resized':>7}")
+    for stage in sorted({entry[1] for entry in slots.values()}):
+        names = [name for name, entry in slots.items() if entry[1] == stage]
+        rows = [distances[name] for name in names]
+        within = sum(1 for value in rows if value <= WITHIN_ROWS + 1e-9)
+        finite = [value for value in rows if not math.isinf(value)]
+        mean = sum(finite) / len(finite) if finite else math.inf
+        print(f"{stage:>5} {len(names):>9} {within:>7} {100.0 * within / len(names):>6.1f}% "
+              f"{mean:>6.2f} {max(rows):>6.1f} {sum(1 for name in names if name in resized):>7}")
+
+    # ---- Whole map ----------------------------------------------------------
 
     near = sum(1 for rows in distances.values() if rows <= WITHIN_ROWS + 1e-9)
     share = 100.0 * near / len(distances)
     worst = max(distances, key=distances.get)
-
-    def shown(rows):
-        return "missing" if math.isinf(rows) else f"{rows:.1f} rows"
+    moved = sum(1 for rows in distances.values() if rows > 1e-9)
 
     for name in sorted(distances, key=distances.get, reverse=True)[:5]:
         if distances[name] > WITHIN_ROWS:
             print(f"  {shown(distances[name]):>12}  {name}")
     if lost:
         print(f"  missing or unplaced: {len(lost)} of {len(slots)}")
+    print(f"moved {moved}, resized {len(resized)} of {len(slots)}")
 
     summary = (f"{share:.1f}% of {len(distances)} registers within {WITHIN_ROWS} rows "
-               f"(at least {REQUIRED_SHARE:g}%), worst {shown(distances[worst])} ({worst}) in {def_path}")
+               f"(at least {REQUIRED_SHARE:g}%), worst {shown(distances[worst])} ({worst}), "
+               f"{len(resized)} resized, in {def_path}")
     if share >= REQUIRED_SHARE:
         print(f"PASS slot_displacement: {summary}")
     else:
