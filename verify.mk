@@ -55,7 +55,7 @@ OWN_CHECKS := scan-flush reset-xprop utilization slvt-share slot-displacement
 scan-flush: $(FINAL_DEF)
 	BUILD_DIR=$(BUILD_DIR) scripts/check_scan_flush.py
 
-reset-xprop: $(NETLIST)
+reset-xprop: $(NETLIST) $(VIEWS_DIR)/kokkola_klt.v
 	BUILD_DIR=$(BUILD_DIR) scripts/check_reset_xprop.sh
 
 utilization: $(FINAL_DEF)
