@@ -39,11 +39,12 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 # ---- SRAM clock leaves ------------------------------------------------------
 
 # Each SRAM gets a leaf of its own on the register tree: a buffer beside its
-# clock pin, beside the register leaf buffer nearby whose output comes
-# closest to the registers' mean latency. The SRAM clock pin loads like some
-# 50 flops, too much to share a leaf.
-proc leaf_drivers {root} {
-    set drivers {}
+# clock pin, fed from the input net of the tree buffer nearby whose output
+# comes closest to the aim. The aim is the registers' mean latency less the
+# SRAM's advance, which moves the SRAM's clock ahead where its read side has
+# room. The SRAM clock pin loads like some 50 flops, too much to share a leaf.
+proc tree_buffers {root} {
+    set buffers {}
     set nets [list $root]
     set seen [dict create]
     while {[llength $nets]} {
@@ -56,41 +57,43 @@ proc leaf_drivers {root} {
             if {![string match BUF* [[$inst getMaster] getName]]} continue
             set next [[$inst findITerm Y] getNet]
             if {$next eq "NULL"} continue
-            foreach load [$next getITerms] {
-                set master [[$load getInst] getMaster]
-                if {[$load isInputSignal] && [$master isSequential] && ![$master isBlock]} {
-                    lappend drivers $inst
-                    break
-                }
-            }
+            lappend buffers $inst
             lappend nets $next
         }
     }
-    return $drivers
+    return $buffers
+}
+
+proc sram_advance {name} {
+    foreach {pattern advance} $::sram_clock_advance {
+        if {[string match $pattern $name]} { return $advance }
+    }
+    error "no SRAM clock advance matches $name"
 }
 
 estimate_parasitics -placement
 set setup_corner [lindex $stage_corners 0]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reach [expr {$sram_clock_reach * $dbu}]
-set targets [dict create]
+set means [dict create]
 foreach entry $sram_clocks {
     lassign $entry iterm root clock
     set macro [$iterm getInst]
-    if {![dict exists $targets $clock]} {
+    if {![dict exists $means $clock]} {
         set latencies {}
         foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
             if {[get_property [$pin instance] ref_name] in $sram_masters} continue
             set value [pin_latency $pin $clock $setup_corner]
             if {$value ne ""} { lappend latencies $value }
         }
-        dict set targets $clock [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $sram_clock_advance}]
+        dict set means $clock [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     }
-    set target [dict get $targets $clock]
+    set advance [sram_advance [$macro getName]]
+    set target [expr {[dict get $means $clock] - $advance}]
 
     set pin [$iterm getBBox]
     set best ""
-    foreach driver [leaf_drivers $root] {
+    foreach driver [tree_buffers $root] {
         set box [$driver getBBox]
         set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
         if {$distance > $reach} continue
@@ -103,7 +106,7 @@ foreach entry $sram_clocks {
         }
     }
     if {$best eq ""} {
-        error "no register leaf within $sram_clock_reach um of [$macro getName]"
+        error "no clock tree buffer within $sram_clock_reach um of [$macro getName]"
     }
 
     set name [string map {. _ \\ {} [ _ ] _} [$macro getName]]
@@ -115,10 +118,177 @@ foreach entry $sram_clocks {
     $iterm connect $leaf
     $buffer setLocation [expr {[$pin xCenter] - [[$buffer getMaster] getWidth] / 2}] [$pin yCenter]
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clocked beside %s, %.1f um away, %.1f ps off the aim" [$macro getName] \
-        [$best getName] [expr {double($best_distance) / $dbu}] $best_miss]
+    puts [format "cts: %s clocked beside %s, %.1f um away, aim %.1f ps (%g ps ahead), %.1f ps off" \
+        [$macro getName] [$best getName] [expr {double($best_distance) / $dbu}] $target $advance $best_miss]
 }
 detailed_placement
+
+# ---- Scan order by clock leaf ----------------------------------------------
+
+# The chains were stitched by location before the tree existed, so more than
+# half of the hops ran between flops on different leaves. Such a hop loses
+# the reconvergence credit below the leaves' common buffer and then needs a
+# hold cell. Each chain keeps its flops and its two ends, and its inner flops
+# are taken leaf by leaf, the leaves in the order of the tree.
+proc tree_order {root} {
+    set order [dict create]
+    set nets [list $root]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $order $inst]} continue
+            if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+            dict set order $inst [dict size $order]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+        set nets [concat $next $nets]
+    }
+    return $order
+}
+
+proc leaf_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# The flop whose SI a net reaches, through the buffers and inverter pairs
+# that repair may have put on the hop
+proc scan_load {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend nets $output }
+            }
+        }
+    }
+    return ""
+}
+
+proc distance {a b} {
+    set first [$a getBBox]
+    set second [$b getBBox]
+    return [expr {abs([$first xCenter] - [$second xCenter]) + abs([$first yCenter] - [$second yCenter])}]
+}
+
+# Removes a net left without loads, and the buffers that drove only it
+proc drop_unloaded {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ne "" && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        drop_unloaded $upstream
+    }
+}
+
+set tree_rank [dict create]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        dict for {inst rank} [tree_order [$bterm getNet]] {
+            dict set tree_rank $inst $rank
+        }
+    }
+}
+
+set order_file [open [file join $build_dir scan_chains.tsv]]
+gets $order_file
+set crossings_before 0
+set crossings_after 0
+set order_out [open [file join $build_dir scan_order.tsv] w]
+puts $order_out "chain\tposition\tinstance"
+while {[gets $order_file line] >= 0} {
+    lassign [split $line \t] chain clock length first last
+    set head [$block findInst $first]
+    set tail [$block findInst $last]
+
+    # Flops of the chain from its head through SI and QN
+    set flops [list $head]
+    set inst $head
+    while {$inst ne $tail} {
+        set next [scan_load [[$inst findITerm QN] getNet]]
+        if {$next eq ""} {
+            error "chain $chain stops after [$inst getName]"
+        }
+        lappend flops $next
+        set inst $next
+    }
+    if {[llength $flops] != $length} {
+        error "chain $chain holds [llength $flops] flops, the map says $length"
+    }
+
+    set groups [dict create]
+    foreach inst [lrange $flops 1 end-1] {
+        dict lappend groups [leaf_of $inst] $inst
+    }
+    set leaves [lsort -command {apply {{a b} {
+        expr {[dict get $::tree_rank $a] - [dict get $::tree_rank $b]}
+    }}} [dict keys $groups]]
+    set head_leaf [leaf_of $head]
+    set tail_leaf [leaf_of $tail]
+    if {[lsearch $leaves $tail_leaf] >= 0 && [lsearch $leaves $head_leaf] >= 0 &&
+        [lsearch $leaves $tail_leaf] < [lsearch $leaves $head_leaf]} {
+        set leaves [lreverse $leaves]
+    }
+
+    # Nearest neighbour within each leaf
+    set order [list $head]
+    foreach leaf $leaves {
+        set left [dict get $groups $leaf]
+        while {[llength $left]} {
+            set best 0
+            set previous [lindex $order end]
+            for {set index 1} {$index < [llength $left]} {incr index} {
+                if {[distance $previous [lindex $left $index]] < [distance $previous [lindex $left $best]]} {
+                    set best $index
+                }
+            }
+            lappend order [lindex $left $best]
+            set left [lreplace $left $best $best]
+        }
+    }
+    lappend order $tail
+
+    for {set index 1} {$index < $length} {incr index} {
+        if {[leaf_of [lindex $flops $index]] ne [leaf_of [lindex $flops $index-1]]} { incr crossings_before }
+        if {[leaf_of [lindex $order $index]] ne [leaf_of [lindex $order $index-1]]} { incr crossings_after }
+    }
+
+    for {set index 1} {$index < $length} {incr index} {
+        set chain_in [[lindex $order $index] findITerm SI]
+        set old [$chain_in getNet]
+        $chain_in disconnect
+        $chain_in connect [[[lindex $order $index-1] findITerm QN] getNet]
+        drop_unloaded $old
+    }
+    for {set index 0} {$index < $length} {incr index} {
+        puts $order_out "$chain\t$index\t[string map {\\ {}} [[lindex $order $index] getName]]"
+    }
+}
+close $order_file
+close $order_out
+puts "cts: scan hops between leaves $crossings_before before, $crossings_after after reordering"
 
 # ---- Port budgets against the tree ------------------------------------------
 

@@ -217,12 +217,20 @@ set port_buffer         BUFx2_ASAP7_75t_L
 
 # ---- Clock trees ------------------------------------------------------------
 
-# SRAM clock leaves: their buffer, the reach (um) within which a register
-# leaf is looked for, and how far (ps) they run ahead of the registers' mean
+# SRAM clock leaves: their buffer, the reach (um) within which a tree
+# buffer is looked for, and how far (ps) each SRAM's clock runs ahead of the
+# registers' mean. The grid and template banks' read data has over 500 ps
+# to spare at SS and their inputs over 140 ps, so they run ahead, which
+# takes most of their inputs' 50 ps hold time off the hold repair. The
+# window banks' address inputs hold the worst setup path and stay on the mean.
 set sram_clock_pin       clk
 set sram_clock_buffer    BUFx8_ASAP7_75t_SL
-set sram_clock_reach     40.0
-set sram_clock_advance   0
+set sram_clock_reach     60.0
+set sram_clock_advance   {
+    *u_grid_interp*      60
+    *u_template_unit*    60
+    *u_window_gather*     0
+}
 
 # Options that only the layout tool takes come from its hooks file
 set cts_root_buffer      BUFx24_ASAP7_75t_SL
