@@ -76,6 +76,7 @@ set setup_corner [lindex $stage_corners 0]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reach [expr {$sram_clock_reach * $dbu}]
 set means [dict create]
+set tapped [dict create]
 foreach entry $sram_clocks {
     lassign $entry iterm root clock
     set macro [$iterm getInst]
@@ -91,9 +92,13 @@ foreach entry $sram_clocks {
     set advance [sram_advance [$macro getName]]
     set target [expr {[dict get $means $clock] - $advance}]
 
+    # A tree net feeds one SRAM leaf at most, since each tap's wire slows
+    # the registers below that net
     set pin [$iterm getBBox]
     set best ""
     foreach driver [tree_buffers $root] {
+        if {[dict exists $tapped [[$driver findITerm A] getNet]]} continue
+        if {[string match clkbuf_sram_* [$driver getName]]} continue
         set box [$driver getBBox]
         set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
         if {$distance > $reach} continue
@@ -114,6 +119,7 @@ foreach entry $sram_clocks {
     set leaf [odb::dbNet_create $block clknet_sram_$name]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    dict set tapped [[$best findITerm A] getNet] 1
     [$buffer findITerm Y] connect $leaf
     $iterm connect $leaf
     $buffer setLocation [expr {[$pin xCenter] - [[$buffer getMaster] getWidth] / 2}] [$pin yCenter]

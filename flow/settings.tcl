@@ -227,9 +227,9 @@ set sram_clock_pin       clk
 set sram_clock_buffer    BUFx8_ASAP7_75t_SL
 set sram_clock_reach     60.0
 set sram_clock_advance   {
-    *u_grid_interp*      60
-    *u_template_unit*    60
-    *u_window_gather*     0
+    *u_grid_interp*     100
+    *u_template_unit*   100
+    *u_window_gather*    20
 }
 
 # Options that only the layout tool takes come from its hooks file
@@ -240,7 +240,7 @@ set cts_cluster_diameter 40
 set cts_tool_options     {}
 
 set cts_setup_margin     10
-set cts_hold_margin      5
+set cts_hold_margin      3
 set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
                           HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent  40
@@ -248,9 +248,9 @@ set hold_buffer_percent  40
 # ---- Routing ----------------------------------------------------------------
 
 set grt_setup_margin     5
-set grt_hold_margin      8
+set grt_hold_margin      4
 set eco_setup_margin     3
-set eco_hold_margin      5
+set eco_hold_margin      2
 set route_slack_floor    -20
 set antenna_margin       10
 set signoff_corner_names {slow SS fast FF typical TT}
