@@ -38,3 +38,7 @@ CHECK_GATE_FLAGS  := -nospecify
 
 # Four-state runs of the bench with the RTL's assertions on
 BENCH_SIMULATE    := poppy sim
+
+# Random start state for the reset runs in the four-state simulator; SEED is
+# replaced by the run's seed
+export BENCH_RANDOM_START := --two-state=random:SEED --two-state-module kokkola_klt
