@@ -69,8 +69,8 @@
       "+test=spacing +seed=7",
       "+test=reuse +seed=8",
       "+test=order +seed=9",
-      "+test=reset_core +seed=10",
-      "+test=reset_fabric +seed=11",
+      "+test=reset_core +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_fabric +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=stress +seed=12"
     ]
   },

@@ -5,7 +5,7 @@
 
 SIGNOFF_CONFIG := signoff/kokkola_klt.toml
 SIGNOFF_JOBS   ?= 4
-CASE_NAMES     := workload converge weights bounds hessian errors spacing reuse order short missing defaults
+CASE_NAMES     := workload converge weights bounds hessian errors spacing reuse order short missing defaults lastword
 
 .PHONY: model-check cases-check bench bench-full early equivalence floorplan-check ci
 
@@ -38,7 +38,7 @@ floorplan-check: $(CI_DATABASE).odb
 
 # ---- CI -----------------------------------------------------------------------
 
-CI_STEPS := model-check cases-check bench-assertions stitch floorplan-check equivalence early bench
+CI_STEPS := model-check cases-check bench-assertions index-plant stitch floorplan-check equivalence early bench
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -86,3 +86,9 @@ bench-assertions:
 	BENCH_SIMULATE="$(BENCH_SIMULATE)" scripts/run_bench_sim.sh
 
 .PHONY: bench-assertions
+
+# Each index range check of the bench must fail on its planted index
+index-plant:
+	BENCH_SIMULATE="$(BENCH_SIMULATE)" scripts/check_index_plant.sh
+
+.PHONY: index-plant

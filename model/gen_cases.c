@@ -1822,6 +1822,118 @@ static void case_short(void)
 }
 
 /* --------------------------------------------------------------------------
+ * Case: lastword
+ * -------------------------------------------------------------------------- */
+
+#define LASTWORD_FEATURES 6
+#define LASTWORD_ERRORS   6
+
+/* Consecutive samples alternate between window columns 15 and 16 inside
+ * rows 20 to 22. Window banks 1 and 3 then read a new word for every
+ * sample, while banks 0 and 2 keep reusing their held word, so the bank 3
+ * words of a fill's last row can wait alone. */
+static int lastword_pattern(const struct scene *scene, const struct klt_window *window,
+                            int32_t u, int32_t v)
+{
+    struct klt_point points[KLT_SAMPLES];
+    int              luma[KLT_SAMPLES], k, column = -1;
+
+    if (klt_patch(&scene->camera[0], scene->settings.turn, window, u, v, luma,
+                  points, NULL) >= 0)
+        return 0;
+    for (k = 0; k < KLT_SAMPLES; k++) {
+        int x = points[k].x / 32 - window->origin_x;
+        int y = points[k].y / 32 - window->origin_y;
+
+        if ((x != 15 && x != 16) || x == column || y < 20 || y > 22)
+            return 0;
+        column = x;
+    }
+    return 1;
+}
+
+static int lastword_origin(const struct scene *scene, int32_t u, int32_t v,
+                           int high, int *origin_x, int *origin_y)
+{
+    struct klt_point point;
+
+    if (!klt_grid_map(&scene->camera[0], scene->settings.turn,
+                      u - 4 * scene->camera[0].step, v - 4 * scene->camera[0].step,
+                      &point))
+        return 0;
+    *origin_x = point.x / 32 - (high ? 16 : 15);
+    *origin_y = point.y / 32 - 20;
+    return *origin_x >= 0 && *origin_y >= 0;
+}
+
+static void case_lastword(void)
+{
+    struct scene      scene;
+    struct stream     st;
+    struct klt_window window[LASTWORD_FEATURES];
+    struct klt_track  t[LASTWORD_FEATURES];
+    int32_t           u[LASTWORD_FEATURES], v[LASTWORD_FEATURES];
+    int               count = 0, tries = 0, n;
+
+    rng_seed(0x1a57);
+    memset(&scene, 0, sizeof(scene));
+    scene.settings.threshold = 0;
+    scene.settings.turn = 0;
+
+    /* one node a sample, a 1 pixel zigzag and a drift of 1/16 pixel a node */
+    build_affine(&scene.grid[0], 6000, 6000, 2, 0, 0, 2, 32);
+    scene.camera[0].step = 256;
+    scene.camera[0].origin_u = 5 * UNIT;
+    scene.camera[0].origin_v = -2 * UNIT;
+    scene.camera[0].band_low = 0;
+    scene.camera[0].band_high = 0xffff;
+    scene.camera[0].grid = &scene.grid[0];
+    scene.image[0].seed = 0x7400;
+
+    /* The pattern is checked at the first and the last iteration. A closest
+     * spacing of neighbours of 3/4 pixel or more in every iteration keeps the
+     * zigzag from flattening in between. */
+    while (count < LASTWORD_FEATURES) {
+        struct plan plan;
+
+        if (++tries > 200000)
+            fail("lastword: no scene found");
+        u[count] = absolute_u(&scene, 0, rng_int(5, 25) * UNIT);
+        v[count] = absolute_v(&scene, 0, rng_int(5, 25) * UNIT);
+        plan_at(&plan, &scene, 0, u[count], v[count], u[count], v[count], 1);
+        plan.fixed_origin = 1;
+        if (!lastword_origin(&scene, u[count], v[count], rng_int(0, 1),
+                             &plan.origin_x, &plan.origin_y))
+            continue;
+        if (!make_window(&scene, 0, &plan, &window[count]) ||
+            !lastword_pattern(&scene, &window[count], u[count], v[count]))
+            continue;
+        track(&scene, 0, &window[count], u[count], v[count], &t[count]);
+        if (!tracked(&t[count]) || t[count].iterations != 8 || t[count].row_min < 24 ||
+            !lastword_pattern(&scene, &window[count], t[count].last_u, t[count].last_v))
+            continue;
+        count++;
+    }
+
+    start(&st);
+    configure(&st, &scene, 0x1);
+
+    /* Fill errors come first, and their records fill the queue while the
+     * bench holds results. The first one ends in row 3, after one word of
+     * window bank 3, so each later fill leaves its last bank 3 word in the
+     * bank's entry 0. */
+    for (n = 0; n < LASTWORD_ERRORS; n++) {
+        unsigned tag = req_feature(&st, 0, random_track(), u[0], v[0], NULL);
+
+        intend(&st, tag, KLT_FILL_ERROR);
+        fill_packet(&st, tag, 0, &window[0], n == 0 ? 12 : 2, 0);
+    }
+    for (n = 0; n < LASTWORD_FEATURES; n++)
+        feature(&st, 0, random_track(), u[n], v[n], &window[n], &t[n]);
+    write_case("lastword", &st, 0, 0);
+}
+
+/* --------------------------------------------------------------------------
  * Main
  * -------------------------------------------------------------------------- */
 
@@ -1843,5 +1955,6 @@ int main(int argc, char **argv)
     case_short();
     case_missing();
     case_defaults();
+    case_lastword();
     return 0;
 }

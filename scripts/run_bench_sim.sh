@@ -10,6 +10,7 @@
 set -u
 
 simulate="${BENCH_SIMULATE:?BENCH_SIMULATE is not set}"
+random_start="${BENCH_RANDOM_START:-}"
 kit_models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 clock_gate_model=$(ls "$kit_models"/asap7sc7p5t_SEQ_RVT_TT_*.v 2>/dev/null | head -1)
 log_dir="${BENCH_LOG_DIR:-build/bench_sim}"
@@ -23,14 +24,30 @@ fi
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
+# A run that asks Verilator for random register values (+verilator+rand+reset+2
+# with +verilator+seed+N) starts the block from a random state here as well.
+# BENCH_RANDOM_START holds the simulator's options for that, with SEED in
+# place of N. Without it such a run fails, since an X start would test less.
 passed=0
 failed=0
 for plusargs in "${runs[@]}"; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
     seed=$(echo "$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
     log="$log_dir/$name.log"
+
+    start_options=""
+    if [[ " $plusargs " == *" +verilator+rand+reset+2 "* ]]; then
+        start_seed=$(echo "$plusargs" | sed -n 's/.*+verilator+seed+\([0-9]*\).*/\1/p')
+        if [ -z "$random_start" ] || [ -z "$start_seed" ]; then
+            failed=$((failed + 1))
+            echo "run $name failed: a random start needs BENCH_RANDOM_START and +verilator+seed+N"
+            continue
+        fi
+        start_options="${random_start//SEED/$start_seed}"
+    fi
+
     $simulate -f tb/files.f -v "$clock_gate_model" --top kokkola_klt_tb --seed "${seed:-1}" \
-        $plusargs +period_ns="$period" > "$log" 2>&1
+        $start_options $plusargs +period_ns="$period" > "$log" 2>&1
     status=$?
     last=$(grep -v '^\s*$' "$log" | tail -1)
     if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then

@@ -20,5 +20,6 @@ tb/klt_tb_stream_checker.sv
 tb/klt_tb_reset_checker.sv
 tb/klt_tb_pixel_bus.sv
 tb/kokkola_klt_tb.sv
+tb/klt_tb_index_checks.sv
 sim/models/fakeram_256x128.v
 sim/models/fakeram_256x64.v

@@ -1130,12 +1130,52 @@ module kokkola_klt_tb;
                      fill_stall_offset, fill_stall_worst, FILL_STALL_LIMIT));
   endtask
 
+  // Case lastword behind held results. Its fill errors fill the record
+  // queue, so iteration stops and the fills of its features complete with
+  // no sample load. After the release those features keep window banks 1
+  // and 3 busy in every cycle while a copy of the last one is filled. The
+  // bank 3 words of the copy's last row then wait with no other write
+  // pending, and the copy reads them in its first iteration.
+  task automatic lastword_held();
+    bit chosen [CASE_RECORDS];
+    int last;
+    last = -1;
+    result_ready_percent = 100;
+    result_hold_low      = 1'b1;
+    fill_stall_worst     = 0;
+    load_case("lastword");
+    append_case();
+    for (int feature = 0; feature < case_feature_count; feature++)
+      if (replayable(feature))
+        last = feature;
+    wait_until_fill(play_fill_count, 100000);
+    wait_cycles(1000);
+    $display("INFO lastword: %0d records received, request beat %0d of %0d, fill beat %0d of %0d at the release",
+             records_received, req_pos, play_req_count, fill_pos, play_fill_count);
+    result_hold_low = 1'b0;
+    if (last < 0) begin
+      fail("lastword: the case has no feature to copy");
+      return;
+    end
+
+    for (int feature = 0; feature < CASE_RECORDS; feature++)
+      chosen[feature] = feature == last;
+    append_replay(1, chosen);
+    wait_done("lastword", 100000);
+    $display("INFO lastword: longest stall of a window beat %0d cycles, at beat %0d of its fill",
+             fill_stall_worst, fill_stall_offset);
+    if (fill_stall_worst > FILL_STALL_LIMIT)
+      fail($sformatf("lastword: window beat %0d of a fill waited %0d cycles, more than %0d",
+                     fill_stall_offset, fill_stall_worst, FILL_STALL_LIMIT));
+  endtask
+
   task automatic test_spacing();
     run_case("spacing", 300000);
     read_configuration(case_req, case_req_beats);
     spacing_copies("within the bound", 1'b0, 1'b1);
     spacing_copies("beyond the bound", 1'b1, 1'b0);
     spacing_held();
+    lastword_held();
   endtask
 
   // Core reset in the middle of a grid load and in the middle of a fill.
@@ -1375,6 +1415,7 @@ module kokkola_klt_tb;
       "weights"      : test_directed("weights");
       "bounds"       : test_directed("bounds");
       "hessian"      : test_directed("hessian");
+      "short"        : test_directed("short");
       "errors"       : test_errors();
       "spacing"      : test_spacing();
       "reuse"        : test_reuse();
@@ -1386,6 +1427,15 @@ module kokkola_klt_tb;
     endcase
 
     finish_run();
+  end
+
+  // A random start can leave the block's internal reset high for its first
+  // edges, so the RTL's assertions are held off until the first reset has
+  // acted.
+  initial begin
+    $assertoff;
+    wait (traffic_on);
+    $asserton;
   end
 
   // ==========================================================================
