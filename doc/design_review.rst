@@ -12,7 +12,8 @@ Kokkola-KLT Design Review
 Kokkola-KLT was reviewed twice before design work, first its architecture and
 then the design plan, by working concrete cases through them. Every fault
 below was shown with a failing case. Rows R1 to R12 come from the
-architecture and rows S1 to S5 from the plan. Section numbers in the fix
+architecture and rows S1 to S5 from the plan. Rows L1 to L6 were found in
+the layout closure after the first signed-off layout, from its reports. Section numbers in the fix
 column refer to the Kokkola-KLT Interface Specification unless the
 Kokkola-KLT Design Plan is named.
 
@@ -185,6 +186,60 @@ The findings are listed below.
        header carries it back, and fills are matched by tag (sections 4.1,
        5.1 and 5.2).
      - errors run
+   * - L1
+     - The 1,102 slot registers were placed FIXED from preplacement to the
+       end, so the displacement figure of 100% showed only that nothing could
+       move them, and repair could neither resize nor rebuffer them.
+     - medium
+     - They hold their slots through global placement only and are then
+       free to move (Kokkola-KLT Design Plan, sections 6.4 and 6.6).
+     - Slot displacement check, 98.0% within two rows, 184 resized (R06)
+   * - L2
+     - Hold repair added 11,502 cells, twice the plan. 6,999 of them sat on
+       scan hops, because the chains were stitched by location before the
+       clock tree existed: 57% of the hops ran between flops on different
+       clock leaves and lost the reconvergence credit below the common
+       buffer.
+     - medium
+     - After the tree is built, each chain keeps its flops and ends and its
+       inner flops are taken leaf by leaf in the tree's order. Hops between
+       leaves fall from 6,849 to 1,696, and scan hops hold 275 hold cells.
+     - Hold classification and scan flush of every layout (R06)
+   * - L3
+     - The SRAM clock pins arrived about 13 ps after the flops that launch
+       into them, on top of the macros' 50 ps hold time. The SRAM inputs took
+       2,309 hold cells.
+     - medium
+     - The grid and template banks, whose read data has over 500 ps to spare
+       at SS, are clocked 100 ps ahead of the registers' mean, and the
+       window banks 20 ps ahead (Kokkola-KLT Design Plan, section 5.1).
+     - Hold classification: 136 cells on grid and template inputs, 636 on
+       window inputs (R06)
+   * - L4
+     - The equivalence job treats unknown reference values as free because
+       the RTL reads past the end of its three-entry skid buffers and its
+       14-entry slot arrays. That is safe only if no such index leaves range
+       in operation.
+     - medium
+     - The bench checks all 14 such indices in every run, and each check is
+       seen to fail on a planted out-of-range index.
+     - make index-plant (14 of 14), four-state bench runs
+   * - L5
+     - scan_out and fab_scan_out are unknown after reset in functional mode
+       on the routed netlist, where each chain ends on a register that reset
+       does not clear.
+     - low
+     - Specified as undefined in functional mode (section 11), and reported
+       by the four-state reset check without failing it.
+     - Four-state reset check on the routed netlist
+   * - L6
+     - The written SDC of the hand-off views sourced a script of the build
+       machine to find the registers' mean clock arrival, so an integrator's
+       timing session could not read it.
+     - medium
+     - Each mode's SDC is written from the final layout with the reference
+       resolved, and read back in a fresh timing session.
+     - make views-check
 
 The last column names the runs that cover each row, and all of them pass in
 run R03. These are the twelve bench runs, the gate-level simulation of the

@@ -519,9 +519,11 @@ routing (run R03) fill under half. This leaves room for the denser channels
 and strips.
 
 The sample path registers from S2 to S12 are placed by script in their
-columns before global placement, and the logic is placed around them. After
-routing at least 95% of them must lie within two rows of their slots. The
-scripted registers are placed FIXED, so later stages cannot move them.
+columns before global placement, and the logic is placed around them. They
+hold their slots through global placement only, and are then released like
+any other cell to legalization, placement repair, the clock trees, hold
+repair, routing and the ECO stage. After routing at least 95% of them must
+lie within two rows of their slots (section 6.6).
 
 6.5 Pins
 --------
@@ -568,6 +570,69 @@ least four rows deep, and each stage is given six rows (1.62 um) of its strip,
 where needed), above the macros' M1 to M4 obstructions. About four bus bits
 in each 21.6 um strap pitch sit over an M7 strap pair (section 7.2) and step
 to a neighbouring free track.
+
+6.6 Slot map
+------------
+
+The slot script (flow/preplace.tcl) finds the sample path registers by name.
+A register named s<N>_<word>[<bit>] in one of the units from the sample
+generator to the residual accumulator belongs to stage N, from S2 to S12,
+and its word is the register name without the bit index. Each stage gets a
+column under the macro band, the columns from west to east in stage order,
+so the data flows east from column to column as it does through the
+pipeline. Within a column each word is a lane, one flop wide plus a site,
+and a word of more than 32 bits takes several lanes. Bit b of every word
+sits on the same row, two rows apart from bit b + 1, starting 2 um below
+the macros' halo, so a bit slice runs east along one row through all
+stages. The band's width is shared out over the lanes, at least one flop and
+one site each, and the columns stand 1 um apart. The rows between the bits
+and the room left in each lane take the logic and the cells that are sized
+up later.
+
+The script writes the map to slot_map.tsv in the build folder, and make
+views copies it into the hand-off views. Its columns are listed below, one
+line per register.
+
+=========== ==================================================================
+Column      Content
+=========== ==================================================================
+instance    Register instance name in the layout
+master      Cell at the time of slotting (the scan flop after the swap)
+stage       Pipeline stage, 2 to 12
+lane        Lane within the stage's column, from 0 at the column's west edge
+word        Register name without the bit index
+bit         Bit index within the word
+row         Row index of the slot, counted from the core's bottom row
+x_um, y_um  Lower-left corner of the slot, in um from the die origin
+=========== ==================================================================
+
+The displacement check (scripts/check_slot_displacement.py) compares the
+final DEF with the map. It counts the straight-line distance between a
+register's slot and its final lower-left corner in rows of 0.27 um, and
+reports each stage column, the number of registers moved and resized, and
+the worst one. The figures of run R06 (commit 96f37e7) are listed below.
+
+======= ========== =========== ============ ========== ========
+Stage   Registers  Within two  Mean (rows)  Worst      Resized
+                   rows
+======= ========== =========== ============ ========== ========
+S2      184        96.2%       0.44         3.0        88
+S3      220        97.3%       0.51         3.9        7
+S4      76         98.7%       0.48         3.0        18
+S5      73         98.6%       0.28         2.1        2
+S6      89         100%        0.22         1.8        31
+S7      86         96.5%       0.54         2.6        1
+S8      125        100%        0.28         2.0        3
+S9      48         100%        0.25         1.7        20
+S10     57         94.7%       0.51         2.2        0
+S11     57         100%        0.04         0.6        8
+S12     87         98.9%       0.38         3.0        6
+All     1,102      98.0%                    3.9        184
+======= ========== =========== ============ ========== ========
+
+Of the 1,102 registers 609 moved at all, most by a fraction of a row in
+legalization beside cells that were sized up. The worst, 3.9 rows, is bit 54
+of s3_product_x, which was sized up and pushed aside by its neighbours.
 
 7 Power and layers
 ==================
