@@ -18,7 +18,7 @@ FINAL_DEF := $(FINAL_DIR)/kokkola_klt.def
 FINAL_GDS := $(FINAL_DIR)/kokkola_klt.gds
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan preplace place stitch resize cts grt route eco gds views \
+.PHONY: all synth floorplan scan preplace place stitch resize cts grt route eco gds views hold_report \
         picture placement_picture final_picture clock_report check clean FORCE
 all: gds
 
@@ -106,36 +106,71 @@ gds: $(FINAL_GDS)
 
 # ---- Hand-off views ---------------------------------------------------------
 
-VIEWS_DIR := $(BUILD_DIR)/views
-CORNERS   := slow typical fast
-VIEWS     := $(VIEWS_DIR)/kokkola_klt.gds $(VIEWS_DIR)/kokkola_klt.lef $(VIEWS_DIR)/kokkola_klt.v \
-             $(VIEWS_DIR)/kokkola_klt.sdc \
-             $(foreach corner,$(CORNERS),$(VIEWS_DIR)/kokkola_klt_$(corner).lib \
-                                         $(VIEWS_DIR)/kokkola_klt_$(corner).spef)
+VIEWS_DIR  := $(BUILD_DIR)/views
+CORNERS    := slow typical fast
+MODES      := func shift
+VIEW_SDCS  := $(foreach mode,$(MODES),$(VIEWS_DIR)/kokkola_klt_$(mode).sdc)
+VIEW_SPEFS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/kokkola_klt_$(corner).spef)
+VIEW_LIBS  := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/kokkola_klt_$(corner).lib)
+VIEW_MAPS  := $(VIEWS_DIR)/slot_map.tsv $(VIEWS_DIR)/scan_chains.tsv
+VIEW_FILES := $(VIEWS_DIR)/kokkola_klt.gds $(VIEWS_DIR)/kokkola_klt.lef $(VIEWS_DIR)/kokkola_klt.v \
+              $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_MAPS)
+VIEWS      := $(VIEW_FILES) $(VIEWS_DIR)/README.txt
+
+.PHONY: views-check
 
 $(VIEWS_DIR)/views.stamp: $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DEF) $(BUILD_DIR)/10_eco.spef flow/views.tcl flow/open.tcl flow/constraints.tcl \
+	$(call stamp,$(FINAL_DEF) flow/views.tcl flow/open.tcl flow/constraints.tcl \
 	    flow/reports.tcl $(SETTINGS) $(LAYOUT_HOOKS) $(SDC_FILES))
 
 $(VIEWS_DIR)/kokkola_klt.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(VIEW_MAPS): $(VIEWS_DIR)/%: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/$* $@
+
 $(VIEWS_DIR)/kokkola_klt.lef: $(VIEWS_DIR)/views.stamp
 	FLOW_BUILD=$(BUILD_DIR) VIEW_KIND=abstract $(LAYOUT) flow/views.tcl \
 	    > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 
-$(VIEWS_DIR)/kokkola_klt.v $(VIEWS_DIR)/kokkola_klt.sdc &: $(VIEWS_DIR)/views.stamp
+$(VIEWS_DIR)/kokkola_klt.v: $(VIEWS_DIR)/views.stamp
 	FLOW_BUILD=$(BUILD_DIR) VIEW_KIND=netlist $(LAYOUT) flow/views.tcl \
 	    > $(VIEWS_DIR)/netlist.log 2>&1 || { tail -20 $(VIEWS_DIR)/netlist.log; exit 1; }
+	@grep "^views:" $(VIEWS_DIR)/netlist.log
+
+# The parasitics come from OpenROAD's extraction, which sign-off uses too
+EXTRACT := openroad -threads $(TOOL_THREADS) -no_init -no_splash -exit
+
+$(VIEW_SPEFS) &: $(VIEWS_DIR)/views.stamp
+	FLOW_BUILD=$(BUILD_DIR) VIEW_KIND=parasitics $(EXTRACT) flow/views.tcl \
+	    > $(VIEWS_DIR)/parasitics.log 2>&1 || { tail -20 $(VIEWS_DIR)/parasitics.log; exit 1; }
 
 # Each corner's timing model is written in a session of its own, or the
 # fast model takes the slow corner's clock-to-output times.
-$(VIEWS_DIR)/kokkola_klt_%.lib $(VIEWS_DIR)/kokkola_klt_%.spef &: $(VIEWS_DIR)/views.stamp
+$(VIEW_LIBS): $(VIEWS_DIR)/kokkola_klt_%.lib: $(VIEWS_DIR)/views.stamp $(VIEWS_DIR)/kokkola_klt_%.spef
 	FLOW_BUILD=$(BUILD_DIR) VIEW_KIND=timing VIEW_CORNER=$* $(LAYOUT) flow/views.tcl \
 	    > $(VIEWS_DIR)/timing_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
 
+# The SDC of a mode is written with every corner's parasitics loaded
+$(VIEW_SDCS): $(VIEWS_DIR)/kokkola_klt_%.sdc: $(VIEWS_DIR)/views.stamp $(VIEW_SPEFS)
+	FLOW_BUILD=$(BUILD_DIR) VIEW_KIND=constraints VIEW_MODE=$* $(LAYOUT) flow/views.tcl \
+	    > $(VIEWS_DIR)/constraints_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/constraints_$*.log; exit 1; }
+	@grep "^views:" $(VIEWS_DIR)/constraints_$*.log
+
+$(VIEWS_DIR)/README.txt: $(VIEW_FILES)
+	FLOW_BUILD=$(BUILD_DIR) VIEW_KIND=listing tclsh flow/views.tcl
+
 views: $(VIEWS)
+
+# Fresh timing sessions on the written views alone, one per corner and mode
+READBACK := openroad -threads 1 -no_init -no_splash -exit
+
+views-check: views
+	FLOW_BUILD=$(BUILD_DIR) $(READBACK) scripts/check_views.tcl \
+	    > $(VIEWS_DIR)/readback.log 2>&1 || { tail -20 $(VIEWS_DIR)/readback.log; exit 1; }
+	@grep "^readback:" $(VIEWS_DIR)/readback.log
 
 # ---- Checks and pictures ----------------------------------------------------
 
@@ -165,6 +200,15 @@ clock_report: $(FINAL_DEF)
 	    $(LAYOUT) scripts/clock_report.tcl > $(BUILD_DIR)/clock_report.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/clock_report.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/clocks.rpt
+
+# Hold-repair cells by the endpoints they serve, of the final layout unless
+# HOLD_DESIGN names another database
+HOLD_DESIGN ?= $(FINAL_DIR)/kokkola_klt.odb
+hold_report: $(FINAL_DEF)
+	FLOW_BUILD=$(BUILD_DIR) HOLD_DESIGN=$(HOLD_DESIGN) HOLD_REPORT=$(BUILD_DIR)/reports/hold_classes.rpt \
+	    $(LAYOUT) scripts/hold_report.tcl > $(BUILD_DIR)/hold_report.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/hold_report.log; exit 1; }
+	@grep "^hold_report:" $(BUILD_DIR)/hold_report.log
 
 clean:
 	rm -rf $(BUILD_DIR)
