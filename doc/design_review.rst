@@ -193,7 +193,7 @@ The findings are listed below.
      - medium
      - They hold their slots through global placement only and are then
        free to move (Kokkola-KLT Design Plan, sections 6.4 and 6.6).
-     - Slot displacement check, 98.0% within two rows, 184 resized (R06)
+     - Slot displacement check, 98.0% within two rows, 184 resized (R08)
    * - L2
      - Hold repair added 11,502 cells, twice the plan. 6,999 of them sat on
        scan hops, because the chains were stitched by location before the
@@ -204,7 +204,7 @@ The findings are listed below.
      - After the tree is built, each chain keeps its flops and ends and its
        inner flops are taken leaf by leaf in the tree's order. Hops between
        leaves fall from 6,849 to 1,696, and scan hops hold 275 hold cells.
-     - Hold classification and scan flush of every layout (R06)
+     - Hold classification (R06) and scan flush (R08)
    * - L3
      - The SRAM clock pins arrived about 13 ps after the flops that launch
        into them, on top of the macros' 50 ps hold time. The SRAM inputs took
@@ -214,7 +214,7 @@ The findings are listed below.
        at SS, are clocked 100 ps ahead of the registers' mean, and the
        window banks 20 ps ahead (Kokkola-KLT Design Plan, section 5.1).
      - Hold classification: 136 cells on grid and template inputs, 636 on
-       window inputs (R06)
+       window inputs (R06f)
    * - L4
      - The equivalence job treats unknown reference values as free because
        the RTL reads past the end of its three-entry skid buffers and its
@@ -242,7 +242,8 @@ The findings are listed below.
      - make views-check
 
 The last column names the runs that cover each row, and all of them pass in
-run R03. These are the twelve bench runs, the gate-level simulation of the
-synthesized and final netlists, and the placement and sign-off checks. The
-mutation check leaves six survivors, which are listed with their reasons in
-the testbench notes (Kokkola-KLT Top-Level Testbench, section 9).
+run R08. These are the twelve bench runs, the gate-level simulation of the
+synthesized and final netlists, the placement and sign-off checks and the
+project checks. The mutation check leaves five survivors, which are listed
+with their reasons in the testbench notes (Kokkola-KLT Top-Level Testbench,
+section 9).

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. integration.rst : Kokkola-KLT integration notes
+.. integration.rst : Kokkola-KLT integration notes for the SoC
 .. ===========================================================================
 
 =============================
@@ -9,88 +9,421 @@ Kokkola-KLT Integration Notes
 1 Block
 =======
 
-Kokkola-KLT is delivered as one hard block, kokkola_klt, on the ASAP7 kit.
-Its behaviour at the ports is given in the Kokkola-KLT Interface
-Specification and its implementation in the Kokkola-KLT Design Plan. The die
-is 207.792 x 159.84 um with the core 2.16 um inside it. Signals use M1 to M7,
-and M8 and M9 carry only the power mesh.
+Kokkola-KLT is delivered as one flat hard block, kokkola_klt, on the ASAP7
+kit. Its behaviour at the ports is given in the Kokkola-KLT Interface
+Specification and its implementation in the Kokkola-KLT Design Plan. The
+main figures of the block are listed below.
 
-2 Views
-=======
+================== ==========================================================
+Item               Value
+================== ==========================================================
+Top cell           kokkola_klt
+Kit                ASAP7
+Die                207.792 x 159.84 um (33,213.5 um2)
+Core               203.472 x 155.52 um, placed 2.16 um inside the die on
+                   every side
+Signal layers      M1 to M7
+Power layers       M8 and M9 carry only the power mesh, supply pins on M9
+SRAM macros        5 fakeram_256x128 and 4 fakeram_256x64
+Registers          12,274, all of them scan flops (run R08)
+================== ==========================================================
 
-Every view is rebuilt by make from the repository. The targets and files are
-listed below.
+Unless another run is named, the figures of this document come from run R08,
+the whole sign-off of the layout of commit 96f37e7, which ends in SIGNOFF
+PASS (Run R08: Whole Sign-off of the Released Layout). In func mode the
+block meets setup with +40.3 ps at SS and hold with +5.9 ps at FF. In shift
+mode setup is met with +3,624.8 ps at SS.
 
-=================== ==================================== ===========================
-View                File (under build/kokkola_klt/)      Make target
-=================== ==================================== ===========================
-Layout              final/kokkola_klt.gds                gds
-Abstract            views/kokkola_klt.lef                views
-Timing, SS          views/kokkola_klt_slow.lib           views
-Timing, TT          views/kokkola_klt_typical.lib        views
-Timing, FF          views/kokkola_klt_fast.lib           views
-Netlist             views/kokkola_klt.v                  views
-Parasitics          views/kokkola_klt_CORNER.spef        views
-Constraints         views/kokkola_klt.sdc                views
-Scan chain map      scan_chains.tsv                      stitch
-Slot map            slot_map.tsv                         preplace
-=================== ==================================== ===========================
+2 Hand-off views
+================
 
-Each timing view is written in a session with only its own corner loaded,
-from constraints without the port driving cells, so the SoC's own drivers
-apply. CORNER is slow, typical or fast. Timing that involves the SRAM macros rests on their typical-only
-views with a 10% derate and is an estimate.
+2.1 Files
+---------
+
+The make target views writes the hand-off views from the final layout into
+build/kokkola_klt/views/. The files are listed below.
+
+============== ========================= ==============================================
+View           File                      Made from
+============== ========================= ==============================================
+Layout         kokkola_klt.gds           Copy of the final GDS, SRAM macros as empty
+                                         cells
+Abstract       kokkola_klt.lef           Abstract of the final layout, with pins and
+                                         obstructions on M1 to M9
+Netlist        kokkola_klt.v             Final netlist with scan, without the
+                                         physical-only cells (fill, decap, tap)
+Constraints    kokkola_klt_func.sdc      constraints/kokkola_klt_func.sdc, read on the
+                                         final layout with all three SPEF files
+Constraints    kokkola_klt_shift.sdc     constraints/kokkola_klt_shift.sdc, read the
+                                         same way
+Timing, SS     kokkola_klt_slow.lib      Timing model of func mode, written in a
+                                         session with only the slow libraries loaded
+Timing, TT     kokkola_klt_typical.lib   The same with the typical libraries
+Timing, FF     kokkola_klt_fast.lib      The same with the fast libraries
+Parasitics     kokkola_klt_slow.spef     OpenROAD's extraction of the final DEF with the
+               kokkola_klt_typical.spef  kit's rules, as the sign-off run extracts it
+               kokkola_klt_fast.spef
+Slot map       slot_map.tsv              Copy of the map of the sample path register
+                                         slots
+Scan map       scan_chains.tsv           Copy of the scan chain map of the stitch stage
+Listing        README.txt                Every file above with its SHA-256 sum, and
+                                         notes on the SRAM merge and timing use
+============== ========================= ==============================================
+
+The target views-check reads the written views back in fresh timing
+sessions, one for each corner and mode, and checks the abstract against the
+die.
+
+2.2 Use of the views
+--------------------
+
+The Liberty models cover func mode. They are written from constraints
+without the port driving cells, so the SoC's own drivers and loads apply.
+Shift mode is timed on the netlist with the SPEF of the corner and
+kokkola_klt_shift.sdc.
+
+Each SDC file stands alone. It sources no other file and names no path of
+the build machine. The inputs are driven by BUFx4_ASAP7_75t_R, written
+without its library so that the file serves all corners, and the outputs
+are loaded with 5 fF. Each port delay is referenced to the register clock
+pin nearest the mean clock arrival (-reference_pin), and the file header
+gives that mean for each clock and corner in ps.
+
+The kit has one set of extraction rules, so the three SPEF files carry the
+same parasitics. Run R08 found 69.76 pF of wire capacitance at each corner.
+
+The SRAM models fakeram_256x128 and fakeram_256x64 have no layout in the
+kit. The GDS holds them as empty cells of those names, and the integrator
+must merge their layout into it before DRC and LVS. The DRC and LVS of run
+R08 took the macros as black boxes with their LEF pins. Their Liberty views
+are typical only and serve all three corners with a 10% derate each way,
+which both SDC files carry. Timing that involves them is an estimate
+(section 9).
 
 3 Pins
 ======
 
-Pins sit on the die edges as listed below.
+3.1 Placement rules
+-------------------
 
-========== ================================================= ======
-Edge       Pins                                              Layer
-========== ================================================= ======
-West       core_clk, core_rst_n, req_*, fill_*               M4
-East       res_*, scan_en, test_mode, scan_in, scan_out      M4
-South      pxw_s_valid, pxw_s_data, fab_clk, fab_rst_n,      M7, M5
-           fab_scan_in
-North      pxw_n_valid, pxw_n_data, fab_scan_out             M7, M5
-========== ================================================= ======
+Each signal pin sits on a die edge, and the supply pins are described in
+section 7.1. The port groups are listed below with their edge, layer and
+position rule.
+
+==================================== ====== ===== ============================================
+Ports                                Edge   Layer Position
+==================================== ====== ===== ============================================
+core_clk, core_rst_n, req_*, fill_*  West   M4    Pin placer, y from 31.692 to 155.724 um
+res_*, scan_en, test_mode            East   M4    Pin placer, y from 24.588 to 62.604 um
+scan_in[i], scan_out[i]              East   M4    Band of chain i, section 3.3
+pxw_s_valid, pxw_s_data              South  M7    Bus slots, section 3.2
+pxw_n_valid, pxw_n_data              North  M7    Same x as the south pin of the same bit
+fab_clk, fab_rst_n                   South  M5    Pin placer, x = 109.452 and 109.548 um
+fab_scan_in[i]                       South  M5    Quarter of chain i, section 3.3
+fab_scan_out[i]                      North  M5    Same x as fab_scan_in[i]
+==================================== ====== ===== ============================================
+
+The pin placer keeps the west and east pins at least two M4 tracks
+(0.096 um) apart and at least 4.0 um from the die corners. The east scan
+pins are placed before the others on their own rule, and in four places one
+of them stands one M4 track (0.048 um) from a res_tdata pin. The exact position of every
+pin is given in the LEF. The pin shapes are listed below.
+
+====== ============================ =============================
+Layer  Shape (across x along edge)  Pins
+====== ============================ =============================
+M4     0.084 x 0.024 um             West and east pins
+M5     0.084 x 0.024 um             fab_clk, fab_rst_n, fabric scan
+M7     0.070 x 0.032 um             Pixel write bus
+====== ============================ =============================
+
+3.2 Pixel write bus
+-------------------
 
 Bit i of pxw_s_data and bit i of pxw_n_data lie at the same x, so the SoC
-routes the pixel write bus straight through the block's column. The two
-pipeline stages of the bus are placed under their pins, in the south and
-north strips.
+can run the bus straight through the block's column. The die width less the
+corner keep-out at each end is shared into 513 equal slots, and each pin
+takes the M7 track nearest the centre of its slot. pxw_s_valid and
+pxw_n_valid take the middle slot (256). Bits 0 to 255 take slots 0 to 255
+and bits 256 to 511 take slots 257 to 512. The derivation is given below.
 
-4 Clocks and resets
-===================
+====================================== ==============================================
+Item                                   Value
+====================================== ==============================================
+Slots per edge                         512 data bits and the valid bit, 513
+Width shared                           207.792 - 2 x 4.0 = 199.792 um
+Slot width                             199.792 / 513 = 0.3895 um
+M7 track                               0.064 um pitch, first track at x = 0.016 um
+Pin steps after snapping               0.384 um (6 tracks) 468 times and
+                                       0.448 um (7 tracks) 44 times
+====================================== ==============================================
 
-core_clk (941 ps) and fab_clk (1,250 ps) are asynchronous and must be timed
-as unrelated clocks at the SoC level. No signal crosses between them inside
-the block. Each reset pin is asynchronous and is synchronized inside the
-block, so the SoC may drive it from any domain. It must stay low for at
-least four periods of its own clock.
+The positions in the final DEF of run R08 are listed below.
 
-The port budgets that the block was closed against are the SoC's share of
-each path: 470 ps of outside delay on the request, fill and scan ports, 425
-ps on the result stream, 690 ps on pxw_s_* and 560 ps on pxw_n_*, counted
-from the mean clock arrival at the block's registers. The SoC must keep its
-own delays within those numbers.
+====================================== ==============================================
+Pin                                    x
+====================================== ==============================================
+pxw_s_data[0], pxw_n_data[0]           4.176 um
+pxw_s_data[255], pxw_n_data[255]       103.504 um
+pxw_s_valid, pxw_n_valid               103.888 um
+pxw_s_data[256], pxw_n_data[256]       104.272 um
+pxw_s_data[511], pxw_n_data[511]       203.600 um
+====================================== ==============================================
 
-5 Power
+In that DEF the south and north pins of all 512 bits and of the valid bit
+share one x, and the x rises with the bit index. A beat crosses the block in
+two fab_clk cycles (Kokkola-KLT Interface Specification, section 10).
+
+3.3 Scan ports
+--------------
+
+Each chain has its ports at its own stretch of the die. Core chain i enters
+and leaves on the east edge around y = 2.16 + (i + 0.5) x 9.72 um, with
+scan_in[i] 0.5 um below and scan_out[i] 0.5 um above that line, each on the
+nearest M4 track. Chain 0 therefore has its pins at y = 6.540 and 7.500 um,
+and chain 15 at y = 152.316 and 153.324 um. Fabric chain i has both pins at
+x = 2.16 + (i + 1/16) x 50.868 um on the nearest M5 track, fab_scan_in[i]
+on the south edge and fab_scan_out[i] on the north edge. These x are
+5.340, 56.220, 107.052 and 157.932 um.
+
+4 Clocks
+========
+
+4.1 Definitions
+---------------
+
+The block has two clocks, listed below. They are asynchronous and must be
+timed as unrelated clocks at the SoC level. No signal crosses between them
+inside the block.
+
+========== ========== =========== ============ =========== ============
+Clock      Period     Frequency   Setup unc.   Hold unc.   Shift mode
+========== ========== =========== ============ =========== ============
+core_clk   941 ps     1.0625 GHz  28 ps        8 ps        5 ns
+fab_clk    1,250 ps   800 MHz     38 ps        8 ps        5 ns
+========== ========== =========== ============ =========== ============
+
+4.2 Insertion delay and skew
+----------------------------
+
+The port budgets of section 5 count from the mean clock arrival at the
+block's registers. The SoC must therefore balance the registers that launch
+into and capture from the block against that mean, which is the block's
+clock insertion delay. The mean arrivals from the clock pin of run R08 are
+listed below.
+
+========== ========== ========== ==========
+Clock      SS         TT         FF
+========== ========== ========== ==========
+core_clk   251.5 ps   195.4 ps   166.0 ps
+fab_clk    225.9 ps   174.7 ps   148.0 ps
+========== ========== ========== ==========
+
+Sign-off checks how far each port register lies from that mean. The worst
+distances of run R08 are listed below, for 478 port registers on core_clk
+and 1,027 on fab_clk.
+
+========== ========== ========== ========== ==========
+Clock      SS         TT         FF         Limit
+========== ========== ========== ========== ==========
+core_clk   15.0 ps    13.2 ps    12.4 ps    47.1 ps
+fab_clk    4.6 ps     5.6 ps     7.1 ps     62.5 ps
+========== ========== ========== ========== ==========
+
+Over all registers the clock arrivals of core_clk spread over 37.6 ps at SS
+in run R08, and those of fab_clk over 9.2 ps.
+
+5 Port budgets
+==============
+
+The budgets are the SoC's share of each port path. The outside delay is the
+largest delay that the SoC may take on its side, counted from the mean clock
+arrival of section 4.2. The minimum delay is 0 at the same mean, so the SoC
+must meet hold on its side with its own delay. In shift mode every port has
+1,000 ps outside at the 5 ns period. The reset pins are asynchronous and
+their paths to the synchronizers are bounded to one period of their clock
+inside the block, with no hold check.
+
+The func mode budgets and the block's worst slack on each group in run R08
+are listed below, in ps. The slacks come from scripts/port_slack.py on the
+sign-off timing tables, and each is the block's margin inside its share.
+
+=========== ================================= ========== ======== ======== ======== ======== ========
+Group       Ports                             Clock      Outside  Setup SS Hold SS  Setup FF Hold FF
+=========== ================================= ========== ======== ======== ======== ======== ========
+Request     req_tvalid, req_tdata, req_tlast, core_clk   470      189.5    27.0     304.9    7.6
+            req_tready
+Fill        fill_tvalid, fill_tdata,          core_clk   470      163.8    46.5     294.6    11.7
+            fill_tlast, fill_tready
+Result      res_tvalid, res_tdata, res_tlast, core_clk   425      140.8    69.1     287.4    26.2
+            res_tready
+Pixel in    pxw_s_valid, pxw_s_data           fab_clk    690      288.2    39.2     391.0    10.4
+Pixel out   pxw_n_valid, pxw_n_data           fab_clk    560      451.2    88.2     542.3    41.0
+Scan        scan_en, test_mode, scan_in,      both       470      231.9    40.4     337.0    7.7
+            scan_out, fab_scan_in,
+            fab_scan_out
+Reset       core_rst_n, fab_rst_n             own        one      810.9             865.8
+                                                         period
+=========== ================================= ========== ======== ======== ======== ======== ========
+
+The test pins scan_en and test_mode reach registers of both clocks and are
+timed against each. The budgets assume the BUFx4_ASAP7_75t_R driver and the
+5 fF load of section 2.2.
+
+6 Resets
+========
+
+6.1 Latencies
+-------------
+
+Each reset pin is asynchronous and is synchronized inside the block in its
+own domain, so the SoC may drive it from any domain. The rules below restate
+the Kokkola-KLT Interface Specification, section 9 (Resets). A0 is the first
+rising edge of the reset's own clock at which the pin is sampled low, and R0
+the first rising edge at which it is sampled high again. The events are
+listed below.
+
+=============================== ============================= =============================
+Event                           core_rst_n (core_clk edges)   fab_rst_n (fab_clk edges)
+=============================== ============================= =============================
+Minimum low time                4 core_clk periods            4 fab_clk periods
+Handshake outputs forced low    After A0 + 2 (req_tready,     After A0 + 2 (pxw_n_valid)
+                                fill_tready, res_tvalid)
+Logic enters reset              A0 + 3                        A0 + 3
+First edge of normal operation  R0 + 3                        R0 + 3
+First transfer                  R0 + 4                        Beat presented at R0 + 3
+=============================== ============================= =============================
+
+A pixel bus beat presented at edge A0 or earlier is still delivered, and
+beats presented from edge A0 + 1 to edge R0 + 2 are lost.
+
+6.2 Effect of each reset
+------------------------
+
+A core reset discards every beat accepted at edge A0 + 2 or earlier that
+has not left the block, every feature in flight, every queued record and
+the configuration registers. Grid, window and template memories keep their
+contents but are unused, because the reset clears the configured flags.
+The SoC must therefore send the camera and global configurations and the
+grid loads again before it requests features. The pixel write bus keeps
+running through a core reset.
+
+A fabric reset acts only on the pixel write bus, and the tracker keeps
+running through it. Both resets asserted together, each for its minimum
+length, act as each does alone.
+
+After every core reset both ingress ports drop beats through the next
+tlast, because a packet may have been cut by the reset. The request source
+must send a null packet first (one beat, type 0 in bits 127:124, with
+req_tlast), and the fill source a null fill packet first (one header beat
+with fill_tlast).
+
+In shift mode test_mode is 1 and both synchronizers are bypassed, so each
+domain's reset follows its pin. The logic is in reset at edge A0 and the
+handshake outputs are low after it, and R0 is the first edge of normal
+operation.
+
+7 Power
 =======
 
-The block takes VDD and VSS on its M9 straps, which run vertically across
-the whole block. The SoC's mesh must land on them. The static IR drop
-limit of 3% of the 0.63 V supply per rail is the block's own share. Drops of
-the block and the SoC levels add, so the SoC budget must leave the block its
-3%. The SRAM macros are counted at 3 mW for each 256x128 macro and 2 mW for
-each 256x64 macro.
+7.1 Supply pins
+---------------
 
-6 Test
+The block takes VDD and VSS on vertical M9 straps that run across the core.
+The SoC mesh must land on them. The pins of the final DEF of run R08 are
+listed below, with k from 0 to 8.
+
+====== ========= ======= ======= ==================== ====================
+Net    Direction Layer   Shapes  Centre x             y extent
+====== ========= ======= ======= ==================== ====================
+VSS    inout     M9      9       12.16 + 21.6 k um    2.151 to 157.689 um
+VDD    inout     M9      9       15.36 + 21.6 k um    2.151 to 157.689 um
+====== ========= ======= ======= ==================== ====================
+
+Every strap is 1.6 um wide, and the two straps of a pair stand 1.6 um apart.
+Each net repeats at a pitch of 21.6 um. The abstract obstructs M1 to M9
+over the whole die, so no SoC wire crosses the block and it is reached only
+at its pins.
+
+7.2 IR drop
+-----------
+
+The static IR drop limit of 3% per rail is the block's own share. The drop
+of the SoC grid above the pins adds to it, so the SoC budget must leave the
+block its 3%. The budget of the Kokkola-KLT Design Plan, section 7.3,
+assumes 3 mW for each 256x128 macro and 2 mW for each 256x64 macro, 23 mW
+for the 5 + 4 macros. The figures are listed below.
+
+====================================== ==============================================
+Item                                   Value
+====================================== ==============================================
+Limit per rail                         3%, 18.9 mV at the SS supply of 0.63 V
+Macro power assumed by the budget      5 x 3 mW + 4 x 2 mW = 23 mW
+Drop on VDD, run R08                   1.49% (10.4 mV)
+Drop on VSS, run R08                   1.44% (10.1 mV)
+Analysis of run R08                    Static, ideal sources on the 9 M9 pin shapes
+                                       of each net, typical corner at 0.70 V
+Power in the analysis, run R08         69.0 mW in func mode at TT on the
+                                       workload, 50.1 mW of it in the macros
+====================================== ==============================================
+
+The analysis of run R08 took the macro power from the workload, about 6.0 mW
+for each 256x128 macro and 5.0 mW for each 256x64 macro. That is more than
+twice the budget's assumption, and the drop still stays within half the
+limit.
+
+8 Scan
 ======
 
-Every register is a scan flop. The core clock has 16 chains (scan_in[i] to
-scan_out[i]) and the fabric clock 4 (fab_scan_in[i] to fab_scan_out[i]). In
-the shift mode scan_en and test_mode are 1 and both clocks run at 5 ns. The
-chain map gives each chain's length and its inversion parity, because the
-kit's scan flop has only an inverted output.
+Every register is a scan flop, and every chain shifts one bit a cycle from
+its input port to its output port. The chains of the scan map are listed
+below.
+
+============================ ========== ================================= ======= =======
+Chains                       Clock      Ports                             Length  Parity
+============================ ========== ================================= ======= =======
+0, 5, 10                     core_clk   scan_in[i] to scan_out[i]         702     0
+1 to 4, 6 to 9, 11 to 15     core_clk   scan_in[i] to scan_out[i]         703     1
+16, 17, 18                   fab_clk    fab_scan_in[i - 16] to            257     1
+                                        fab_scan_out[i - 16]
+19                           fab_clk    fab_scan_in[3] to fab_scan_out[3] 258     0
+============================ ========== ================================= ======= =======
+
+The core chains hold 11,245 flops and the fabric chains 1,029. The kit's
+scan flop (SDFH) has only an inverted output, so each flop inverts the bit
+it passes on. A chain of parity 1 therefore hands out the complement of
+what was shifted in, and the parity of every chain is given in
+scan_chains.tsv.
+
+In shift mode scan_en and test_mode are 1 and both clocks run at 5 ns
+(200 MHz). With test_mode at 1 the clock gates are forced open and both
+reset synchronizers are bypassed. Chains never mix clocks, and none ends on
+a synchronizer's first stage. Only the func and shift modes are signed off,
+and capture with scan_en at 0 and test_mode at 1 has no mode of its own.
+
+In functional operation scan_en and test_mode must be 0. The scan outputs
+scan_out and fab_scan_out then show the last register of each chain, which
+can be a data register without reset, so they have no defined value and can
+stay unknown after reset. The SoC must not use them in functional mode.
+
+9 Estimates
+===========
+
+The SRAM Liberty views are typical only, and every figure that rests on
+them is an estimate. These figures are listed below.
+
+====================================== ==============================================
+Figure                                 Reason
+====================================== ==============================================
+Setup and hold of paths to and from    SRAM arcs from the typical view at every
+the SRAM macros, at every corner       corner, with the 10% derate
+SRAM minimum period and pulse width    The same view
+Power, 69.0 mW with 50.1 mW in the     Macro power is what the typical Liberty
+macros (run R08)                       states
+Static IR drop, 1.49% on VDD and       Rests on the power above
+1.44% on VSS (run R08)
+====================================== ==============================================
+
+In the sign-off timing tables of run R08 no port path starts or ends at an
+SRAM macro, so the port slacks of section 5 and the arcs of the Liberty
+models do not rest on the SRAM views.

@@ -298,20 +298,26 @@ clock trees are balanced there.
 The clock tree builder is held to 20 ps of skew. Without that bound the first
 trees of run R02 spread the core registers over 63 ps to help setup paths,
 and hold repair grew sharply. The SRAM clock pins hang on the register tree,
-each through its own leaf buffer, and arrive about 13 ps after the register
-mean at SS. They are not clocked early, because the S5 address path has
-little setup slack to give (section 8.2). The clock latencies of run R03
-are listed below.
+each through its own leaf buffer fed from a tree net near the macro, one
+SRAM a net. Each macro aims at the registers' mean latency less an advance.
+The grid and template banks run 100 ps ahead, because their read data has
+over 500 ps to spare at SS and their inputs over 140 ps, and the advance
+takes the macros' 50 ps hold time off the hold repair. The window banks'
+address inputs carried the worst setup path of run R04, so they run only
+20 ps ahead. The clock latencies of run R08 are listed below.
 
 ========== ========== ========== ==========
 Clock      SS         TT         FF
 ========== ========== ========== ==========
-core_clk   245 ps     191 ps     162 ps
+core_clk   252 ps     195 ps     166 ps
 fab_clk    226 ps     175 ps     148 ps
 ========== ========== ========== ==========
 
-The register skew is 20.7 ps and the register clock pin slew 22.7 ps at TT.
-The port registers sit within 6.9 ps of the mean arrival.
+The register skew is 37.6 ps and the register clock pin slew 23.4 ps at TT.
+The port registers sit within 15.0 ps of the mean arrival. After the tree is
+built, the scan chains are reordered leaf by leaf in the tree's order, each
+chain keeping its flops and its two ends, so that a shift hop rarely joins
+two clock leaves (Runs R06 and R07: Released Slots and Hold Burden).
 
 5.2 Resets
 ----------
@@ -610,7 +616,7 @@ The displacement check (scripts/check_slot_displacement.py) compares the
 final DEF with the map. It counts the straight-line distance between a
 register's slot and its final lower-left corner in rows of 0.27 um, and
 reports each stage column, the number of registers moved and resized, and
-the worst one. The figures of run R06 (commit 96f37e7) are listed below.
+the worst one. The figures of run R08 (commit 96f37e7) are listed below.
 
 ======= ========== =========== ============ ========== ========
 Stage   Registers  Within two  Mean (rows)  Worst      Resized
@@ -790,22 +796,24 @@ the launching clock edge at every corner, which the hold buffers of section
 6.3 provide.
 
 The placed block of run R01 missed setup by 30.3 ps at SS before any repair,
-with ideal clocks. The slack after each repair stage of run R02 is listed
-below, setup at SS and hold at FF. After detailed routing the hold slack at
-SS is +15.2 ps.
+with ideal clocks. The slack after each repair stage of the layout of run
+R08 (commit 96f37e7) is listed below, setup at SS and hold at FF, from the
+flow's own timing.
 
 =================================== ========== ==========
 Stage                               Setup      Hold FF
 =================================== ========== ==========
-Placement repair                    +23.7 ps
-Clock tree, after repair            +11.6 ps   +5.6 ps
-Global route, after repair          +16.9 ps   +8.2 ps
-Detailed route, extracted           +20.6 ps   +7.8 ps
+Placement repair                    +24.9 ps
+Clock tree, after repair            +5.5 ps    +6.9 ps
+Global route, after repair          +17.8 ps   +6.3 ps
+Detailed route, extracted           +26.9 ps   +6.1 ps
+Sign-off (run R08)                  +40.3 ps   +5.9 ps
 =================================== ========== ==========
 
-After routing the worst setup path runs from u_window_gather.s4_origin_x[0]
-to addr_in of window bank 3, which is the S5 path above. With 20.6 ps to
-spare on it, the SRAM clocks are not advanced (section 5.1).
+The flow's extraction gives 12 to 14 ps less setup slack than the sign-off
+extraction of the same DEF. After routing the worst setup path runs from
+u_grid_interp.s3_product_x[81] to u_grid_interp.s4_x[13]. The S5 path into
+the window banks' addr_in, the worst of run R04, now has more than 36 ps.
 
 The longest wires of these paths are estimated below with the kit's
 extraction figures, as distributed RC before buffering.
@@ -843,50 +851,51 @@ in func mode unless shift is named.
 ===================================== =================================== =============================== =====
 Target                                Limit                               Figure                          Run
 ===================================== =================================== =============================== =====
-Setup at SS                           941 ps and 1,250 ps, uncertainty    +31.2 ps (TT +242.7 ps,         R03
-                                      28 ps and 38 ps                     FF +293.7 ps)
-Setup at SS, shift                    5 ns                                +3,628 ps                       R03
-Hold at FF                            8 ps uncertainty                    +8.0 ps (SS +15.6 ps,           R03
-                                                                          TT +12.2 ps)
+Setup at SS                           941 ps and 1,250 ps, uncertainty    +40.3 ps core_clk, +288.2 ps    R08
+                                      28 ps and 38 ps                     fab_clk (TT +236.5, FF +287.4)
+Setup at SS, shift                    5 ns                                +3,625 ps                       R08
+Hold at FF                            8 ps uncertainty                    +5.9 ps core_clk, +10.4 ps      R08
+                                                                          fab_clk (SS +17.2, TT +9.8)
+Port budgets at SS                    470, 425, 690 and 560 ps            +140.8 ps or more on every      R08
+                                                                          group
 Placed WNS                            0 ps or better                      -30.3 ps before repair,         R01,
-                                                                          +23.7 ps after                  R02
-Cell count                            cells = 100000 in the limits        42,274 synthesized,             R03
-                                                                          59,488 placed
+                                                                          +24.9 ps after                  R08
+Cell count                            cells = 100000 in the limits        42,274 synthesized,             R08
+                                                                          52,066 placed
 FEATURES_IN_FLIGHT                    6 to 14                             6                               R01
-Cycles per iteration                  at most 64                          64                              R03
+Cycles per iteration                  at most 64                          64                              R08
 Sample path                           at most 15 cycles                   11
+Outline                               33,213 to 33,214 um2                33,213.5 um2                    R08
 Utilization                           52% starting                        52.1% synthesized,              R01,
-                                                                          60.5% routed                    R03
-SLVT share                            at most 25% of cells                7.0% (4,154 of 59,488)          R03
-Static IR drop                        3% per rail                         1.67% (11.7 mV)                 R03
+                                                                          59.0% routed                    R08
+SLVT share                            at most 25% of cells                8.6% (4,468 of 52,066)          R08
+Static IR drop                        3% per rail                         1.49% (10.4 mV)                 R08
 Top signal layer                      M7                                  M7
 M7 tracks free of straps              at least 80%                        92.9% (planned)
-Register slot displacement            95% within two rows                 100% of 1,102 registers         R03
+Register slot displacement            95% within two rows                 98.0% of 1,102 registers        R08
 ===================================== =================================== =============================== =====
 
 The cells = 100000 entry is twice the 50,000 estimate, because synthesis
 settings alone move the count by half. The size check allows 1.5 times that
-figure in the synthesized netlist, and the 42,274 cells of run R03 are well
-inside it. The placed WNS target is met only after placement repair (section
-8.2).
+figure in the synthesized netlist, and the 42,274 cells are well inside it.
+The placed WNS target is met only after placement repair (section 8.2).
 
-Run R03 passes every sign-off check except the one on runs/signoff.csv, the
-record that did not exist yet. Run R04, the same layout with --record, ends
-in SIGNOFF PASS. The results of run R03 are listed below.
+Run R08, the whole sign-off of the layout of commit 96f37e7 with --record,
+ends in SIGNOFF PASS. Its results are listed below.
 
 ===================================== ==================================================
 Check                                 Result
 ===================================== ==================================================
 Bench                                 12 of 12 runs pass
-Gate-level simulation                 24 of 24 pass (the bench runs on the synthesized
-                                      and final netlists)
+Gate-level simulation                 Pass (the bench runs on the synthesized and final
+                                      netlists)
 Equivalence and RTL checks            Pass
 Line coverage                         100%
 Branch coverage                       99.6%
-Mutants caught                        86.7% of 30, and 90% of 20 in control logic
+Mutants caught                        90% of 30, and 90% of 20 in control logic
 Timing exceptions                     6, covering 1,612 endpoints
 Scan flush                            Pass on all 20 chains
-DRC                                   0 violations (37,049 markers of stock classes)
+DRC                                   0 violations (37,278 markers of stock classes)
 LVS and routing                       Pass, 0 router violations
 Antenna                               N/A (the kit has no antenna rules)
 ===================================== ==================================================

@@ -53,7 +53,8 @@ meet hold narrowly, which added 300 cells at global route on its own.
 3 Fixes
 =======
 
-Each fix was judged on a full layout from the RTL, about a minute each. The
+Each fix was judged on a full layout from the RTL, about a minute each (runs
+R06a to R06g of the run table). The
 steps are listed below. Setup is at SS and hold at FF, from the flow after
 the ECO stage.
 

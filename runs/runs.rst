@@ -9,7 +9,7 @@ Kokkola-KLT Run Table
 Every run that decided something is listed below, with a record of its own
 in this folder. Setup WNS is at SS and hold at FF, with derates and
 uncertainty, from the flow's own timing up to routing and from the sign-off
-command in runs R03 and R04. Area is the standard-cell area without macros.
+command in runs R03 to R05 and R07 to R08. Area is the standard-cell area without macros.
 
 ===== ============================= ======== ====== ======== ======== ===== =========
 Run   Stage reached                 WNS (ps) TNS    Hold     Overflow DRC   Area um2
@@ -24,6 +24,15 @@ R02   Detailed route, ECO           +20.6    0      +7.8     0        0     9,16
 R03   Whole sign-off                +31.2    0      +8.0     0        0     9,163
 R04   Whole sign-off, recorded      +31.2    0      +8.0     0        0     9,163
 R05   make signoff, clean clone     +31.2    0      +8.0     0        0     9,163
+R06a  ECO stage, slots released     +28.5    0      +8.0     0        0     n/a
+R06b  ECO stage, SRAMs 60 ps ahead  +23.8    0      +7.7     0        0     n/a
+R06c  ECO stage, scan by leaf       +25.3    0      +6.8     0        0     n/a
+R06d  ECO stage, hold margins       +20.9    0      +7.8     0        0     n/a
+R06e  ECO stage, SRAMs 100/20 ps    +22.1    0      +7.6     0        0     n/a
+R06f  ECO stage, one tap a net      +26.9    0      +6.1     0        0     n/a
+R06g  ECO stage, tap reach 80 um    +17.5    0      +7.4     0        0     n/a
+R07   Sign-off without bench        +40.3    0      +5.9     0        0     8,689
+R08   Whole sign-off, recorded      +40.3    0      +5.9     0        0     8,689
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -34,3 +43,11 @@ its record check matching runs/signoff.csv on all 17 figures, and all five
 project checks passing. The lock check was not applicable there, because the
 clone had no locked limits beside it. R01 area is the movable area at global
 placement, taps included.
+
+R06a to R06g are layouts from the RTL that judged one change each (Runs
+R06 and R07: Released Slots and Hold Burden), and R06f was kept. R07 is the
+sign-off command on that layout with the bench groups left out, and R08 the
+whole sign-off of the same layout, in this checkout with the locked limits
+beside it, which ends in SIGNOFF PASS and wrote runs/signoff.csv. The flow's
+setup figures after routing run 12 to 14 ps below the sign-off's, because the
+flow's own extraction is more pessimistic than the sign-off's.
