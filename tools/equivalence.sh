@@ -92,7 +92,10 @@ fi
     echo "mode: replace"
     # The RTL reads past the end of the three-entry skid buffers and the slot
     # arrays (SV-276 in ref.log). The reference holds x there and synthesis a
-    # value of its choice, so an x of the reference may take any value.
+    # value of its choice, so an x of the reference may take any value. That
+    # is sound only because no such index leaves range in operation: the
+    # bench checks all 14 of them in every run, and make index-plant shows
+    # each check failing on a planted out-of-range index.
     echo "golden_x: dont_care"
     # The reference is written in word-level cells
     echo "coarse_cells: true"
