@@ -115,3 +115,28 @@ corner was not read back.
 The drc check ran the deck on 68 of the die's 336 windows, as the sign-off
 command does by default. Antenna rules do not exist in the kit. LVS traced
 metal and vias to the cells' pins, with the SRAMs as black boxes.
+
+5 Release run R09
+=================
+
+Run R09 is make signoff in a fresh clone of commit c949f6a, the release
+commit, placed beside the locked limits so that the lock check applied. It
+rebuilt the block from the RTL to GDS and the hand-off views, ran the whole
+sign-off and then the project checks, in 1,988 s. It ended as follows.
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS kokkola_klt: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    5 passed, 0 failed
+
+The record check found every figure of runs/signoff.csv again, so the
+rebuilt layout equals that of run R08: setup +40.3 ps at SS, hold +5.9 ps
+at FF, 42,274 synthesized cells, cell area 8,689.2 um2, power 69.0 mW and 64
+cycles per iteration. Scan flush, four-state reset, utilization, SLVT share
+and slot displacement passed on the rebuilt layout. The same commit passed
+CI (make ci, 9 of 9 steps) from a clean clone with an empty HOME in 9.5
+minutes. make views-check in the same clone read the rebuilt views back with
+the figures of section 3 (+40.26 ps, +3,622.12 ps, +5.94 ps and +5.94 ps).

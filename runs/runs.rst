@@ -9,7 +9,7 @@ Kokkola-KLT Run Table
 Every run that decided something is listed below, with a record of its own
 in this folder. Setup WNS is at SS and hold at FF, with derates and
 uncertainty, from the flow's own timing up to routing and from the sign-off
-command in runs R03 to R05 and R07 to R08. Area is the standard-cell area without macros.
+command in runs R03 to R05 and R07 to R09. Area is the standard-cell area without macros.
 
 ===== ============================= ======== ====== ======== ======== ===== =========
 Run   Stage reached                 WNS (ps) TNS    Hold     Overflow DRC   Area um2
@@ -33,6 +33,7 @@ R06f  ECO stage, one tap a net      +26.9    0      +6.1     0        0     n/a
 R06g  ECO stage, tap reach 80 um    +17.5    0      +7.4     0        0     n/a
 R07   Sign-off without bench        +40.3    0      +5.9     0        0     8,689
 R08   Whole sign-off, recorded      +40.3    0      +5.9     0        0     8,689
+R09   Release 1.0, clean clone      +40.3    0      +5.9     0        0     8,689
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -51,3 +52,10 @@ whole sign-off of the same layout, in this checkout with the locked limits
 beside it, which ends in SIGNOFF PASS and wrote runs/signoff.csv. The flow's
 setup figures after routing run 12 to 14 ps below the sign-off's, because the
 flow's own extraction is more pessimistic than the sign-off's.
+
+R09 is the release run: make signoff in a fresh clone of commit c949f6a at
+a place where the locked limits lie beside it, so the lock check applied. It
+rebuilt the block from the RTL to GDS and the views, ran the whole sign-off
+and the project checks in 1,988 s (33 minutes), and ended in SIGNOFF PASS
+(29 passed), with the record check matching runs/signoff.csv on all 17
+figures and all five project checks passing.
