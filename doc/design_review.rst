@@ -13,7 +13,9 @@ Kokkola-KLT was reviewed twice before design work, first its architecture and
 then the design plan, by working concrete cases through them. Every fault
 below was shown with a failing case. Rows R1 to R12 come from the
 architecture and rows S1 to S5 from the plan. Rows L1 to L6 were found in
-the layout closure after the first signed-off layout, from its reports. Section numbers in the fix
+the layout closure after the first signed-off layout, from its reports.
+Rows E1 to E9 come from a review of the plan of the handoff mask ECO of
+release 1.1, made before its patch was written. Section numbers in the fix
 column refer to the Kokkola-KLT Interface Specification unless the
 Kokkola-KLT Design Plan is named.
 
@@ -240,6 +242,80 @@ The findings are listed below.
      - Each mode's SDC is written from the final layout with the reference
        resolved, and read back in a fresh timing session.
      - make views-check
+   * - E1
+     - The frozen table of the handoff mask ECO named the added cones
+       (eco_handoff_*) and the added registers without their netlist
+       suffix, and gave no reason. Added gates are not start cells, so no
+       kept item reports them, and an except entry that matches no change
+       fails the frozen check.
+     - high
+     - except names the four flops by their netlist names
+       (u_request_ingress.cfg_handoff_off*) and the removed gates by name,
+       with a reason (Kokkola-KLT Design Plan, section 10.3).
+     - frozen check of the ECO sign-off (R10)
+   * - E2
+     - Stitching each added flop behind its nearest scan flop joined flops
+       of two different gated trees. A trial layout missed hold at FF on
+       such a shift hop by 0.68 ps, and by up to 2.61 ps without the
+       retirement cone's load.
+     - medium
+     - The four flops go in one run between two chain neighbours on their
+       own leaf net, so every new hop starts and ends on one leaf.
+     - hold of the ECO sign-off in shift mode at FF, scan flush of all 20
+       chains (R10)
+   * - E3
+     - Repair after the only routing step left any new buffer unplaced and
+       unrouted.
+     - high
+     - The ECO stage times the routed layout and stops below the release
+       flow's routed margins. No repair was needed in R10, because the new
+       hops stay on one leaf (E2).
+     - timing summary of the ECO stage, slack of the ECO sign-off (R10)
+   * - E4
+     - Copied gates got no place before legalization, and a lone gate was
+       legalized at the core's lower left corner.
+     - medium
+     - Every new cell is placed at the mean of the other pins on its nets,
+       repeated until the cones settle, and the stage stops if a cell has no
+       place.
+     - ECO stage log (cells at most 3.0 um from their targets in R10)
+   * - E5
+     - The detailed router also reroutes neighbours of the changed nets, so
+       nets that the change does not touch are rerouted too.
+     - medium
+     - Counted in the nets_rerouted estimate. The held-net method of the
+       sign-off command's ECO notes was not used (Run R10).
+     - nets_rerouted goal of the ECO sign-off (R10)
+   * - E6
+     - Copying whole cones adds about 100 cells, far over an estimate made
+       from the logical change alone.
+     - medium
+     - A cone ends at a net whose logic the database already holds, and the
+       estimate was written from the cone report before the first layout
+       run.
+     - cells_added goal of the ECO sign-off (R10)
+   * - E7
+     - The nearest-flop rule could split the four flops 3 and 1 over two
+       chains, which flips both parities, and left their order open.
+     - low
+     - One run of four flops in one chain, and both scan maps written from
+       the stitched layout.
+     - scan flush on the ECO layout (R10)
+   * - E8
+     - The packet table still said that the global configuration sets only
+       the threshold and turn, and the bit assignment was given twice.
+     - low
+     - The table names the mask, and the bit assignment stands once, in
+       section 7.9.
+     - none (document)
+   * - E9
+     - Integration notes said that test_mode opens the clock gates, which
+       scan_en does in the RTL, and the plan gave old chain positions of
+       the synchronizer first stages.
+     - low
+     - Both corrected, and the ECO's document changes are listed in the
+       Kokkola-KLT Design Plan, section 10.4.
+     - none (document)
 
 The last column names the runs that cover each row, and all of them pass in
 run R08. These are the twelve bench runs, the gate-level simulation of the

@@ -396,8 +396,8 @@ what was shifted in, and the parity of every chain is given in
 scan_chains.tsv.
 
 In shift mode scan_en and test_mode are 1 and both clocks run at 5 ns
-(200 MHz). With test_mode at 1 the clock gates are forced open and both
-reset synchronizers are bypassed. Chains never mix clocks, and none ends on
+(200 MHz). With scan_en at 1 the clock gates are forced open, and with
+test_mode at 1 both reset synchronizers are bypassed. Chains never mix clocks, and none ends on
 a synchronizer's first stage. Only the func and shift modes are signed off,
 and capture with scan_en at 0 and test_mode at 1 has no mode of its own.
 
@@ -427,3 +427,31 @@ Static IR drop, 1.49% on VDD and       Rests on the power above
 In the sign-off timing tables of run R08 no port path starts or ends at an
 SRAM macro, so the port slacks of section 5 and the arcs of the Liberty
 models do not rest on the SRAM views.
+
+10 Release 1.1 handoff mask
+===========================
+
+Release 1.1 adds the handoff_off register of the Kokkola-KLT Interface
+Specification (sections 4.1, 4.2 and 7.9). Release 1.1 has the same pins,
+outline, clocks, port budgets and scan ports as release 1.0. The SoC
+software must handle the mask as listed below.
+
+=========================================== ==================================================
+Event                                       What the software writes
+=========================================== ==================================================
+A camera becomes unavailable or available   A global configuration with bit 86 + n set for
+                                            every unavailable camera n
+Any change of threshold or turn             The same global configuration, with the current
+                                            mask in bits 89:86
+Core reset                                  The global configuration with the current mask,
+                                            among the configurations that follow every reset
+=========================================== ==================================================
+
+Every global configuration writes the whole mask, so a global configuration
+with bits 89:86 at 0 makes every camera available again. The mask acts after
+every feature accepted before the configuration has retired, so handoffs of
+those features still go to a camera that has just been masked. A global configuration, like every configuration packet, holds back
+the requests behind it until those features have retired. A core reset
+clears the mask. Release 1.0 ignores bits 89:86 and sends every handoff
+record, so an SoC that may run release 1.0 must drop handoff records for an
+unavailable camera itself.

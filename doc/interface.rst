@@ -106,7 +106,7 @@ Type Packet                Beats   Effect
 0    Null                  1       None
 1    Feature request       1       Starts tracking one feature
 2    Camera configuration  1       Sets one camera's origin, step and bands
-3    Global configuration  1       Sets the threshold and the turn length
+3    Global configuration  1       Sets the threshold, turn length and handoff mask
 4    Grid load             257     Loads one camera's 32 x 32 distortion grid
 5-15 Reserved              any     Dropped through its tlast
 ==== ===================== ======= ===================================================
@@ -142,13 +142,14 @@ Bits      Field      Meaning
 
 The global configuration carries these fields.
 
-========= ========== =================================================
-Bits      Field      Meaning
-========= ========== =================================================
-127:124   type       3
-121:106   threshold  Convergence threshold
-105:90    turn       Length of one full turn of u, 0 for no wrap
-========= ========== =================================================
+========= ============ =================================================
+Bits      Field        Meaning
+========= ============ =================================================
+127:124   type         3
+121:106   threshold    Convergence threshold
+105:90    turn         Length of one full turn of u, 0 for no wrap
+89:86     handoff_off  Handoff mask (section 7.9)
+========= ============ =================================================
 
 A grid load starts with an opener beat (type 4, camera in bits 123:122),
 followed by 256 node beats in raster order, four nodes a beat. Node beat n
@@ -173,7 +174,11 @@ band_high[c]       4       16     Camera configuration
 configured[c]      4       1      Cleared by a grid opener, set by a complete load
 threshold          1       16     Global configuration
 turn               1       16     Global configuration
+handoff_off        1       4      Global configuration
 ================== ======= ====== ==============================================
+
+Release 1.1 has the handoff_off register. Release 1.0 has none and ignores
+bits 89:86 of the global configuration.
 
 4.3 Order of effect
 -------------------
@@ -493,6 +498,13 @@ bands of its camera c.
 
 The lower band is tested first, so with band_low above band_high only the
 lower handoff is sent. Otherwise no handoff record is sent.
+
+In release 1.1, bit n of handoff_off (bit 86 + n of the global
+configuration) marks camera n as unavailable. When the band test picks
+camera n and that bit is 1, no handoff record is sent. The
+other neighbour is not tried in its place, and the result record is the same
+as with the bit at 0. The mask acts only on handoff records and never on
+results of camera n itself.
 
 8 Throughput
 ============

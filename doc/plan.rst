@@ -351,8 +351,8 @@ fab_clk          4         fab_scan_in, 257 to 258 flops (1,026 bus flops
 ================ ========= ============ ====================================
 
 Chains never mix clocks, and no chain ends on a synchronizer's first stage.
-The two first stages lie inside their chains, at position 188 of chain 7 and
-position 4 of chain 18. In shift, scan_en and test_mode are 1, the clock
+The two first stages lie inside their chains, at position 216 of chain 7 and
+position 3 of chain 18 (run R08). In shift, scan_en and test_mode are 1, the clock
 gates are forced open and both reset synchronizers are bypassed, so each
 domain's reset follows its pin.
 
@@ -899,3 +899,123 @@ DRC                                   0 violations (37,278 markers of stock clas
 LVS and routing                       Pass, 0 router violations
 Antenna                               N/A (the kit has no antenna rules)
 ===================================== ==================================================
+
+10 Release 1.1: handoff mask
+============================
+
+10.1 Change
+-----------
+
+Release 1.1 adds the handoff mask of the Kokkola-KLT Interface
+Specification, sections 4.1, 4.2 and 7.9, to the signed-off layout of
+release 1.0 as a functional ECO. The RTL, constraints and flow scripts of
+release 1.0 stay as they are, and make still rebuilds its database. The RTL
+and test changes are patches in eco/handoff_mask/, which make applies to a
+copy under build/.
+
+The RTL change is listed below.
+
+======================= ================================================================
+Module                  Change
+======================= ================================================================
+klt_request_ingress     New register cfg_handoff_off[3:0], written from bits 89:86 in the
+                        same clocked block as cfg_threshold and cfg_turn, behind the
+                        global configuration's clock gate u_global_gate, and cleared
+                        through that gate by reset
+klt_scheduler           When a slot is loaded into the retirement registers,
+                        retire_handoff takes slot_handoff of the slot with bit 0 cleared
+                        if handoff_off of camera (c + 3) mod 4 is 1, and bit 1 cleared if
+                        handoff_off of camera (c + 1) mod 4 is 1, for the slot's camera c
+kokkola_klt             Wiring of cfg_handoff_off from the ingress to the scheduler
+======================= ================================================================
+
+slot_handoff holds at most one set bit, because the band test picks the
+lower handoff first. Clearing that bit leaves retire_handoff at 0, so
+retire_done ends the retirement after the result record and the other
+neighbour is never tried. The result record does not read retire_handoff.
+A global configuration takes effect only after every earlier feature has
+retired (specification, section 4.3), so the mask never changes while a
+feature is in flight, and the retirement stage reads the value that was in
+force when the feature was accepted.
+
+Two registers change their next-state function, u_scheduler.retire_handoff[0]
+and [1]. Four registers are added, u_request_ingress.cfg_handoff_off[0] to
+[3]. Every other register keeps its name and function.
+
+10.2 ECO on the released database
+---------------------------------
+
+The ECO starts from a copy of release 1.0's final database and runs these
+steps in one script:
+
+1. The patched RTL is synthesized with release 1.0's synthesis script and
+   settings. This netlist is files.synth of the ECO's sign-off
+   configuration.
+2. A script (eco/handoff_mask/cones.py) reads both synthesized netlists.
+   Registers present only in the new one are the added registers. The
+   changed registers are named by the RTL change, because synthesis
+   restructures logic far from it (7,155 registers have a D cone of another
+   structure, run R10), and the sign-off equivalence checks prove that no
+   other register changed function.
+3. For each added and changed register, the script lists the gates of its
+   D-input cone back to register, macro and clock gate outputs and ports.
+   A net whose cone has the same structure as a net of the old netlist that
+   the database still holds ends the cone as well, so logic that exists is
+   reused and not copied. Register names match between the netlist and the
+   database, and gate and net names do not.
+4. The cone gates are created under the prefix ``eco_handoff_``, and the
+   changed registers' D pins move to the new cones. Gates of the old cones
+   that are left without loads are removed, repeatedly, until none is left.
+5. Each new cell is placed at the mean of the other pins on its nets,
+   repeated until the cones settle between their fixed ends.
+6. The added registers take one leaf net of the u_global_gate tree, the one
+   that clocks the register nearest to their mean place, and move halfway
+   to that register. No clock cell is added. They are stitched in one run
+   between two chain neighbours on the same leaf, so every new shift hop
+   starts and ends on one leaf net. The chain grows by four flops, its
+   inversion parity stays, and both scan-chain maps are written again.
+7. Fillers are removed only within 6 um of the new cells, and the new cells
+   are legalized with every start cell LOCKED.
+8. The wires of nets whose pins changed are destroyed and routed again by
+   incremental global routing and detailed routing. Fillers are inserted
+   again before the detailed route.
+9. Setup and hold are timed on extracted parasitics at SS and FF. A result
+   below the release flow's routed margins (3 ps setup, 2 ps hold) stops the
+   stage, because a repair would need another legalization and route. The
+   GDS and views are then written from the ECO database by the release's
+   own make rules.
+
+10.3 Equivalence and sign-off
+-----------------------------
+
+The sign-off configuration of the ECO includes the same locked limits, and
+its design file names the patched copy of the RTL. Its equiv check proves
+the ECO's final netlist equal to the resynthesized patched RTL, and its rtl
+check proves it equal to the patched RTL, both register by register. The
+[frozen] table compares the ECO's final DEF with release 1.0's final DEF.
+
+===================== ==============================================================
+Entry                 Value
+===================== ==============================================================
+start                 Release 1.0's final DEF
+keep                  ports, pins, pin_order, outline, placement, clock_tree
+except                The four added flops (clock_tree) and the removed gates by
+                      name (placement), with a reason
+layers                M8 and M9 (power mesh) with V7 and V8, which no signal uses
+===================== ==============================================================
+
+Added gates are not start cells, so no kept item lists them, and except
+names only what the kept items report. M7 carries signals and is not held.
+
+The ECO's own targets are goals on the frozen figures: cells_moved 0, and
+cells_added and nets_rerouted at most twice the estimate written in the
+ECO's run record before its first run.
+
+10.4 Documents
+--------------
+
+The change updates the Kokkola-KLT Interface Specification (sections 4.1,
+4.2 and 7.9), this section, the Kokkola-KLT Integration Notes (section 10,
+with the new register count and scan chain) and the review table. Release
+1.0's testbench notes stay as they are, and the testbench patch carries the
+notes of the new cases.
