@@ -213,3 +213,4 @@ hold_report: $(FINAL_DEF)
 clean:
 	rm -rf $(BUILD_DIR)
 include verify.mk
+include eco/handoff_mask/eco.mk
