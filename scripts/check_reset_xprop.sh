@@ -7,7 +7,10 @@
 # A recipe is named after the file that it edits, and the runs then use the
 # edited copy. kokkola_klt.sv.sed edits that RTL file, and kokkola_klt.v.sed
 # both netlists. RESET_XPROP_NETLIST overrides the synthesized netlist and
-# RESET_XPROP_ROUTED the routed one.
+# RESET_XPROP_ROUTED the routed one. RESET_XPROP_REGISTERS names a list of
+# registers that must also be known after reset, one a line: the reset domain
+# (core or fabric), the RTL signal below the top and the netlist flops of its
+# bits.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -70,8 +73,9 @@ check_models() {
 
 # ---- Sources ----------------------------------------------------------------
 
-mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[ ${#rtl_files[@]} -gt 0 ] || fail "no RTL files in design.json"
+design_file=${DESIGN_FILE:-design.json}
+mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_file")
+[ ${#rtl_files[@]} -gt 0 ] || fail "no RTL files in $design_file"
 
 # edit SOURCE COPY: applies the recipe, and returns 1 if nothing changed
 edit() {
@@ -102,6 +106,69 @@ fi
 check_models "$synth_netlist"
 check_models "$routed_netlist"
 
+# ---- Named registers --------------------------------------------------------
+
+# probe LIST OUT [NETLIST]: writes the macros that sample the listed registers
+# in the RTL, or their flops' outputs in NETLIST
+probe() {
+    python3 - "$@" <<'EOF'
+import re, sys
+
+listing, out = sys.argv[1:3]
+netlist = open(sys.argv[3]).read() if len(sys.argv) > 3 else None
+calls = {"core": [], "fabric": []}
+bits = []
+
+def flop_output(number, flop):
+    name = flop if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", flop) else "\\" + flop + " "
+    cell = re.search(r"^\s*\S+\s+" + re.escape(name.strip()) + r"\s*\(([^;]*)\)\s*;", netlist, re.M)
+    if not cell:
+        sys.exit(f"{listing}:{number}: no flop {flop} in {sys.argv[3]}")
+    pin = re.search(r"\.(QN?)\s*\(", cell.group(1))
+    if not pin:
+        sys.exit(f"{listing}:{number}: flop {flop} has neither Q nor QN")
+    return f"dut.{name}.{pin.group(1)}"
+
+for number, line in enumerate(open(listing), 1):
+    words = line.split("#")[0].split()
+    if not words:
+        continue
+    if len(words) < 3 or words[0] not in calls:
+        sys.exit(f"{listing}:{number}: expected core or fabric, a signal and its flops")
+    domain, signal, flops = words[0], words[1], words[2:]
+    if netlist is None:
+        value = f"dut.{signal}"
+    else:
+        value = "{" + ", ".join(flop_output(number, flop) for flop in reversed(flops)) + "}"
+    calls[domain].append(f'sample_register("{signal}", $isunknown({value}));')
+    bits.append(value)
+
+if not bits:
+    sys.exit(f"{listing}: no registers")
+
+with open(out, "w") as file:
+    for domain, lines in calls.items():
+        file.write(f"`define RESET_XPROP_{domain.upper()}_REGISTERS")
+        file.write("".join(f" \\\n  {line}" for line in lines) + "\n")
+    file.write("`define RESET_XPROP_REGISTER_BITS {" + ", ".join(bits) + "}\n")
+EOF
+}
+
+registers=${RESET_XPROP_REGISTERS:-}
+rtl_probe=()
+synth_probe=()
+routed_probe=()
+if [ -n "$registers" ]; then
+    [ -f "$registers" ] || fail "no register list $registers"
+    error=$(probe "$registers" "$work/registers_rtl.sv" 2>&1) || fail "$error"
+    error=$(probe "$registers" "$work/registers_synth.sv" "$synth_netlist" 2>&1) || fail "$error"
+    error=$(probe "$registers" "$work/registers_routed.sv" "$routed_netlist" 2>&1) || fail "$error"
+    rtl_probe=("$work/registers_rtl.sv")
+    synth_probe=("$work/registers_synth.sv")
+    routed_probe=("$work/registers_routed.sv")
+    echo "Registers from $registers"
+fi
+
 # ---- Runs -------------------------------------------------------------------
 
 # run NAME FILES...: simulates the three scenarios and prints their results
@@ -114,13 +181,31 @@ run() {
         fail "$name run ended without a result for each scenario, see $log"
     [ "$(grep -c '^START [a-z]* 5 of 5 ' "$log")" -eq 3 ] ||
         fail "$name run did not start from an unknown state: $(grep '^START' "$log" | tr '\n' ' ')"
+    if [ -n "$registers" ]; then
+        [ "$(grep -c '^REGISTERS [a-z]* [0-9]* unknown' "$log")" -eq 3 ] ||
+            fail "$name run ended without a register result for each scenario, see $log"
+        [ "$(grep -c '^START [a-z]* registers \([0-9]*\) of \1 ' "$log")" -eq 3 ] ||
+            fail "$name run did not start with unknown registers: $(grep '^START [a-z]* registers' "$log" | tr '\n' ' ')"
+    fi
     grep '^UNKNOWN' "$log" | sed "s/^/$name: /" | head -10
-    sed -n "s/^RESULT /$name: /p; s/^SCAN /$name: /p" "$log"
+    sed -n "s/^RESULT /$name: /p; s/^REGISTERS \([a-z]*\) /$name: \1 registers /p; s/^SCAN /$name: /p" "$log"
 }
 
-run rtl "${rtl_files[@]}" "${sram_models[@]}" "${cell_models[@]}"
-run synth $gate_flags "$synth_netlist" "${sram_models[@]}" "${cell_models[@]}"
-run routed $gate_flags "$routed_netlist" "${sram_models[@]}" "${cell_models[@]}"
+# The probe files define the register macros, so they come ahead of the testbench
+run rtl "${rtl_probe[@]}" "${rtl_files[@]}" "${sram_models[@]}" "${cell_models[@]}"
+run synth $gate_flags "${synth_probe[@]}" "$synth_netlist" "${sram_models[@]}" "${cell_models[@]}"
+run routed $gate_flags "${routed_probe[@]}" "$routed_netlist" "${sram_models[@]}" "${cell_models[@]}"
+
+# A flop list that misses bits of a register shows as a width difference
+if [ -n "$registers" ]; then
+    register_width() {
+        sed -n 's/^START [a-z]* registers [0-9]* of \([0-9]*\) .*/\1/p' "$work/$1.log" | sort -u
+    }
+    for name in synth routed; do
+        [ "$(register_width $name)" = "$(register_width rtl)" ] ||
+            fail "$name run has $(register_width $name) register bits, the RTL $(register_width rtl)"
+    done
+fi
 
 # ---- Result -----------------------------------------------------------------
 
@@ -131,7 +216,17 @@ for name in rtl synth routed; do
     summary="$summary, $name $count"
     total=$((total + count))
 done
-summary="${summary#, } unknown control samples in three scenarios"
+summary="${summary#, } unknown control samples"
+if [ -n "$registers" ]; then
+    register_summary=""
+    for name in rtl synth routed; do
+        count=$(awk '/^REGISTERS/ {sum += $3} END {print sum}' "$work/$name.log")
+        register_summary="$register_summary, $name $count"
+        total=$((total + count))
+    done
+    summary="$summary and ${register_summary#, } unknown register samples"
+fi
+summary="$summary in three scenarios"
 if [ "$total" -eq 0 ]; then
     echo "PASS reset_xprop: $summary"
 else

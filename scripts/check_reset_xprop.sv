@@ -1,5 +1,5 @@
 // ============================================================================
-// check_reset_xprop.sv : control outputs known after each reset
+// check_reset_xprop.sv : control outputs and named registers known after reset
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -131,6 +131,42 @@ module reset_scenario #(
              $countbits({req_tready, fill_tready, res_tvalid, res_tlast, pxw_n_valid}, 1'bx, 1'bz));
   end
 
+  // ---- Named registers ------------------------------------------------------
+
+  // The script defines the register macros in a file ahead of this one, and
+  // only when it is given a register list.
+`ifdef RESET_XPROP_REGISTER_BITS
+  int register_samples = 0;
+  int register_unknown = 0;
+
+  function automatic void sample_register(string register, bit unknown_bits);
+    register_samples++;
+    if (unknown_bits) begin
+      register_unknown++;
+      if (register_unknown <= 10)
+        $display("UNKNOWN %s %s at %0.3f ns", NAME, register, $realtime);
+    end
+  endfunction
+
+  initial begin
+    #0.1;
+    $display("START %s registers %0d of %0d bits unknown", NAME,
+             $countbits(`RESET_XPROP_REGISTER_BITS, 1'bx, 1'bz), $bits(`RESET_XPROP_REGISTER_BITS));
+  end
+`endif
+
+  task automatic sample_core_registers;
+`ifdef RESET_XPROP_REGISTER_BITS
+    `RESET_XPROP_CORE_REGISTERS
+`endif
+  endtask
+
+  task automatic sample_fabric_registers;
+`ifdef RESET_XPROP_REGISTER_BITS
+    `RESET_XPROP_FABRIC_REGISTERS
+`endif
+  endtask
+
   // ---- Core domain ----------------------------------------------------------
 
   task automatic sample_core;
@@ -143,8 +179,9 @@ module reset_scenario #(
   // and each pass of the loop samples after edge A0 + edge_index. The pin rises
   // at the falling edge after A0 + 3, which keeps it low for exactly
   // RESET_CYCLES periods and makes R0 equal to A0 + 4. Handshake outputs are
-  // sampled from A0 + 2 and res_tlast from A0 + 3, through RUN_CYCLES edges
-  // from R0 + 3.
+  // sampled from A0 + 2, through RUN_CYCLES edges from R0 + 3. res_tlast and
+  // the named registers follow the logic reset, one synchronizer stage behind
+  // the port reset, so their samples start at A0 + 3.
   initial begin
     core_rst_n = CORE_LEAD > 0;
     repeat (CORE_LEAD) @(negedge core_clk);
@@ -157,8 +194,10 @@ module reset_scenario #(
         core_valid = 1'b0;
       if (edge_index >= 2)
         sample_core();
-      if (edge_index >= 3)
+      if (edge_index >= 3) begin
         sample("res_tlast", res_tlast);
+        sample_core_registers();
+      end
     end
     core_done = 1;
 
@@ -169,6 +208,7 @@ module reset_scenario #(
         break;
       sample_core();
       sample("res_tlast", res_tlast);
+      sample_core_registers();
     end
   end
 
@@ -187,6 +227,8 @@ module reset_scenario #(
         fab_valid = 1'b0;
       if (edge_index >= 2)
         sample("pxw_n_valid", pxw_n_valid);
+      if (edge_index >= 3)
+        sample_fabric_registers();
     end
     fab_done = 1;
 
@@ -196,6 +238,7 @@ module reset_scenario #(
       if (core_done)
         break;
       sample("pxw_n_valid", pxw_n_valid);
+      sample_fabric_registers();
     end
   end
 
@@ -207,6 +250,9 @@ module reset_scenario #(
   initial begin
     wait (core_done && fab_done);
     $display("RESULT %s %0d unknown of %0d samples", NAME, unknown, samples);
+`ifdef RESET_XPROP_REGISTER_BITS
+    $display("REGISTERS %s %0d unknown of %0d samples", NAME, register_unknown, register_samples);
+`endif
     $display("SCAN %s scan_out %b (%0d of 16 unknown), fab_scan_out %b (%0d of 4 unknown)",
              NAME, scan_out, $countbits(scan_out, 1'bx, 1'bz),
              fab_scan_out, $countbits(fab_scan_out, 1'bx, 1'bz));
