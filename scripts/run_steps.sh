@@ -4,7 +4,8 @@
 # Runs named make targets and totals the results
 # =============================================================================
 # Every step runs even after a failure, so one report shows every miss. A step
-# passes only on exit status 0.
+# passes only on exit status 0. STEP_MAKE_FLAGS adds options to each make
+# call, such as -o for a file that make must take as given.
 
 set -u
 
@@ -18,7 +19,7 @@ failed_steps=""
 for step in "$@"; do
     started=$(date +%s)
     echo "---- step $step"
-    if make --no-print-directory "$step" > "$log_dir/$step.log" 2>&1; then
+    if make --no-print-directory ${STEP_MAKE_FLAGS:-} "$step" > "$log_dir/$step.log" 2>&1; then
         status=PASS
         passed=$((passed + 1))
     else

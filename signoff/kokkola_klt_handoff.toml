@@ -55,17 +55,19 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 # ---- Frozen release 1.0 layout ------------------------------------------------
 
 # The four added flops join a clock leaf, and the removed cells are the old
-# retire_handoff mux that nothing reads after the change.
+# retire_handoff and retire_camera muxes that nothing reads after the change.
 [frozen]
 start  = "build/kokkola_klt/final/kokkola_klt.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9", "V7"]
 except = [
     "u_request_ingress.cfg_handoff_off*",
+    "_50144_", "_50145_", "_50146_", "_50147_", "_50148_", "_50149_", "_50150_",
+    "_50151_", "_50152_", "_50153_", "_50154_", "_50155_", "_50156_", "_50157_",
     "_73761_", "_73762_", "_73763_", "_73764_", "_73765_", "_73766_", "_73767_",
     "_73768_", "_73769_", "_73770_", "_73771_", "_73772_", "_73773_", "_73774_",
 ]
-reason = "functional ECO of release 1.1 adds the handoff_off flops and removes the dead retirement mux"
+reason = "functional ECO of release 1.1 adds the handoff_off flops and removes the dead retirement muxes"
 
 # ---- ECO targets ----------------------------------------------------------------
 

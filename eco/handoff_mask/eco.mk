@@ -15,7 +15,12 @@ ECO_DESIGN   := $(ECO_SOURCE)/design.json
 ECO_CONFIG   := signoff/kokkola_klt_handoff.toml
 ECO_NETLIST  := $(ECO_DIR)/synth/kokkola_klt.v
 ECO_FINAL    := $(ECO_DIR)/final/kokkola_klt.def
-ECO_CHANGED  := u_scheduler.retire_handoff[0]$$_DFFE_PP_ u_scheduler.retire_handoff[1]$$_DFFE_PP_
+# Registers whose next state the change alters. The retirement camera reads
+# the same slot as the new mask select, and the two syntheses decode the
+# unused slots 14 and 15 differently, so its cone is copied too and the
+# ECO netlist stays equal to the resynthesized one.
+ECO_CHANGED  := u_scheduler.retire_handoff[0]$$_DFFE_PP_ u_scheduler.retire_handoff[1]$$_DFFE_PP_ \
+                u_scheduler.retire_camera[0]$$_DFFE_PP_ u_scheduler.retire_camera[1]$$_DFFE_PP_
 ECO_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 # The release's own rules, run on the ECO's folder. The final DEF is the
@@ -78,7 +83,7 @@ eco-synth: $(ECO_NETLIST)
 ECO_LEFS = $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$sram_lefs]' | tclsh)
 
 $(ECO_DIR)/cones.stamp: $(ECO_NETLIST) $(FINAL_DEF) FORCE
-	$(call stamp,$(NETLIST) $(ECO_NETLIST) $(FINAL_DEF) $(ECO_SOURCE)/cones.py)
+	$(call stamp,$(NETLIST) $(ECO_NETLIST) $(FINAL_DEF) $(ECO_SOURCE)/cones.py $(ECO_SOURCE)/eco.mk)
 
 $(ECO_DIR)/cones.tcl: $(ECO_DIR)/cones.stamp
 	python3 $(ECO_SOURCE)/cones.py $(NETLIST) $(ECO_NETLIST) $(ECO_LEFS) --database $(FINAL_DEF) \
@@ -124,7 +129,8 @@ eco-views-check: eco-views
 
 # Utilization is counted against release 1.0's floorplan
 eco-checks: eco-views
-	UTILIZATION_FLOORPLAN_DEF=$(BUILD_DIR)/1_floorplan.def $(ECO_MAKE) checks
+	UTILIZATION_FLOORPLAN_DEF=$(BUILD_DIR)/1_floorplan.def RESET_XPROP_REGISTERS=$(ECO_SOURCE)/reset_registers.txt \
+	    STEP_MAKE_FLAGS="-o $(ECO_FINAL)" $(ECO_MAKE) checks
 
 # ---- Sign-off -----------------------------------------------------------------------
 
