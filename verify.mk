@@ -38,7 +38,10 @@ floorplan-check: $(CI_DATABASE).odb
 
 # ---- CI -----------------------------------------------------------------------
 
-CI_STEPS := model-check cases-check bench-assertions index-plant stitch floorplan-check equivalence early bench
+# Release 1.1's ECO runs on the routed release layout, which CI does not
+# build, so CI checks its patched model, cases and bench only.
+CI_STEPS := model-check cases-check bench-assertions index-plant stitch floorplan-check equivalence early bench \
+            eco-model-check eco-cases-check eco-bench
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
