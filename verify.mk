@@ -76,10 +76,12 @@ checks:
 # ---- Whole sign-off -------------------------------------------------------------
 
 # The sign-off command judges the routed block; the project checks then cover
-# what it does not measure. Both always run, and either failing fails the target.
+# what it does not measure. Release 1.0 comes first, then its ECO, release
+# 1.1. Every part always runs, and any failing fails the target.
 signoff: $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) ; status=$$? ; \
-	    $(MAKE) --no-print-directory checks || status=1 ; exit $$status
+	    $(MAKE) --no-print-directory checks || status=1 ; \
+	    $(MAKE) --no-print-directory eco-signoff || status=1 ; exit $$status
 
 .PHONY: checks signoff $(OWN_CHECKS)
 

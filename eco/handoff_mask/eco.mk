@@ -33,6 +33,8 @@ ECO_MAKE      = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(E
 ifneq ($(BUILD_DIR),$(ECO_DIR))
 
 all: eco-gds
+views: eco-views
+views-check: eco-views-check
 
 .PHONY: eco-sources eco-synth eco-layout eco-gds eco-views eco-views-check eco-checks eco-signoff \
         eco-model-check eco-cases-check eco-bench eco-cones
