@@ -6,9 +6,10 @@
 """Usage: drc_windows.py DRC_FOLDER...
 
 Each folder is the drc folder of one sign-off run, holding the clipped GDS
-of every window the deck ran on (windowN.gds). A window is named by the
-centre of its shapes on layer 25/0, rounded to 1 um. Wider layers keep
-wires that cross the clip's edges and would name it less exactly.
+of every window the deck ran on (windowN.gds). A clip keeps every shape
+that touches its window, and long wires reach far beyond it. The median
+centre of the layers that stay within two cells names the window's cell
+in the grid of 21 columns and 16 rows that covers the die (336 windows).
 Run with the KLayout Python module.
 """
 
@@ -18,20 +19,32 @@ import sys
 
 import klayout.db as db
 
-CLIP_LAYER = (25, 0)
+COLUMNS = 21
+ROWS = 16
 
 
 def window_of(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    index = layout.find_layer(*CLIP_LAYER)
-    if index is None:
+    die = top.dbbox()
+    if die.empty():
         return None
-    box = top.dbbox_per_layer(index)
-    if box.empty():
+    width = die.width() / COLUMNS
+    height = die.height() / ROWS
+    xs = []
+    ys = []
+    for index in layout.layer_indexes():
+        box = top.dbbox_per_layer(index)
+        if box.empty() or box.width() > 2 * width or box.height() > 2 * height:
+            continue
+        xs.append(box.center().x)
+        ys.append(box.center().y)
+    if not xs:
         return None
-    return (round(box.center().x), round(box.center().y))
+    x = sorted(xs)[len(xs) // 2]
+    y = sorted(ys)[len(ys) // 2]
+    return (int((x - die.left) / width), int((y - die.bottom) / height))
 
 
 def main():
@@ -48,7 +61,7 @@ def main():
         for path in paths:
             window = window_of(path)
             if window is None:
-                print(f"FAIL drc_windows: {path} has no shapes on layer {CLIP_LAYER[0]}/{CLIP_LAYER[1]}")
+                print(f"FAIL drc_windows: {path} has no shapes that name a window")
                 sys.exit(1)
             windows.add(window)
         new = windows - set(seen)
