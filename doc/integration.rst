@@ -433,8 +433,11 @@ models do not rest on the SRAM views.
 
 Release 1.1 adds the handoff_off register of the Kokkola-KLT Interface
 Specification (sections 4.1, 4.2 and 7.9). Release 1.1 has the same pins,
-outline, clocks, port budgets and scan ports as release 1.0. The SoC
-software must handle the mask as listed below.
+outline, clocks, port budgets and scan ports as release 1.0. It holds
+12,278 registers, and its four new scan flops lie in core chain 2, which
+grows from 703 to 707 flops with its parity of 1 kept (run R10). Its views
+are written to build/kokkola_klt_handoff/views by make views, in the set of
+section 2. The SoC software must handle the mask as listed below.
 
 =========================================== ==================================================
 Event                                       What the software writes

@@ -34,6 +34,8 @@ R06g  ECO stage, tap reach 80 um    +17.5    0      +7.4     0        0     n/a
 R07   Sign-off without bench        +40.3    0      +5.9     0        0     8,689
 R08   Whole sign-off, recorded      +40.3    0      +5.9     0        0     8,689
 R09   Release 1.0, clean clone      +40.3    0      +5.9     0        0     8,689
+R10a  Release 1.1 ECO, sign-off     +40.3    0      +5.9     0        0     8,698
+R10   Release 1.1 ECO, recorded     +40.2    0      +5.9     0        0     8,697
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -59,3 +61,9 @@ rebuilt the block from the RTL to GDS and the views, ran the whole sign-off
 and the project checks in 1,988 s (33 minutes), and ended in SIGNOFF PASS
 (29 passed), with the record check matching runs/signoff.csv on all 17
 figures and all five project checks passing.
+
+R10a and R10 are whole sign-off runs of release 1.1, the handoff mask ECO
+on the layout of R09 (Run R10: Handoff Mask ECO on the Released Layout).
+R10a failed only its equiv check, on two registers whose cones were not
+copied, and R10 ends in SIGNOFF PASS and wrote the kokkola_klt_handoff rows
+of runs/signoff.csv.
