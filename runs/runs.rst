@@ -36,6 +36,7 @@ R08   Whole sign-off, recorded      +40.3    0      +5.9     0        0     8,68
 R09   Release 1.0, clean clone      +40.3    0      +5.9     0        0     8,689
 R10a  Release 1.1 ECO, sign-off     +40.3    0      +5.9     0        0     8,698
 R10   Release 1.1 ECO, recorded     +40.2    0      +5.9     0        0     8,697
+R11   Releases 1.0 and 1.1, clone   +40.2    0      +5.9     0        0     8,697
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -67,3 +68,12 @@ on the layout of R09 (Run R10: Handoff Mask ECO on the Released Layout).
 R10a failed only its equiv check, on two registers whose cones were not
 copied, and R10 ends in SIGNOFF PASS and wrote the kokkola_klt_handoff rows
 of runs/signoff.csv.
+
+R11 is the release run of release 1.1: make signoff in a fresh clone of
+commit 7adc5e9, placed beside the locked RTL and limits so that the lock
+check applied to both configurations. It rebuilt release 1.0 from the RTL
+to GDS and views, signed it off (SIGNOFF PASS, 29 passed, record 17 of 17)
+and passed its five project checks, then built the ECO from that layout,
+signed it off (SIGNOFF PASS, 30 passed, record 17 of 17, frozen 11 of 11,
+goals 6 of 6) and passed its five project checks, in 4,074 s. The row gives
+release 1.1's figures, and release 1.0's equal those of R08.
