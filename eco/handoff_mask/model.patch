@@ -155,7 +155,17 @@
  
      klt_run_free(&run);
      free(st->req);
-@@ -1934,6 +1957,198 @@
+@@ -838,7 +861,8 @@
+             continue;
+         track(scene, c, &window, u, v, &t);
+         if (t.status != KLT_CONVERGED ||
+-            (side > 0 ? t.u >= RING_TURN / 2 : t.u < RING_TURN / 2))
++            (side > 0 ? t.u >= scene->settings.turn / 2
++                      : t.u < scene->settings.turn / 2))
+             continue;
+         feature(st, c, random_track(), u + send_shift, v, &window, &t);
+         return;
+@@ -1934,6 +1958,308 @@
  }
  
  /* --------------------------------------------------------------------------
@@ -351,16 +361,127 @@
 +}
 +
 +/* --------------------------------------------------------------------------
++ * Case: seam
++ * -------------------------------------------------------------------------- */
++
++/* One unit longer than the ring's turn, so bit 8 of turn is 1 */
++#define SEAM_TURN (RING_TURN + UNIT)
++
++enum { EDGE_LOW_AT, EDGE_LOW_ABOVE, EDGE_HIGH_AT, EDGE_HIGH_ABOVE };
++
++/* Draws a converged feature of camera 0 whose final g lies within gu_low
++ * to gu_high and has the given value in its four low bits. Camera 0's
++ * bands are then moved onto that g, with edge choosing which band edge
++ * lies at g or one LSB above it, before the feature is sent. */
++static void edge_feature(struct stream *st, struct scene *scene, int gu_low,
++                         int gu_high, int low_bits, int edge)
++{
++    struct klt_camera *camera = &scene->camera[0];
++    int                tries;
++
++    for (tries = 0; tries < 50000; tries++) {
++        int32_t           true_u, true_v, u, v;
++        int64_t           g;
++        struct plan       plan;
++        struct klt_window window;
++        struct klt_track  t;
++        int               handoff, handoff_camera = 0;
++
++        true_u = absolute_u(scene, 0, rng_int(gu_low, gu_high));
++        true_v = absolute_v(scene, 0, rng_int(5 * UNIT, 26 * UNIT));
++        u = (int32_t)klt_wrap(true_u + rng_int(-16, 16), scene->settings.turn);
++        v = true_v + rng_int(-16, 16);
++        plan_at(&plan, scene, 0, true_u, true_v, u, v, rng_int(0, 2));
++        if (!make_window(scene, 0, &plan, &window))
++            continue;
++        track(scene, 0, &window, u, v, &t);
++        g = klt_wrap((int64_t)t.u - camera->origin_u, scene->settings.turn);
++        if (t.status != KLT_CONVERGED || g < gu_low || g > gu_high ||
++            (g & 15) != low_bits)
++            continue;
++
++        switch (edge) {
++        case EDGE_LOW_AT:
++            camera->band_low = (uint16_t)g;
++            camera->band_high = RING_BAND_HIGH;
++            handoff = 0;
++            break;
++        case EDGE_LOW_ABOVE:
++            camera->band_low = (uint16_t)(g + 1);
++            camera->band_high = RING_BAND_HIGH;
++            handoff = 1;
++            handoff_camera = 3;
++            break;
++        case EDGE_HIGH_AT:
++            camera->band_low = 0;
++            camera->band_high = (uint16_t)g;
++            handoff = 1;
++            handoff_camera = 1;
++            break;
++        default:
++            camera->band_low = 0;
++            camera->band_high = (uint16_t)(g + 1);
++            handoff = 0;
++            break;
++        }
++        req_camera(st, 0, camera, 1);
++        feature(st, 0, random_track(), u, v, &window, &t);
++        st->intent[st->features - 1].handoff = handoff;
++        st->intent[st->features - 1].handoff_camera = handoff_camera;
++        return;
++    }
++    fail("seam: no feature found");
++}
++
++static void case_seam(void)
++{
++    struct scene  scene;
++    struct stream st;
++    int           n;
++
++    rng_seed(0x5ea3);
++    scene_ring(&scene, 24, 0xf000);
++    scene.settings.turn = SEAM_TURN;
++    start(&st);
++    configure(&st, &scene, 0xf);
++
++    /* across the seam, and requests that need the acceptance wrap */
++    seam_feature(&st, &scene, 0, 10, 0);
++    seam_feature(&st, &scene, 0, -10, 0);
++    seam_feature(&st, &scene, 0, 10, -SEAM_TURN);
++    seam_feature(&st, &scene, 3, 10, 0);
++    seam_feature(&st, &scene, 3, -10, 0);
++    seam_feature(&st, &scene, 3, -10, SEAM_TURN);
++
++    /* Band edges at g. Camera 0 wraps at g = 4 units, so g from 8 units up
++     * is found one turn above a negative u - origin_u, and g below 4 units
++     * directly. */
++    for (n = 0; n < 16; n++)
++        edge_feature(&st, &scene, 8 * UNIT, 23 * UNIT, n, n % 4);
++    for (n = 0; n < 4; n++)
++        edge_feature(&st, &scene, 3 * UNIT / 2, 7 * UNIT / 2, rng_int(0, 15), n);
++
++    scene.camera[0].band_low = RING_BAND_LOW;
++    scene.camera[0].band_high = RING_BAND_HIGH;
++    req_camera(&st, 0, &scene.camera[0], 1);
++    for (n = 0; n < 4; n++)
++        ring_feature(&st, &scene, n, n % 2 ? PICK_UPPER : PICK_LOWER, 1);
++
++    write_case("seam", &st, 0, 0);
++}
++
++/* --------------------------------------------------------------------------
   * Main
   * -------------------------------------------------------------------------- */
  
-@@ -1956,5 +2171,8 @@
+@@ -1956,5 +2282,9 @@
      case_missing();
      case_defaults();
      case_lastword();
 +    case_handoff();
 +    case_handoff_set();
 +    case_handoff_reset();
++    case_seam();
      return 0;
  }
 --- a/model/check_model.c
