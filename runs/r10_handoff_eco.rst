@@ -176,5 +176,31 @@ Mutant       Change
 108 (ctrl)   bit 4 of 'pend_age[b][e] + 1' inverted (u_window_gather.pend_age)
 ============ ======================================================================
 
-These survivors were not answered with better tests in release 1.1, and
-stay listed here as misses of the second draw.
+After release run R11, the ECO's bench gained two tests for these
+survivors, in its testbench patch. Case seam runs the ring with a turn of
+101 units (bit 8 set) and puts band edges exactly on the converged offsets
+one turn above a negative difference, which catches mutants 5 and 22. A
+second pass of the lastword phase leaves the last bank 3 word in entry 1,
+which catches mutant 105. Run R12 (groups lock, design, bench, coverage
+and mutants of the ECO configuration, on the commit after R11) then gave
+28 of 30 and 19 of 20 with seed 2, and 27 of 30 and 18 of 20 with the
+default draw, whose five survivors are those of release 1.0. Coverage
+stayed at 100% of lines and 99.6% of branches. Three survivors of the
+second draw stay, because no test at the ports can catch them.
+
+============ ======================================================================
+Mutant       Reason it survives
+============ ======================================================================
+7            s0_valid is reset, so s1_valid loads 0 at the second edge of any
+             reset of the specified four cycles, and only a shorter reset shows it
+15           The template unit needs at least 164 cycles after the last fill beat
+             before the slot's first sample (971 fills in the 12 runs), and the
+             last window word lands within 139 cycles without the wait
+108          The stall comes after 47 waiting cycles instead of 63, which moves
+             one stall cycle beyond the spacing bound, where stalls are allowed,
+             and changes no record
+============ ======================================================================
+
+Release 1.0's bench is unchanged, so its second draw keeps the six
+survivors of the first table. Those tests were not run in the release
+run R11, which used the bench of commit 7adc5e9.

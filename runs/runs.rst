@@ -77,3 +77,10 @@ and passed its five project checks, then built the ECO from that layout,
 signed it off (SIGNOFF PASS, 30 passed, record 17 of 17, frozen 11 of 11,
 goals 6 of 6) and passed its five project checks, in 4,074 s. The row gives
 release 1.1's figures, and release 1.0's equal those of R08.
+
+R12 ran only the groups lock, design, bench, coverage and mutants of
+release 1.1, once with the default draw and once with --seed 2, after the
+ECO's bench gained the tests for the second draw's survivors. Its layout is
+that of R11, so the row is left out of the table. Both passed, with 27 of
+30 and 18 of 20 mutants caught by the default draw and 28 of 30 and 19 of
+20 by the second.
