@@ -940,7 +940,11 @@ force when the feature was accepted.
 
 Two registers change their next-state function, u_scheduler.retire_handoff[0]
 and [1]. Four registers are added, u_request_ingress.cfg_handoff_off[0] to
-[3]. Every other register keeps its name and function.
+[3]. Every other register keeps its name and its function as the RTL gives
+it. u_scheduler.retire_camera[0] and [1] read the same slot as the new mask
+select, and the two syntheses decode the slot numbers 14 and 15, which do
+not exist, differently. Their cones are copied as well, so the ECO netlist
+equals the resynthesized one register by register (Run R10).
 
 10.2 ECO on the released database
 ---------------------------------
