@@ -204,3 +204,11 @@ Mutant       Reason it survives
 Release 1.0's bench is unchanged, so its second draw keeps the six
 survivors of the first table. Those tests were not run in the release
 run R11, which used the bench of commit 7adc5e9.
+
+6 Picture
+=========
+
+runs/layout_release11.png is the routed layout of release 1.1, drawn by
+make final_picture on the ECO's build folder of run R10 and scaled to half
+size. The ECO's cells lie in the south logic near x = 100 um and cannot be
+told apart at this scale.
