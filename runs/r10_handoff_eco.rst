@@ -210,5 +210,6 @@ run R11, which used the bench of commit 7adc5e9.
 
 runs/layout_release11.png is the routed layout of release 1.1, drawn by
 make final_picture on the ECO's build folder of run R10 and scaled to half
-size. The ECO's cells lie in the south logic near x = 100 um and cannot be
+size. The ECO's cells lie below the macro band, between x = 35 and 184 um
+and y = 30 and 52 um, near the registers they join, and cannot be
 told apart at this scale.
