@@ -25,8 +25,9 @@ mkdir -p "$work/in"
 
 # ---- Libraries and sources --------------------------------------------------
 
+# DESIGN_FILE names the design description, release 1.0's by default
 libraries=$(printf 'source flow/settings.tcl\nputs [join $synthesis_libs " "]\n' | tclsh)
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_FILE:-design.json}")
 library_args=()
 library_paths=()
 for library in $libraries; do
