@@ -5,12 +5,17 @@
 
 include tools/tools.mk
 
-BUILD_DIR ?= build/kokkola_klt
+RELEASE_DIR := build/kokkola_klt
+BUILD_DIR ?= $(RELEASE_DIR)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST   := $(BUILD_DIR)/synth/kokkola_klt.v
 
 SDC_FILES := $(wildcard constraints/*.sdc)
-SETTINGS  := flow/settings.tcl
+# A speed grade's settings file adds to the release's
+SETTINGS  := flow/settings.tcl $(FLOW_GRADE)
+ifneq ($(FLOW_GRADE),)
+export FLOW_GRADE
+endif
 
 # The sign-off configuration reads the final DEF and GDS under these names
 FINAL_DIR := $(BUILD_DIR)/final
@@ -214,3 +219,4 @@ clean:
 	rm -rf $(BUILD_DIR)
 include verify.mk
 include eco/handoff_mask/eco.mk
+include grade.mk

@@ -4,6 +4,7 @@
 # =============================================================================
 
 SIGNOFF_CONFIG := signoff/kokkola_klt.toml
+SIGNOFF_NAME    = $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_JOBS   ?= 4
 CASE_NAMES     := workload converge weights bounds hessian errors spacing reuse order short missing defaults lastword
 
@@ -31,7 +32,7 @@ bench:
 CI_DATABASE := $(BUILD_DIR)/5_stitch
 
 early: $(CI_DATABASE).odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(CI_DATABASE).def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(CI_DATABASE).def --out build/signoff/$(SIGNOFF_NAME).early_ci
 
 floorplan-check: $(CI_DATABASE).odb
 	CHECK_DESIGN=$(CI_DATABASE).odb FLOW_BUILD=$(BUILD_DIR) $(LAYOUT) scripts/check_floorplan.tcl
@@ -77,11 +78,13 @@ checks:
 
 # The sign-off command judges the routed block; the project checks then cover
 # what it does not measure. Release 1.0 comes first, then its ECO, release
-# 1.1. Every part always runs, and any failing fails the target.
+# 1.1, then the speed grade, release 1.2. Every part always runs, and any
+# failing fails the target.
 signoff: $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) ; status=$$? ; \
 	    $(MAKE) --no-print-directory checks || status=1 ; \
-	    $(MAKE) --no-print-directory eco-signoff || status=1 ; exit $$status
+	    $(MAKE) --no-print-directory eco-signoff || status=1 ; \
+	    $(MAKE) --no-print-directory grade-signoff || status=1 ; exit $$status
 
 .PHONY: checks signoff $(OWN_CHECKS)
 

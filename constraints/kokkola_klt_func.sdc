@@ -6,6 +6,12 @@
 set core_period      941
 set fabric_period    1250
 
+# A speed grade names its own core period, in its layout settings and in its
+# sign-off configuration's variables
+if {[info exists ::grade_core_period]} {
+    set core_period $::grade_core_period
+}
+
 set request_budget   470
 set fill_budget      470
 set result_budget    425

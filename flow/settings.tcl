@@ -271,3 +271,11 @@ set utilization_target  52
 set utilization_margin  2
 set utilization_limit   65
 set slvt_limit          25
+
+# ---- Speed grade ------------------------------------------------------------
+
+# A speed grade's own settings file, named by its make include, changes the
+# values above where its run records give a reason.
+if {[info exists ::env(FLOW_GRADE)]} {
+    source $::env(FLOW_GRADE)
+}

@@ -28,9 +28,9 @@ ECO_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 ECO_MAKE      = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" \
                     DESIGN_FILE=$(ECO_DESIGN) -o $(ECO_FINAL)
 
-# The sub-make on the ECO's folder must not see these rules again, or its
+# Sub-makes on other folders must not see these rules again, or the ECO's
 # netlist rule would call itself.
-ifneq ($(BUILD_DIR),$(ECO_DIR))
+ifeq ($(BUILD_DIR),$(RELEASE_DIR))
 
 all: eco-gds
 views: eco-views

@@ -1,0 +1,57 @@
+# =============================================================================
+# kokkola_klt_1200.toml
+# Sign-off of release 1.2, the 1.2 GHz speed grade
+# =============================================================================
+
+include  = "signoff/kokkola_klt_1200.limits.toml"
+design   = "design_1200.json"
+patience = 3
+
+# The functional constraints read the grade's core period from here
+[vars]
+grade_core_period = "833"
+
+[files]
+synth = "build/kokkola_klt_1200/synth/kokkola_klt.v"
+def   = "build/kokkola_klt_1200/final/kokkola_klt.def"
+gds   = "build/kokkola_klt_1200/final/kokkola_klt.gds"
+
+# ---- Modes ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kokkola_klt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kokkola_klt_shift.sdc"]
+
+# ---- Macros -----------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ---- Crossings --------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fab_rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses both reset synchronizers so scan controls the resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n", "fab_rst_n"]
+modes  = ["func"]
+reason = "outside reset pins, each synchronized in its own domain"
+
+# ---- Scan -------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*", "fab_scan_in*", "fab_scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
