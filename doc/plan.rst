@@ -1023,3 +1023,153 @@ The change updates the Kokkola-KLT Interface Specification (sections 4.1,
 with the new register count and scan chain) and the review table. Release
 1.0's testbench notes stay as they are, and the testbench patch carries the
 notes of the new cases.
+
+11 Release 1.2: 1.2 GHz speed grade
+===================================
+
+11.1 Grade
+----------
+
+Release 1.2 is the function of release 1.1 implemented again at a core_clk
+period of 833 ps (1.2 GHz) at SS. It is built from the same patched sources
+as release 1.1, with synthesis, floorplan, clock trees and closure of its
+own, on release 1.0's outline and with release 1.0's pins, so that it takes
+the same place in the SoC floorplan. The sign-off limits equal release
+1.0's except the core_clk period in func mode. The fabric clock stays at
+800 MHz, shift at 200 MHz, and every port's outside delay stays as the
+specification gives it in ps.
+
+The grade's constraints are release 1.0's. The functional and flow
+constraints take the period from grade_core_period where it is set, which
+the grade's layout settings (flow/settings_1200.tcl) and its sign-off
+configuration do, and from 941 ps otherwise. The build folder is
+build/kokkola_klt_1200.
+
+11.2 Clocking and throughput
+----------------------------
+
+The clock structure is release 1.0's (section 5.1). Each SRAM's clock hangs
+on the register tree with the advances of section 5.1 unless a run of the
+grade's record changes them. The throughput at each clock is listed below.
+The cycle counts are those of section 4 and do not change.
+
+================================== ================= =================
+Figure                             941 ps            833 ps
+================================== ================= =================
+Sample path, 11 cycles             10.35 ns          9.16 ns
+Iteration, 64 cycles               60.2 ns           53.3 ns
+Feature retired, 512 cycles        481.8 ns          426.5 ns
+Features per second                2.076 million     2.345 million
+================================== ================= =================
+
+11.3 Budgets at 833 ps
+----------------------
+
+The port budgets of section 8.1 at the grade's period are listed below in
+ps. The fabric clock's budgets and those of shift mode do not change. With
+the 5% late derate the inside path may take about 95% of the figure.
+
+=========================== ========= ========= ====== ========= =========
+Interface                   Period    Outside   Unc.   Inside    941 ps
+=========================== ========= ========= ====== ========= =========
+Request in and out          833       470       28     335       443
+Fill in and out             833       470       28     335       443
+Result out and in           833       425       28     380       488
+Core scan, func             833       470       28     335       443
+Pixel bus in                1,250     690       38     522       522
+Pixel bus out               1,250     560       38     652       652
+=========================== ========= ========= ====== ========= =========
+
+The macro paths of section 8.2 at 833 ps are listed below, with the macro
+figures derated by 10% as there. They rest on the typical-only SRAM views
+and are estimates.
+
+===================================== ======== ====== ============== ========= =========
+Path                                  Period   Unc.   Macro figure   Left      941 ps
+===================================== ======== ====== ============== ========= =========
+S0 register to grid addr_in (S1)      833      28     setup 55       750       858
+S4 register to window addr_in and     833      28     setup 55       750       858
+ce_in (S5)
+Grid rd_out to S2 register            833      28     access 240     565       673
+Window rd_out to S6 register          833      28     access 240     565       673
+===================================== ======== ====== ============== ========= =========
+
+The hold requirement of every macro input, 58 ps from the launching edge
+(63 ps with the derate), does not depend on the period.
+
+11.4 Feasibility
+----------------
+
+Release 1.1's routed database, timed at 833 ps at SS on its own extraction
+without any repair, misses setup at 457 endpoints, by 71.4 ps at worst and
+14.3 ns in total (Run R13: Feasibility of the 1.2 GHz Grade). The misses by
+class are listed below, with the makeup of each class's worst path.
+
+=============== ========= ======== ========== ========= ======= ======= =====
+Class           Failing   WNS ps   TNS ps     Cell ps   Wire    Macro   Skew
+=============== ========= ======== ========== ========= ======= ======= =====
+SRAM read       0         +511.8   0          0         1.0     239.8   29.1
+SRAM inputs     32        -64.5    -1,231     776.3     18.6    0       24.7
+Datapath        383       -71.4    -11,950    827.8     3.8     0       24.7
+Clock gates     14        -40.7    -528       665.7     16.2    0       111.4
+Ports           0         +31.3    0          266.3     19.6    0       n/a
+Other           28        -61.6    -564       820.7     2.5     0       18.2
+=============== ========= ======== ========== ========= ======= ======= =====
+
+Every failing class is held up by cell delay. Wires add under 20 ps and the
+macros' access is not on a failing path. The datapath misses lie in the
+template unit's inverse Hessian (121 endpoints), the translation update's
+multiplier (114), the grid interpolation (83), the window gather (67), the
+sample generator (28) and the residual accumulator (16). They are adder and
+multiplier trees built for 941 ps, mostly from LVT full adders. The worst SRAM input path computes a window address
+through a chain of full adders and carries two hold buffers (54 ps) in front
+of addr_in. The clock gate enables are sampled at the gate's clock pin,
+which the tree reaches about 110 ps before the registers behind the gate.
+
+11.5 Closure plan
+-----------------
+
+The fixes and the gains expected from them are listed below, by class.
+
+=============== ====================================================== =================
+Class           Fix                                                    Expected gain
+=============== ====================================================== =================
+Datapath        Synthesis at 833 ps, whose estimate meets the period   70 to 110 ps
+                by 3 ps as release 1.0's met 941 ps by 5 ps. SLVT
+                cells by repair on the critical cones, within the
+                25% share.
+SRAM inputs     As the datapath, since the address adders are the      60 to 90 ps
+                same kind of logic. The window banks keep their 20 ps
+                advance, because a later clock would need as many hold
+                buffers on addr_in as the setup it gains.
+Clock gates     Synthesis at 833 ps and SLVT on the enable cones. If   40 ps or more
+                the enables still miss after the tree, the gated
+                subtrees are made shallower.
+Other           Synthesis at 833 ps (scheduler arithmetic).            60 ps or more
+Ports           None needed; the inside budgets shrink by 108 ps and
+                the worst port path has 31 ps at 833 ps.
+SRAM read       None needed; 512 ps to spare.
+=============== ====================================================== =================
+
+Release 1.0's floorplan, pins, power grid, slot map and scan structure are
+kept as they are. Each setting that the grade changes stands in
+flow/settings_1200.tcl with the run that gives its reason.
+
+11.6 Threshold voltages, power and IR drop
+------------------------------------------
+
+Synthesis maps the logic to LVT and SLVT, and repair adds SLVT where setup
+needs it. At 833 ps synthesis gives 4,663 SLVT cells of 43,270 (10.8%),
+against 3,422 of 42,262 for release 1.1 at 941 ps. The grade aims at no
+more than 20% of the placed cells, which leaves a margin under the 25% share
+for the repair after routing. Each stage's log gives the share. Hold at FF
+is repaired after each threshold swap, because an SLVT cell shortens the
+short paths as well.
+
+Release 1.0 draws 69.0 mW at TT on the workload (run R08), of which 1.3 mW
+is leakage. Switching and internal power scale with the clock, so the grade
+is expected at about 69.0 - 1.3 = 67.7 mW times 941/833, 76.5 mW, plus a
+leakage of 2 to 3 mW with the larger SLVT share, about 79 mW. The static IR
+drop of release 1.0, 1.49% at TT, scales with the current to about 1.7%,
+within the 3% per rail. The SRAM share of these figures rests on the
+typical-only views and is an estimate.
