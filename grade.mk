@@ -10,8 +10,10 @@ GRADE_DIR      := build/kokkola_klt_1200
 GRADE_SETTINGS := flow/settings_1200.tcl
 GRADE_DESIGN   := design_1200.json
 GRADE_CONFIG   := signoff/kokkola_klt_1200.toml
+GRADE_HOOKS    := $(LAYOUT_HOOKS) tools/layout_hooks_1200.tcl
 GRADE_MAKE      = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(ECO_RTL)" \
-                      DESIGN_FILE=$(GRADE_DESIGN) FLOW_GRADE=$(GRADE_SETTINGS) SIGNOFF_CONFIG=$(GRADE_CONFIG)
+                      DESIGN_FILE=$(GRADE_DESIGN) FLOW_GRADE=$(GRADE_SETTINGS) SIGNOFF_CONFIG=$(GRADE_CONFIG) \
+                      LAYOUT_HOOKS="$(GRADE_HOOKS)"
 
 ifeq ($(BUILD_DIR),$(RELEASE_DIR))
 
@@ -20,7 +22,7 @@ views: grade-views
 views-check: grade-views-check
 
 .PHONY: grade-synth grade-place grade-gds grade-views grade-views-check grade-checks grade-signoff \
-        grade-early grade-equivalence grade-classes grade-hold-report grade-clock-report grade-bench
+        grade-floorplan-check grade-early grade-equivalence grade-classes grade-hold-report grade-clock-report grade-bench
 
 # ---- Layout -------------------------------------------------------------------
 
@@ -65,6 +67,9 @@ grade-views-check: grade-views
 # The four-state check runs on release 1.1's RTL, whose registers it lists
 grade-checks: grade-views
 	RESET_XPROP_REGISTERS=$(ECO_SOURCE)/reset_registers.txt $(GRADE_MAKE) checks
+
+grade-floorplan-check: $(ECO_COPY)/patched
+	$(GRADE_MAKE) floorplan-check
 
 grade-early: $(ECO_COPY)/patched
 	$(GRADE_MAKE) early

@@ -40,9 +40,12 @@ floorplan-check: $(CI_DATABASE).odb
 # ---- CI -----------------------------------------------------------------------
 
 # Release 1.1's ECO runs on the routed release layout, which CI does not
-# build, so CI checks its patched model, cases and bench only.
+# build, so CI checks its patched model, cases and bench only. The speed
+# grade runs the same bench, so CI takes its flow to the stitched chains
+# with the checks on that database.
 CI_STEPS := model-check cases-check bench-assertions index-plant stitch floorplan-check equivalence early bench \
-            eco-model-check eco-cases-check eco-bench
+            eco-model-check eco-cases-check eco-bench \
+            grade-place grade-floorplan-check grade-equivalence grade-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -6,8 +6,7 @@
 set core_period      941
 set fabric_period    1250
 
-# A speed grade names its own core period, in its layout settings and in its
-# sign-off configuration's variables
+# A speed grade's period file, read first, names its own core period
 if {[info exists ::grade_core_period]} {
     set core_period $::grade_core_period
 }

@@ -8,7 +8,9 @@
 
 source flow/settings.tcl
 if {[info exists ::env(FLOW_HOOKS)]} {
-    source $::env(FLOW_HOOKS)
+    foreach hooks $::env(FLOW_HOOKS) {
+        source $hooks
+    }
 }
 if {[info exists stage_sdc]} {
     set flow_sdc $stage_sdc

@@ -7,5 +7,5 @@
 
 # ---- Design -----------------------------------------------------------------
 
-# Read by the functional and flow constraints in place of release 1.0's 941
-set grade_core_period   833
+# The grade's core period, which the functional and flow constraints read
+source constraints/kokkola_klt_1200.sdc

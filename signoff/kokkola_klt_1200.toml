@@ -7,10 +7,6 @@ include  = "signoff/kokkola_klt_1200.limits.toml"
 design   = "design_1200.json"
 patience = 3
 
-# The functional constraints read the grade's core period from here
-[vars]
-grade_core_period = "833"
-
 [files]
 synth = "build/kokkola_klt_1200/synth/kokkola_klt.v"
 def   = "build/kokkola_klt_1200/final/kokkola_klt.def"
@@ -18,9 +14,10 @@ gds   = "build/kokkola_klt_1200/final/kokkola_klt.gds"
 
 # ---- Modes ------------------------------------------------------------------
 
+# The grade's period file comes first, so the functional constraints take it
 [[mode]]
 name = "func"
-sdc  = ["constraints/kokkola_klt_func.sdc"]
+sdc  = ["constraints/kokkola_klt_1200.sdc", "constraints/kokkola_klt_func.sdc"]
 
 [[mode]]
 name = "shift"
