@@ -1080,22 +1080,36 @@ Pixel bus in                1,250     690       38     522       522
 Pixel bus out               1,250     560       38     652       652
 =========================== ========= ========= ====== ========= =========
 
-The macro paths of section 8.2 at 833 ps are listed below, with the macro
-figures derated by 10% as there. They rest on the typical-only SRAM views
-and are estimates.
+The macro paths at 833 ps are listed below in ps. Each SRAM's clock runs
+ahead of the registers' mean by its advance of section 5.1 (grid and
+template banks 100 ps, window banks 20 ps), which shortens the paths into
+the macro and lengthens those out of it. The access figure carries the 10%
+derate of the constraints. The setup figure is the view's own 50 ps,
+because the constraints derate the macros' delays and not their checks. The
+figures rest on the typical-only SRAM views and are estimates.
 
-===================================== ======== ====== ============== ========= =========
-Path                                  Period   Unc.   Macro figure   Left      941 ps
-===================================== ======== ====== ============== ========= =========
-S0 register to grid addr_in (S1)      833      28     setup 55       750       858
-S4 register to window addr_in and     833      28     setup 55       750       858
+===================================== ======== ====== ========= ============== ========= =========
+Path                                  Period   Unc.   Advance   Macro figure   Left      941 ps
+===================================== ======== ====== ========= ============== ========= =========
+S0 register to grid addr_in (S1)      833      28     -100      setup 50       655       763
+S4 register to window addr_in and     833      28     -20       setup 50       735       843
 ce_in (S5)
-Grid rd_out to S2 register            833      28     access 240     565       673
-Window rd_out to S6 register          833      28     access 240     565       673
-===================================== ======== ====== ============== ========= =========
+Grid rd_out to S2 register            833      28     +100      access 240     665       773
+Window rd_out to S6 register          833      28     +20       access 240     585       693
+===================================== ======== ====== ========= ============== ========= =========
 
-The hold requirement of every macro input, 58 ps from the launching edge
-(63 ps with the derate), does not depend on the period.
+Every macro input must hold 50 ps after the macro's own clock edge, plus
+the 8 ps hold uncertainty, at every corner. At FF the window banks' clock
+reaches them up to 30 ps after their launching registers, so those inputs
+need up to about 78 ps from the launching edge. The requirement does not
+depend on the period.
+
+Three core_clk inputs are not registered at the edge. res_tready fans out
+to 259 register enables, and req_tvalid and fill_tvalid drive the enables
+of the port clock gates u_req_port_gate and u_fill_port_gate, whose clock
+pins lie about 100 ps ahead of the registers. At 833 ps these three keep
++31.3, +82.1 and +56.4 ps on release 1.1's layout, and the grade's run
+record gives their slack after routing.
 
 11.4 Feasibility
 ----------------
@@ -1118,58 +1132,85 @@ Other           28        -61.6    -564       820.7     2.5     0       18.2
 
 Every failing class is held up by cell delay. Wires add under 20 ps and the
 macros' access is not on a failing path. The datapath misses lie in the
-template unit's inverse Hessian (121 endpoints), the translation update's
-multiplier (114), the grid interpolation (83), the window gather (67), the
-sample generator (28) and the residual accumulator (16). They are adder and
-multiplier trees built for 941 ps, mostly from LVT full adders. The worst SRAM input path computes a window address
-through a chain of full adders and carries two hold buffers (54 ps) in front
-of addr_in. The clock gate enables are sampled at the gate's clock pin,
-which the tree reaches about 110 ps before the registers behind the gate.
+translation update's multiplier (114 endpoints), the template unit's
+products and inverse Hessian (107), the grid interpolation (83), the window
+gather (35), the sample generator (28) and the residual accumulator (16).
+They are adder and multiplier trees built for 941 ps, mostly from LVT full
+adders. The worst SRAM input path computes a window address through a chain
+of full adders and carries two hold buffers (54 ps) in front of addr_in,
+and 30 of the 32 failing window inputs carry hold cells. The 14 clock gate
+enables (g_inverse[0] to [13]) are sampled at the gate's clock pin, which
+the tree reaches about 110 ps before the registers behind the gate, and
+their paths are SLVT already. Of the other class, 18 endpoints are
+u_request_ingress.feat_u and 10 lie in the scheduler.
+
+
 
 11.5 Closure plan
 -----------------
 
-The fixes and the gains expected from them are listed below, by class.
+Each class must gain its miss, the 3 ps that the flow keeps after routing
+and the 12 to 14 ps by which the flow's extraction reads worse than the
+sign-off's. The gains needed and the fixes are listed below.
 
-=============== ====================================================== =================
-Class           Fix                                                    Expected gain
-=============== ====================================================== =================
-Datapath        Synthesis at 833 ps, whose estimate meets the period   70 to 110 ps
-                by 3 ps as release 1.0's met 941 ps by 5 ps. SLVT
-                cells by repair on the critical cones, within the
-                25% share.
-SRAM inputs     As the datapath, since the address adders are the      60 to 90 ps
-                same kind of logic. The window banks keep their 20 ps
-                advance, because a later clock would need as many hold
-                buffers on addr_in as the setup it gains.
-Clock gates     Synthesis at 833 ps and SLVT on the enable cones. If   40 ps or more
-                the enables still miss after the tree, the gated
-                subtrees are made shallower.
-Other           Synthesis at 833 ps (scheduler arithmetic).            60 ps or more
-Ports           None needed; the inside budgets shrink by 108 ps and
-                the worst port path has 31 ps at 833 ps.
-SRAM read       None needed; 512 ps to spare.
-=============== ====================================================== =================
+=============== ======== ====================================================
+Class           Needed   Fix
+=============== ======== ====================================================
+Datapath        88 ps    Synthesis at 833 ps, whose estimate meets the period
+                         by 3 ps as release 1.0's met 941 ps by 5 ps, so the
+                         adder and multiplier trees are built anew. SLVT
+                         cells by repair within the 25% share. Swapping
+                         every LVT cell of the failing paths on release
+                         1.1's layout gains 40 ps on the worst path and
+                         leaves 195 endpoints failing, so the new structure
+                         carries most of the gain.
+SRAM inputs     81 ps    As the datapath for the address adders. Hold is
+                         repaired at 833 ps, so the repair sees which hold
+                         cells cost setup. The window banks keep their 20 ps
+                         advance, because a later clock needs as many hold
+                         cells on addr_in as the setup that it gains.
+Clock gates     57 ps    The enable is timed against the early clock of the
+                         gate. Synthesis at 833 ps restructures the det
+                         compare chain with 70 ps in hand. If that is not
+                         enough, the 14 gates take the SLVT clock gate,
+                         which needs 18 ps less setup than the RVT one. The
+                         tree builder sets one depth for every gated
+                         subtree, so the subtrees are not changed.
+Other           78 ps    Synthesis at 833 ps for the scheduler adder, a
+                         ripple of SLVT full adders, and for feat_u.
+Ports           none     31 ps in hand at 833 ps (section 11.3).
+SRAM read       none     512 ps in hand.
+=============== ======== ====================================================
 
 Release 1.0's floorplan, pins, power grid, slot map and scan structure are
 kept as they are. Each setting that the grade changes stands in
-flow/settings_1200.tcl with the run that gives its reason.
+flow/settings_1200.tcl or in the grade's hooks file in tools/, with the run
+that gives its reason.
 
 11.6 Threshold voltages, power and IR drop
 ------------------------------------------
 
 Synthesis maps the logic to LVT and SLVT, and repair adds SLVT where setup
 needs it. At 833 ps synthesis gives 4,663 SLVT cells of 43,270 (10.8%),
-against 3,422 of 42,262 for release 1.1 at 941 ps. The grade aims at no
+against 3,422 of 42,535 for release 1.1 at 941 ps. The grade aims at no
 more than 20% of the placed cells, which leaves a margin under the 25% share
 for the repair after routing. Each stage's log gives the share. Hold at FF
 is repaired after each threshold swap, because an SLVT cell shortens the
 short paths as well.
 
-Release 1.0 draws 69.0 mW at TT on the workload (run R08), of which 1.3 mW
-is leakage. Switching and internal power scale with the clock, so the grade
-is expected at about 69.0 - 1.3 = 67.7 mW times 941/833, 76.5 mW, plus a
-leakage of 2 to 3 mW with the larger SLVT share, about 79 mW. The static IR
-drop of release 1.0, 1.49% at TT, scales with the current to about 1.7%,
-within the 3% per rail. The SRAM share of these figures rests on the
+Release 1.0 draws 69.0 mW at TT on the workload (run R08). Of that, 50.1 mW
+is the macros at their views' internal power, 1.3 mW leakage, of which the
+nine macros take 1.16 mW, and the rest the cells and the clock. Switching
+and internal power scale with the clock, so the grade is expected at about
+(69.0 - 1.3) x 941 / 833 = 76.5 mW plus 1.4 mW of leakage, about 78 mW,
+before the internal power of the added SLVT cells (about 5% more in the
+combinational cells for a 3-point SLVT rise at the default activity).
+
+The static IR drop is computed by the sign-off command at TT, with the
+specification's 3 mW per 256x128 macro and 2 mW per 256x64 macro (23 mW)
+and the cells at their workload power, and is read against 3% of the 0.7 V
+supply (21 mV). Release 1.0 drops 1.49% (10.4 mV). On that basis the grade
+draws 23 + 21.4 mW and is expected at about 1.6% (11 mV). Were the macros
+at their workload power scaled to 833 ps (56.5 mW), the same linear scaling
+would give about 2.8%. The SRAM share of these figures rests on the
 typical-only views and is an estimate.

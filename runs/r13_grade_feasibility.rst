@@ -44,26 +44,28 @@ report's table follows.
     ports               0       31.3          0.0      266.3     19.6      0.0      0.0
     other              28      -61.6       -563.8      820.7      2.5      0.0     18.2
 
-The failing endpoints by unit are listed below.
+The failing endpoints by class and unit are listed below.
 
-======================= =========
-Unit                    Failing
-======================= =========
-u_template_unit         121
-u_translation_update    114
-u_grid_interp           83
-u_window_gather         67
-u_sample_gen            28
-u_request_ingress       18
-u_residual_accum        16
-u_scheduler             10
-======================= =========
+=============== ======================= =========
+Class           Unit                    Failing
+=============== ======================= =========
+Datapath        u_translation_update    114
+Datapath        u_template_unit         107
+Datapath        u_grid_interp           83
+Datapath        u_window_gather         35
+Datapath        u_sample_gen            28
+Datapath        u_residual_accum        16
+SRAM inputs     u_window_gather         32
+Clock gates     u_template_unit         14
+Other           u_request_ingress       18
+Other           u_scheduler             10
+=============== ======================= =========
 
 3 Worst paths
 =============
 
 The worst datapath path runs from u_grid_interp.s3_product_x[81] to
-s4_x[13] through 13 full adders and 10 other gates, 29 LVT and 18 SLVT
+s4_x[13] through 9 full adders and 12 other gates, with 28 LVT and 18 SLVT
 pins. Cell delay is 828 ps of the 852 ps data path, and the clock skew
 25 ps.
 
@@ -84,6 +86,11 @@ adder of 16 SLVT full adders and 7 SLVT majority gates. It can only gain
 from another structure, which synthesis at 833 ps picks.
 
 SRAM read data has 512 ps to spare, and the worst port path 31 ps.
+
+The worst SRAM input paths and the clock gate enables cannot be judged by
+synthesis, which sees ideal clocks and no hold cells. 30 of the 32 failing
+window inputs carry hold cells, and synthesis sees the clock gate enables
+met with 70 ps in hand.
 
 4 Plan that follows
 ===================
