@@ -11,11 +11,10 @@ TOOL_THREADS      := 8
 SYNTHESIS         := gatesyn tools/synth.tcl
 SYNTHESIS_SUMMARY := grep -h "FLOW-040"
 
-# Layout stages: FLOW_BUILD, FLOW_NETLIST. The hooks files hold options
-# of laypnr's own, which the flow scripts pick up through FLOW_HOOKS; a
-# speed grade adds its own file after the release's.
+# Layout stages: FLOW_BUILD, FLOW_NETLIST. The hooks file holds options
+# of laypnr's own, which the flow scripts pick up through FLOW_HOOKS.
 LAYOUT_HOOKS      := tools/layout_hooks.tcl
-LAYOUT            := FLOW_HOOKS="$(LAYOUT_HOOKS)" laypnr -threads $(TOOL_THREADS) -exit
+LAYOUT            := FLOW_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(TOOL_THREADS) -exit
 
 # GDS merge of a DEF in KLayout: STREAM_DEF and STREAM_GDS
 STREAM            := tclsh flow/stream.tcl
