@@ -10,10 +10,8 @@ GRADE_DIR      := build/kokkola_klt_1200
 GRADE_SETTINGS := flow/settings_1200.tcl
 GRADE_DESIGN   := design_1200.json
 GRADE_CONFIG   := signoff/kokkola_klt_1200.toml
-GRADE_HOOKS    := $(LAYOUT_HOOKS) tools/layout_hooks_1200.tcl
 GRADE_MAKE      = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(ECO_RTL)" \
-                      DESIGN_FILE=$(GRADE_DESIGN) FLOW_GRADE=$(GRADE_SETTINGS) SIGNOFF_CONFIG=$(GRADE_CONFIG) \
-                      LAYOUT_HOOKS="$(GRADE_HOOKS)"
+                      DESIGN_FILE=$(GRADE_DESIGN) FLOW_GRADE=$(GRADE_SETTINGS) SIGNOFF_CONFIG=$(GRADE_CONFIG)
 
 ifeq ($(BUILD_DIR),$(RELEASE_DIR))
 

@@ -15,7 +15,10 @@ below was shown with a failing case. Rows R1 to R12 come from the
 architecture and rows S1 to S5 from the plan. Rows L1 to L6 were found in
 the layout closure after the first signed-off layout, from its reports.
 Rows E1 to E9 come from a review of the plan of the handoff mask ECO of
-release 1.1, made before its patch was written. Section numbers in the fix
+release 1.1, made before its patch was written. Rows G1 to G11 come from a
+review of the plan of the 1.2 GHz grade (Kokkola-KLT Design Plan, section
+11) and of its feasibility run R13, made before the grade's first layout
+run. Section numbers in the fix
 column refer to the Kokkola-KLT Interface Specification unless the
 Kokkola-KLT Design Plan is named.
 
@@ -315,6 +318,97 @@ The findings are listed below.
      - low
      - Both corrected, and the ECO's document changes are listed in the
        Kokkola-KLT Design Plan, section 10.4.
+     - none (document)
+   * - G1
+     - The low end of every expected gain was below the miss it had to close
+       (datapath 70 against 71.4 ps), with nothing left for the flow's 3 ps
+       after routing or the 12 to 14 ps by which its extraction reads worse
+       than the sign-off's. SLVT on every LVT cell of the failing paths
+       leaves 195 endpoints failing, the worst by 57 ps.
+     - high
+     - The plan gives the gain each class needs (88, 81, 57 and 78 ps) and
+       puts the new structure from synthesis at 833 ps ahead of SLVT.
+     - grade layouts and their class reports (R14), sign-off slack (R15)
+   * - G2
+     - Hold cells stand in front of the window banks' addr_in, on the
+       segment shared with the long address paths. The worst path carries
+       54.5 ps of them, and 30 of the 32 failing window inputs carry hold
+       cells. Removing them leaves 7 pins failing hold at FF.
+     - high
+     - Hold is repaired at 833 ps, so the repair sees the setup cost of each
+       hold cell. The cells are still placed at the pin, where the short
+       branches meet the long path; moving them onto the short branches was
+       not tried.
+     - SRAM input class after routing (R14), sign-off setup and hold (R15)
+   * - G3
+     - The 10% macro derate of the constraints reaches the macros' delays,
+       not their setup and hold checks, so the plan's setup figure of 55 ps
+       is timed as 50 ps. With the checks derated the worst window addr_in
+       would lose 5 ps.
+     - medium
+     - The plan gives the check figures as timed. The constraints are not
+       changed, because they are release 1.0's and 1.1's as well, whose
+       sign-off stays as recorded. Listed under known limits in the README.
+     - none (document)
+   * - G4
+     - The macro budgets left out the SRAM clock advances. The grid
+       address has 655 ps, not 750, and the window inputs need up to 78 ps
+       of hold from the launching edge at FF, not 58.
+     - medium
+     - Budgets recomputed with each bank's advance, and the hold need given
+       from the clock arrivals (Kokkola-KLT Design Plan, section 11.3).
+     - SRAM classes after routing (R14)
+   * - G5
+     - The clock gate enables are SLVT already, so SLVT gains nothing on
+       them, and synthesis sees them met by 70 ps because its clocks are
+       ideal. The RVT gate itself takes 52 ps of setup at SS.
+     - high
+     - Synthesis at 833 ps restructures the det compare chain, and the SLVT
+       clock gate is held in reserve for the 14 gates.
+     - clock gate class after the tree and after routing (R14)
+   * - G6
+     - Shallower gated subtrees cannot be had from the tree builder, which
+       gives 99 of the 112 gates the same two levels, and removing a level
+       leaves the enable slack unchanged.
+     - medium
+     - Dropped from the plan.
+     - none (document)
+   * - G7
+     - 18 of the 28 other failures were in the request ingress (feat_u),
+       not the scheduler, and the trial synthesis at 833 ps was not kept.
+     - medium
+     - The class is described as it is, and the grade's synthesis is kept
+       in its build folder with its reports.
+     - other class after routing (R14)
+   * - G8
+     - res_tready, req_tvalid and fill_tvalid are not registered at the
+       edge. res_tready reaches 259 register enables through up to 10
+       cells with +31.3 ps at 833 ps, and the two valid inputs drive the
+       enables of port clock gates.
+     - medium
+     - The plan names the three inputs and their slack, and the grade's
+       record gives their slack after routing.
+     - sign-off port budgets (R15)
+   * - G9
+     - Leakage at TT is 1.3 mW, of which the macros take 1.16 mW, so a 20%
+       SLVT share adds under 0.1 mW, not the 2 to 3 mW of the plan, and the
+       SLVT cells' internal power was left out.
+     - low
+     - Power estimate rebuilt from the split by kind.
+     - sign-off power figure (R15)
+   * - G10
+     - The IR estimate mixed the limits' 23 mW macro figure with the
+       macros' workload power, which would give 2.8%.
+     - medium
+     - The plan states the basis of the sign-off's IR analysis and the
+       voltage that the 3% refers to, and gives both figures.
+     - sign-off IR drop (R15)
+   * - G11
+     - Unit totals were given as datapath counts, the worst datapath path
+       was counted wrongly, and release 1.1's synthesized cell count was
+       wrong.
+     - low
+     - Corrected in the plan and the feasibility record.
      - none (document)
 
 The last column names the runs that cover each row, and all of them pass in

@@ -22,8 +22,3 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 set_wire_rc -clock -layer M5
 
 set_dont_use $repair_dont_use
-
-# Options of the layout tool's own repair, from its hooks file
-if {[info exists repair_tool_setup]} {
-    eval $repair_tool_setup
-}

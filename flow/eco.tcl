@@ -103,6 +103,55 @@ if {$setup_miss || $hold_miss || $limit_misses} {
     check_antennas -report_file [file join $reports 10_eco_antenna.rpt]
 }
 
+# ---- Threshold swap ---------------------------------------------------------
+
+# With eco_vt_swap_margin set, LVT cells on setup paths under that margin at
+# SS take their SLVT twins, which have the same footprint and pins, so no
+# wire changes. Hold cells keep their threshold. Paths from the test
+# controls are left out, because sign-off holds those constant in func mode.
+# A round that takes hold at FF under the ECO's hold margin is taken back.
+if {$eco_vt_swap_margin > 0} {
+    extract_parasitics -ext_model_file $rcx_rules
+    set swap_spef [file join $build_dir 10_eco_swap.spef]
+    write_spef $swap_spef
+    foreach corner $stage_corners {
+        read_spef -corner $corner $swap_spef
+    }
+    set slow_corner [lindex $stage_corners 0]
+    set fast_corner [lindex $stage_corners end]
+    set swapped 0
+    for {set round 1} {$round <= $eco_vt_swap_rounds} {incr round} {
+        if {[lindex [slvt_share] 2] >= $eco_vt_swap_limit} break
+        set swaps [dict create]
+        foreach path_end [find_timing_paths -path_delay max -scenes $slow_corner \
+                              -slack_max $eco_vt_swap_margin -group_path_count 20000 -endpoint_path_count 1] {
+            if {[get_full_name [get_property $path_end startpoint]] in $test_control_ports} continue
+            foreach point [get_property $path_end points] {
+                set inst [get_cells -quiet -of_objects [get_property $point pin]]
+                if {$inst eq ""} continue
+                set master [get_property $inst ref_name]
+                if {![string match *_ASAP7_75t_L $master] || [string match HB* $master]} continue
+                dict set swaps [get_full_name $inst] [string range $master 0 end-1]SL
+            }
+        }
+        if {![dict size $swaps]} break
+        dict for {name master} $swaps {
+            replace_cell $name $master
+        }
+        if {[corner_slack $fast_corner min] < $eco_hold_margin} {
+            dict for {name master} $swaps {
+                replace_cell $name [string range $master 0 end-2]L
+            }
+            puts "10_eco: threshold swap round $round taken back for hold"
+            break
+        }
+        incr swapped [dict size $swaps]
+        puts [format "10_eco: threshold swap round %d, %d cells, setup %.1f ps, hold %.1f ps" \
+            $round [dict size $swaps] [corner_slack $slow_corner max] [corner_slack $fast_corner min]]
+    }
+    puts "10_eco: $swapped cells swapped to SLVT"
+}
+
 # ---- Save -------------------------------------------------------------------
 
 write_db  [file join $build_dir 10_eco.odb]

@@ -8,9 +8,7 @@
 
 source flow/settings.tcl
 if {[info exists ::env(FLOW_HOOKS)]} {
-    foreach hooks $::env(FLOW_HOOKS) {
-        source $hooks
-    }
+    source $::env(FLOW_HOOKS)
 }
 if {[info exists stage_sdc]} {
     set flow_sdc $stage_sdc

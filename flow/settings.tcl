@@ -251,6 +251,9 @@ set grt_setup_margin     5
 set grt_hold_margin      4
 set eco_setup_margin     3
 set eco_hold_margin      2
+set eco_vt_swap_margin   0
+set eco_vt_swap_limit    20
+set eco_vt_swap_rounds   4
 set route_slack_floor    -20
 set antenna_margin       10
 set signoff_corner_names {slow SS fast FF typical TT}

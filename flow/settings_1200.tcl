@@ -9,3 +9,10 @@
 
 # The grade's core period, which the functional and flow constraints read
 source constraints/kokkola_klt_1200.sdc
+
+# ---- Routing ----------------------------------------------------------------
+
+# The first layout of the grade (run R14a) met 833 ps at sign-off by 9.7 ps,
+# and its worst paths were multiplier trees with most cells in LVT at 12%
+# SLVT. The ECO stage swaps those under 25 ps to SLVT on the routed layout.
+set eco_vt_swap_margin  25
