@@ -10,8 +10,10 @@ GRADE_DIR      := build/kokkola_klt_1200
 GRADE_SETTINGS := flow/settings_1200.tcl
 GRADE_DESIGN   := design_1200.json
 GRADE_CONFIG   := signoff/kokkola_klt_1200.toml
+GRADE_PINS     := $(RELEASE_DIR)/1_floorplan.def
 GRADE_MAKE      = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(ECO_RTL)" \
-                      DESIGN_FILE=$(GRADE_DESIGN) FLOW_GRADE=$(GRADE_SETTINGS) SIGNOFF_CONFIG=$(GRADE_CONFIG)
+                      DESIGN_FILE=$(GRADE_DESIGN) FLOW_GRADE=$(GRADE_SETTINGS) SIGNOFF_CONFIG=$(GRADE_CONFIG) \
+                      FLOW_PIN_DEF=$(GRADE_PINS)
 
 ifeq ($(BUILD_DIR),$(RELEASE_DIR))
 
@@ -24,14 +26,17 @@ views-check: grade-views-check
 
 # ---- Layout -------------------------------------------------------------------
 
+# Every pin is copied from release 1.0's floorplan, which is built first
+GRADE_SOURCES := $(ECO_COPY)/patched $(BUILD_DIR)/1_floorplan.odb
+
 grade-synth: $(ECO_COPY)/patched
 	$(GRADE_MAKE) synth
 
 # CI's part of the flow: global placement and the stitched chains
-grade-place: $(ECO_COPY)/patched
+grade-place: $(GRADE_SOURCES)
 	$(GRADE_MAKE) stitch
 
-grade-gds: $(ECO_COPY)/patched
+grade-gds: $(GRADE_SOURCES)
 	$(GRADE_MAKE) gds
 
 # Endpoint classes of the setup misses on the final layout, with its own
@@ -66,13 +71,13 @@ grade-views-check: grade-views
 grade-checks: grade-views
 	RESET_XPROP_REGISTERS=$(ECO_SOURCE)/reset_registers.txt $(GRADE_MAKE) checks
 
-grade-floorplan-check: $(ECO_COPY)/patched
+grade-floorplan-check: $(GRADE_SOURCES)
 	$(GRADE_MAKE) floorplan-check
 
-grade-early: $(ECO_COPY)/patched
+grade-early: $(GRADE_SOURCES)
 	$(GRADE_MAKE) early
 
-grade-equivalence: $(ECO_COPY)/patched
+grade-equivalence: $(GRADE_SOURCES)
 	$(GRADE_MAKE) equivalence
 
 grade-bench: $(ECO_COPY)/patched

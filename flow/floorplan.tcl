@@ -34,7 +34,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ---- Macros, pins, taps and grid --------------------------------------------
 
 source flow/macros.tcl
-source flow/pins.tcl
+if {[info exists ::env(FLOW_PIN_DEF)]} {
+    source flow/pins_copy.tcl
+} else {
+    source flow/pins.tcl
+}
 
 tapcell -distance $tap_distance \
     -tapcell_master $tap_cell -endcap_master $tap_cell \
