@@ -458,3 +458,36 @@ the requests behind it until those features have retired. A core reset
 clears the mask. Release 1.0 ignores bits 89:86 and sends every handoff
 record, so an SoC that may run release 1.0 must drop handoff records for an
 unavailable camera itself.
+
+11 Release 1.2 speed grade
+==========================
+
+Release 1.2 is the function of release 1.1, handoff mask included,
+implemented again for a core_clk of 1.2 GHz (833 ps) at SS. Its outline,
+pins, pin shapes, power straps, port budgets, fabric clock and scan ports
+are release 1.0's, so it takes the same place in the SoC floorplan, and
+make views-check holds its LEF to release 1.0's pin for pin. The SoC may
+run release 1.2 at any core_clk period of 833 ps or longer. The outside
+delays of the ports are the same in ps as for the other releases, so the
+SoC logic around the block needs no change. Its views are written to
+build/kokkola_klt_1200/views by make views, in the set of section 2, and
+its functional SDC gives the 833 ps period.
+
+The figures that change with the grade are listed below (runs R14 and
+R15).
+
+=================================== ==================== ====================
+Figure                              Release 1.1          Release 1.2
+=================================== ==================== ====================
+core_clk period at SS               941 ps               833 ps
+Features retired per second         2.076 million        2.345 million
+core_clk mean register latency      SS 252, TT 195,      SS 256, TT 198,
+                                    FF 166 ps            FF 168 ps
+Registers                           12,278               12,278
+Scan chains, core_clk               16 of 702 to 707     16 of 703 to 704
+                                    flops                flops
+=================================== ==================== ====================
+
+The scan-chain and slot maps of release 1.2 are its own, written with its
+views, because its registers are placed anew. Power and IR drop are given
+in the README with the run that measured them.
