@@ -37,6 +37,15 @@ R09   Release 1.0, clean clone      +40.3    0      +5.9     0        0     8,68
 R10a  Release 1.1 ECO, sign-off     +40.3    0      +5.9     0        0     8,698
 R10   Release 1.1 ECO, recorded     +40.2    0      +5.9     0        0     8,697
 R11   Releases 1.0 and 1.1, clone   +40.2    0      +5.9     0        0     8,697
+R13   Release 1.1 timed at 833 ps   -71.4    -14273 n/a      n/a      n/a   8,697
+R14a  Grade, period alone           +2.4     0      +8.5     0        n/a   n/a
+R14b  Grade, repair price, effort   -5.3     -39    +7.9     0        n/a   n/a
+R14c  Grade, repair price           -4.2     -30    +6.6     0        n/a   n/a
+R14d  Grade, price after the tree   -7.0     -61    +8.5     0        n/a   n/a
+R14e  Grade, threshold swap         +19.5    0      +8.5     0        n/a   n/a
+R14f  Grade, release 1.0's pins     -31.2    -1819  +7.7     0        n/a   n/a
+R14g  Grade, routing floor -40 ps   +21.7    0      +7.8     0        n/a   n/a
+R15a  Grade sign-off of R14a        +9.7     0      +8.1     0        0     8,778
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -84,3 +93,14 @@ ECO's bench gained the tests for the second draw's survivors. Its layout is
 that of R11, so the row is left out of the table. Both passed, with 27 of
 30 and 18 of 20 mutants caught by the default draw and 28 of 30 and 19 of
 20 by the second.
+
+R13 timed release 1.1's layout at 833 ps without repair (Run R13:
+Feasibility of the 1.2 GHz Grade). R14a to R14g are the grade's layouts
+(Run R14: Layouts of the 1.2 GHz Grade). Their WNS is the worst class
+slack by scripts/timing_classes.tcl with the functional constraints where
+the layout was routed, and the flow's own figure otherwise (R14b to R14d
+after routing, R14f at global route, where test_mode paths that sign-off
+does not time at 833 ps lead). R15a is the whole sign-off of R14a, which
+passed every check but the record, since the grade had no row in
+runs/signoff.csv yet.
+

@@ -14,6 +14,21 @@ kokkola_klt,setup_slack_ns,0.040255
 kokkola_klt,synth_cells,42274
 kokkola_klt,timed_endpoints,52623
 kokkola_klt,wire_length_um,468662
+kokkola_klt_1200,bench_cycles_per_feature,512
+kokkola_klt_1200,bench_cycles_per_iteration,64
+kokkola_klt_1200,cell_area_um2,8815.94
+kokkola_klt_1200,core_area_um2,31644
+kokkola_klt_1200,die_area_um2,33213.5
+kokkola_klt_1200,excepted_endpoints,1618
+kokkola_klt_1200,exceptions,6
+kokkola_klt_1200,hold_slack_ns,0.007091
+kokkola_klt_1200,max_delays_ns,7.083
+kokkola_klt_1200,period_ns,0.833
+kokkola_klt_1200,power_mw,74.746
+kokkola_klt_1200,setup_slack_ns,0.021463
+kokkola_klt_1200,synth_cells,43261
+kokkola_klt_1200,timed_endpoints,52638
+kokkola_klt_1200,wire_length_um,474575
 kokkola_klt_handoff,bench_cycles_per_feature,512
 kokkola_klt_handoff,bench_cycles_per_iteration,64
 kokkola_klt_handoff,cell_area_um2,8696.52
