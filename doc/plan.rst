@@ -1214,3 +1214,42 @@ draws 23 + 21.4 mW and is expected at about 1.6% (11 mV). Were the macros
 at their workload power scaled to 833 ps (56.5 mW), the same linear scaling
 would give about 2.8%. The SRAM share of these figures rests on the
 typical-only views and is an estimate.
+
+11.7 Results
+------------
+
+The grade's layout is run R14g, the first layout with the period changed
+(R14a) plus the threshold swap of the ECO stage and release 1.0's pins
+(Run R14: Layouts of the 1.2 GHz Grade). The settings that it changes are
+listed below.
+
+============================ ============ ============ ==========================================
+Setting                      Release 1.0  Grade        Reason
+============================ ============ ============ ==========================================
+grade_core_period            unset (941)  833 ps       The grade's period
+Pin placement                by edge      copied       Same pins as release 1.0 (run R14e)
+eco_vt_swap_margin           0            25 ps        LVT-rich multiplier paths at +9.7 ps (R14a)
+route_slack_floor            -20 ps       -40 ps       test_mode paths at -31 ps that sign-off does
+                                                       not time at 833 ps (R14f)
+============================ ============ ============ ==========================================
+
+The whole sign-off of that layout, run R15, ends in SIGNOFF PASS. Its
+figures are listed below beside the plan's.
+
+================================== ==================== ====================
+Figure                             Plan                 Run R15
+================================== ==================== ====================
+Setup at SS, core_clk              met                  +21.5 ps
+Hold at FF, core_clk and fab_clk   met                  +7.7 ps and +7.1 ps
+Worst port group                   +31 ps               +21.5 ps (result)
+SLVT share                         at most 20%          14.9% (7,936 of
+                                                        53,420)
+Power at TT, workload              about 78 mW          74.7 mW
+Static IR drop                     about 1.6%           1.66% (11.7 mV)
+Hold cells                         n/a                  3,398 (release 1.0:
+                                                        4,125)
+Register clock skew at SS          n/a                  28.5 ps
+================================== ==================== ====================
+
+The power figure rests on the typical-only SRAM views (53.4 mW of it is the
+macros), and so does the IR drop, so both are estimates.
