@@ -46,6 +46,7 @@ R14e  Grade, threshold swap         +19.5    0      +8.5     0        n/a   n/a
 R14f  Grade, release 1.0's pins     -31.2    -1819  +7.7     0        n/a   n/a
 R14g  Grade, routing floor -40 ps   +21.7    0      +7.8     0        n/a   n/a
 R15a  Grade sign-off of R14a        +9.7     0      +8.1     0        0     8,778
+R15   Grade sign-off, recorded      +21.5    0      +7.1     0        0     8,816
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -102,5 +103,6 @@ the layout was routed, and the flow's own figure otherwise (R14b to R14d
 after routing, R14f at global route, where test_mode paths that sign-off
 does not time at 833 ps lead). R15a is the whole sign-off of R14a, which
 passed every check but the record, since the grade had no row in
-runs/signoff.csv yet.
+runs/signoff.csv yet. R15 is the whole sign-off of R14g with --record,
+which ends in SIGNOFF PASS (Run R15: Sign-off of the 1.2 GHz Grade).
 
