@@ -47,6 +47,7 @@ R14f  Grade, release 1.0's pins     -31.2    -1819  +7.7     0        n/a   n/a
 R14g  Grade, routing floor -40 ps   +21.7    0      +7.8     0        n/a   n/a
 R15a  Grade sign-off of R14a        +9.7     0      +8.1     0        0     8,778
 R15   Grade sign-off, recorded      +21.5    0      +7.1     0        0     8,816
+R16   Releases 1.0 to 1.2, clone    +21.5    0      +7.1     0        0     8,816
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -105,4 +106,14 @@ does not time at 833 ps lead). R15a is the whole sign-off of R14a, which
 passed every check but the record, since the grade had no row in
 runs/signoff.csv yet. R15 is the whole sign-off of R14g with --record,
 which ends in SIGNOFF PASS (Run R15: Sign-off of the 1.2 GHz Grade).
+
+R16 is the release run of release 1.2: make signoff in a fresh clone of
+commit f5232d6 beside the locked RTL, testbench and limits, in 6,574 s. It
+rebuilt the three layouts bit for bit equal to those of this checkout and
+ended in SIGNOFF PASS for release 1.0 (29 passed), release 1.1 (30 passed)
+and release 1.2 (29 passed, record applying), with the five project checks
+passing on each layout. Further DRC seeds on release 1.1's GDS (seeds 2 to
+19) covered 215 of the 336 windows, and on the grade's GDS (seeds 2 to 10)
+205, all with 0 violations. The runs stopped at the end of the session, as
+each seed added fewer than three new windows.
 
