@@ -17,10 +17,10 @@ file mkdir $reports
 
 foreach corner $stage_corners {
     if {[info exists ::env(ECO_SPEF_DIR)]} {
-        read_spef -corner $corner \
+        read_corner_spef $corner \
             [file join $::env(ECO_SPEF_DIR) [dict get $signoff_corner_names $corner].spef]
     } else {
-        read_spef -corner $corner [file join $build_dir 9_route.spef]
+        read_corner_spef $corner [file join $build_dir 9_route.spef]
     }
 }
 
@@ -35,10 +35,10 @@ proc limit_violations {} {
 
 # Slack under the stage's margins counts as a miss
 report_stage 10_eco_before
-set setup_miss [expr {[corner_slack [lindex $stage_corners 0] max] < $eco_setup_margin}]
+set setup_miss [expr {[corner_worst [lindex $stage_corners 0] max] < $eco_setup_margin}]
 set hold_miss 0
 foreach corner $stage_corners {
-    if {[corner_slack $corner min] < $eco_hold_margin} { set hold_miss 1 }
+    if {[corner_worst $corner min] < $eco_hold_margin} { set hold_miss 1 }
 }
 set limit_misses [limit_violations]
 puts "10_eco: setup miss $setup_miss, hold miss $hold_miss, $limit_misses limit violations"
@@ -115,7 +115,7 @@ if {$eco_vt_swap_margin > 0} {
     set swap_spef [file join $build_dir 10_eco_swap.spef]
     write_spef $swap_spef
     foreach corner $stage_corners {
-        read_spef -corner $corner $swap_spef
+        read_corner_spef $corner $swap_spef
     }
     set slow_corner [lindex $stage_corners 0]
     set fast_corner [lindex $stage_corners end]
@@ -138,7 +138,7 @@ if {$eco_vt_swap_margin > 0} {
         dict for {name master} $swaps {
             replace_cell $name $master
         }
-        if {[corner_slack $fast_corner min] < $eco_hold_margin} {
+        if {[corner_worst $fast_corner min] < $eco_hold_margin} {
             dict for {name master} $swaps {
                 replace_cell $name [string range $master 0 end-2]L
             }
@@ -147,7 +147,7 @@ if {$eco_vt_swap_margin > 0} {
         }
         incr swapped [dict size $swaps]
         puts [format "10_eco: threshold swap round %d, %d cells, setup %.1f ps, hold %.1f ps" \
-            $round [dict size $swaps] [corner_slack $slow_corner max] [corner_slack $fast_corner min]]
+            $round [dict size $swaps] [corner_worst $slow_corner max] [corner_worst $fast_corner min]]
     }
     puts "10_eco: $swapped cells swapped to SLVT"
 }
@@ -161,7 +161,7 @@ write_def [file join $build_dir 10_eco.def]
 extract_parasitics -ext_model_file $rcx_rules
 write_spef [file join $build_dir 10_eco.spef]
 foreach corner $stage_corners {
-    read_spef -corner $corner [file join $build_dir 10_eco.spef]
+    read_corner_spef $corner [file join $build_dir 10_eco.spef]
 }
 report_stage 10_eco
 

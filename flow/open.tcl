@@ -13,13 +13,24 @@ if {[info exists ::env(FLOW_HOOKS)]} {
 if {[info exists stage_sdc]} {
     set flow_sdc $stage_sdc
 }
+set flow_use_modes [expr {[info exists flow_modes] && ![info exists stage_sdc]}]
 set build_dir $::env(FLOW_BUILD)
 set_thread_count $thread_count
 
 if {![info exists stage_corners]} {
     set stage_corners {slow}
 }
-if {[llength $stage_corners] > 1} {
+if {$flow_use_modes} {
+    # Scenes come from the modes, in flow/constraints.tcl
+    set libs_read {}
+    foreach corner $stage_corners {
+        foreach lib [dict get $corner_libs_by_name $corner] {
+            if {$lib in $libs_read} continue
+            read_liberty $lib
+            lappend libs_read $lib
+        }
+    }
+} elseif {[llength $stage_corners] > 1} {
     define_corners {*}$stage_corners
     foreach corner $stage_corners {
         foreach lib [dict get $corner_libs_by_name $corner] {

@@ -13,6 +13,34 @@ proc corner_slack {corner side} {
     return [sta::worst_slack -$side]
 }
 
+# Scenes of a corner: with modes, the main mode's scene and each other
+# mode's scene of that corner
+proc corner_scenes {corner} {
+    if {![info exists ::flow_use_modes] || !$::flow_use_modes} {
+        return [list $corner]
+    }
+    set names {}
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        if {$name eq $corner || [string match *_$corner $name]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# Worst slack in ps over a corner's scenes
+proc corner_worst {corner side} {
+    return [tcl::mathfunc::min {*}[lmap scene [corner_scenes $corner] {corner_slack $scene $side}]]
+}
+
+# A corner's parasitics, for each of its scenes
+proc read_corner_spef {corner spef} {
+    foreach scene [corner_scenes $corner] {
+        read_spef -corner $scene $spef
+    }
+}
+
 # Clock latency in ps at a pin, midway between early and late arrival of
 # the rising edge, or nothing where the clock does not reach it
 proc pin_latency {pin clock corner} {
@@ -66,7 +94,9 @@ proc report_stage {stage} {
     set tns   [sta::total_negative_slack -max]
     set hold  {}
     foreach corner $corners {
-        lappend hold [format "%s %.1f" $corner [corner_slack $corner min]]
+        foreach scene [corner_scenes $corner] {
+            lappend hold [format "%s %.1f" $scene [corner_slack $scene min]]
+        }
     }
     lassign [slvt_share] fast cells share
     set block [ord::get_db_block]

@@ -25,8 +25,8 @@ check_placement
 # routes without overflow and nearly meets timing on the global routes.
 global_route
 estimate_parasitics -global_routing
-set setup [corner_slack [lindex $stage_corners 0] max]
-set hold  [tcl::mathfunc::min {*}[lmap corner $stage_corners {corner_slack $corner min}]]
+set setup [corner_worst [lindex $stage_corners 0] max]
+set hold  [tcl::mathfunc::min {*}[lmap corner $stage_corners {corner_worst $corner min}]]
 puts [format "9_route global routes: setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
 if {$setup < $route_slack_floor || $hold < $route_slack_floor} {
     error "timing too far off for detailed routing, floor $route_slack_floor ps"
@@ -53,6 +53,6 @@ write_def [file join $build_dir 9_route.def]
 extract_parasitics -ext_model_file $rcx_rules
 write_spef [file join $build_dir 9_route.spef]
 foreach corner $stage_corners {
-    read_spef -corner $corner [file join $build_dir 9_route.spef]
+    read_corner_spef $corner [file join $build_dir 9_route.spef]
 }
 report_stage 9_route
