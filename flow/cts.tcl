@@ -296,6 +296,22 @@ close $order_file
 close $order_out
 puts "cts: scan hops between leaves $crossings_before before, $crossings_after after reordering"
 
+# ---- Spare flops ------------------------------------------------------------
+
+# The spare flops were left free for the tree builder and the chain order.
+# From here on they keep the master of the plan's mix.
+if {[info exists spare_mix]} {
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[string match ${spare_prefix}c* [$inst getName]] &&
+            [string match "${scan_swap_to}x*" [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "cts: $held spare flops set dont_touch"
+}
+
 # ---- Port budgets against the tree ------------------------------------------
 
 # The port delays count from the registers' mean clock arrival, which only
@@ -313,6 +329,9 @@ repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utili
 # The delay cells are barred with the other small cells, but give hold
 # repair several times the delay of a buffer for the area.
 unset_dont_use $hold_cells
+if {[info exists sram_hold_pins]} {
+    source flow/sram_hold.tcl
+}
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_utilization \
     -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells

@@ -91,6 +91,12 @@ while {[gets $slot_file line] >= 0} {
 close $slot_file
 puts "place: $released slot registers released after global placement"
 
+# ---- Spare cells -------------------------------------------------------------
+
+if {[info exists spare_mix]} {
+    source flow/spares.tcl
+}
+
 # ---- Repair -----------------------------------------------------------------
 
 estimate_parasitics -placement
