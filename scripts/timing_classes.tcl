@@ -1,12 +1,14 @@
 # =============================================================================
 # timing_classes.tcl
-# Setup misses by endpoint class, slow corner
+# Setup or hold misses by endpoint class
 # =============================================================================
 # CLASS_DESIGN names a saved .odb and CLASS_REPORT the report to write.
 # CLASS_SPEF, if set, gives its parasitics; a routed design without it is
 # extracted, a placed one estimated. CLASS_PERIOD, if set, overrides the
-# core clock period in ps. Only the slow corner is loaded, as sign-off loads
-# one corner at a time.
+# core clock period in ps. CLASS_SDC_EXTRA, if set, lists constraint files
+# read after the functional ones. CLASS_CORNER is slow (setup, the default)
+# or fast (hold). Only that corner is loaded, as sign-off loads one corner
+# at a time.
 
 source flow/settings.tcl
 if {[info exists ::env(CLASS_PERIOD)]} {
@@ -14,13 +16,42 @@ if {[info exists ::env(CLASS_PERIOD)]} {
 }
 set_thread_count $thread_count
 
-foreach lib [dict get $corner_libs_by_name slow] {
+set corner slow
+if {[info exists ::env(CLASS_CORNER)]} {
+    set corner $::env(CLASS_CORNER)
+}
+set corner_checks {slow {setup max} fast {hold min}}
+if {![dict exists $corner_checks $corner]} {
+    error "timing_classes: CLASS_CORNER is slow or fast, not '$corner'"
+}
+lassign [dict get $corner_checks $corner] check path_delay
+
+foreach lib [dict get $corner_libs_by_name $corner] {
     read_liberty $lib
 }
 read_db $::env(CLASS_DESIGN)
 set ::clock_tree_built 1
 set flow_sdc constraints/kokkola_klt_func.sdc
 source flow/constraints.tcl
+
+# ---- Extra constraints ------------------------------------------------------
+
+# A name that matches nothing stops the run, as in the flow's own constraints
+set extra_sdc {}
+if {[info exists ::env(CLASS_SDC_EXTRA)]} {
+    set extra_sdc $::env(CLASS_SDC_EXTRA)
+}
+foreach sdc $extra_sdc {
+    if {![file isfile $sdc]} {
+        error "timing_classes: no SDC $sdc"
+    }
+    utl::teeStringBegin
+    read_sdc $sdc
+    set sdc_misses [regexp -all -inline -line {^.*not found.*$} [utl::teeStringEnd]]
+    if {[llength $sdc_misses]} {
+        error "$sdc: [llength $sdc_misses] names match nothing: [join $sdc_misses {; }]"
+    }
+}
 
 set block [ord::get_db_block]
 set routed 0
@@ -98,7 +129,7 @@ foreach class $classes {
 }
 
 set by_unit [dict create]
-set ends [find_timing_paths -path_delay max -slack_max 1e9 -group_path_count 1000000 \
+set ends [find_timing_paths -path_delay $path_delay -slack_max 1e9 -group_path_count 1000000 \
               -endpoint_path_count 1 -unique_paths_to_endpoint]
 foreach path_end $ends {
     set start [get_full_name [get_property $path_end startpoint]]
@@ -125,21 +156,25 @@ foreach path_end $ends {
 
 # Splits a reported path into cell delay, wire delay, macro access and
 # clock skew. With input pins in the report, a row at an input pin carries
-# the wire delay into it and a row at an output pin the cell delay. Skew is
-# the launch clock's latency less the capture clock's, less the
-# reconvergence credit, so a positive skew costs setup.
+# the wire delay into it and a row at an output pin the cell delay. For
+# setup, skew is the launch clock's latency less the capture clock's, less
+# the reconvergence credit, so a positive skew costs setup. For hold the
+# capture edge is the launch edge and the sign turns, so a positive skew
+# costs hold.
 proc path_shares {start end} {
+    global path_delay
     sta::with_output_to_variable text {
-        report_checks -path_delay max -from $start -to $end -format full_clock_expanded \
+        report_checks -path_delay $path_delay -from $start -to $end -format full_clock_expanded \
             -fields {input_pins} -digits 2
     }
     set period [expr {[get_property [get_clocks core_clk] period]}]
+    set edge [expr {$path_delay eq "max" ? $period : 0.0}]
     set end_inst [file dirname $end]
     set cell 0.0
     set wire 0.0
     set macro 0.0
     set launch 0.0
-    set capture $period
+    set capture $edge
     set credit 0.0
     set side launch
     set data 0
@@ -184,7 +219,10 @@ proc path_shares {start end} {
             set cell [expr {$cell + $incr}]
         }
     }
-    set skew [expr {$launch - ($capture - $period) - $credit}]
+    set skew [expr {$launch - ($capture - $edge) - $credit}]
+    if {$path_delay eq "min"} {
+        set skew [expr {-$skew}]
+    }
     if {[string first / $start] < 0} {
         set skew 0.0
     }
@@ -196,7 +234,11 @@ proc path_shares {start end} {
 set report [open $::env(CLASS_REPORT) w]
 set period [get_property [get_clocks core_clk] period]
 puts $report "design $::env(CLASS_DESIGN)"
-puts $report "core_clk period [format %.0f $period] ps, slow corner, [expr {$routed ? "routed" : "placed"}]"
+set corner_note [dict get {slow "slow corner" fast "fast corner, hold"} $corner]
+puts $report "core_clk period [format %.0f $period] ps, $corner_note, [expr {$routed ? "routed" : "placed"}]"
+if {[llength $extra_sdc]} {
+    puts $report "extra constraints: [join $extra_sdc { }]"
+}
 puts $report ""
 puts $report [format "%-12s %8s %10s %12s   %8s %8s %8s %8s   %s" \
     class failing "worst ps" "TNS ps" "cell" "wire" "macro" "skew" "worst endpoint"]
@@ -220,14 +262,19 @@ foreach unit [lsort [dict keys $by_unit]] {
 }
 puts $report ""
 puts $report "cell, wire and macro: delay (ps) along the worst path's data side"
-puts $report "skew: launch minus capture clock arrival (ps), less the reconvergence credit;"
-puts $report "positive costs setup, and a port path counts none"
+if {$check eq "setup"} {
+    puts $report "skew: launch minus capture clock arrival (ps), less the reconvergence credit;"
+    puts $report "positive costs setup, and a port path counts none"
+} else {
+    puts $report "skew: capture minus launch clock arrival (ps), less the reconvergence credit;"
+    puts $report "positive costs hold, and a port path counts none"
+}
 puts $report ""
 foreach class $classes {
     if {[dict get $worst_end $class] eq ""} continue
     puts $report "---- $class: worst path ----"
     sta::with_output_to_variable text {
-        report_checks -path_delay max -to [dict get $worst_end $class] -fields {input_pins} -digits 1
+        report_checks -path_delay $path_delay -to [dict get $worst_end $class] -fields {input_pins} -digits 1
     }
     puts $report $text
 }
