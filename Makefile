@@ -68,10 +68,10 @@ endef
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST),flow/macros.tcl flow/pins.tcl flow/power.tcl $(FLOW_PIN_DEF)))
 $(eval $(call layout_stage,2_scan,flow/scan.tcl,$(BUILD_DIR)/1_floorplan.odb,))
 $(eval $(call layout_stage,3_preplace,flow/preplace.tcl,$(BUILD_DIR)/2_scan.odb,))
-$(eval $(call layout_stage,4_place,flow/place.tcl,$(BUILD_DIR)/3_preplace.odb,))
+$(eval $(call layout_stage,4_place,flow/place.tcl,$(BUILD_DIR)/3_preplace.odb,flow/spares.tcl))
 $(eval $(call layout_stage,5_stitch,flow/stitch.tcl,$(BUILD_DIR)/4_place.odb,))
 $(eval $(call layout_stage,6_resize,flow/resize.tcl,$(BUILD_DIR)/5_stitch.odb,))
-$(eval $(call layout_stage,7_cts,flow/cts.tcl,$(BUILD_DIR)/6_resize.odb,))
+$(eval $(call layout_stage,7_cts,flow/cts.tcl,$(BUILD_DIR)/6_resize.odb,flow/sram_hold.tcl))
 $(eval $(call layout_stage,8_grt,flow/grt.tcl,$(BUILD_DIR)/7_cts.odb,))
 $(eval $(call layout_stage,9_route,flow/route.tcl,$(BUILD_DIR)/8_grt.odb,))
 $(eval $(call layout_stage,10_eco,flow/eco.tcl,$(BUILD_DIR)/9_route.odb,))
@@ -221,3 +221,4 @@ clean:
 include verify.mk
 include eco/handoff_mask/eco.mk
 include grade.mk
+include spares.mk
