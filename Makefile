@@ -222,3 +222,4 @@ include verify.mk
 include eco/handoff_mask/eco.mk
 include grade.mk
 include spares.mk
+include eco/trial/trial.mk
