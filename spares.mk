@@ -22,7 +22,8 @@ views-check: spares-views-check
 
 .PHONY: spares-synth spares-place spares-gds spares-views spares-views-check spares-checks spares-signoff \
         spares-floorplan-check spares-early spares-equivalence spares-classes spares-hold-report \
-        spares-clock-report spares-check spares-check-test
+        spares-clock-report spares-check spares-check-test spares-place-check \
+        released-sram-checks
 
 # ---- Layout -------------------------------------------------------------------
 
@@ -64,9 +65,32 @@ spares-check: spares-gds
 	FLOW_GRADE=$(SPARES_SETTINGS) tclsh scripts/spare_plan.tcl > $(SPARES_DIR)/spare_plan.json
 	python3 scripts/check_spares.py $(SPARES_DIR)/final/kokkola_klt.def $(SPARES_DIR)/spare_plan.json
 
+# CI's part: the same check on the stitched placement
+spares-place-check: spares-place
+	FLOW_GRADE=$(SPARES_SETTINGS) tclsh scripts/spare_plan.tcl > $(SPARES_DIR)/spare_plan.json
+	python3 scripts/check_spares.py $(SPARES_DIR)/5_stitch.def $(SPARES_DIR)/spare_plan.json
+
 # The check passes a good layout and fails two broken ones
 spares-check-test:
 	tests/spares/run.sh
+
+# The released layouts of 1.0, 1.1 and 1.2, timed with the derated SRAM
+# checks of release 1.3 by the class script, setup at SS and hold at FF
+RELEASED_TIMING := kokkola_klt:941 kokkola_klt_handoff:941 kokkola_klt_1200:833
+
+released-sram-checks: gds eco-gds grade-gds
+	@mkdir -p build/sram_checks
+	for entry in $(RELEASED_TIMING); do \
+	    name=$${entry%%:*} ; period=$${entry##*:} ; \
+	    for corner in slow fast; do \
+	        CLASS_DESIGN=build/$$name/final/kokkola_klt.odb CLASS_PERIOD=$$period CLASS_CORNER=$$corner \
+	            CLASS_SDC_EXTRA=constraints/kokkola_klt_sram_checks.sdc \
+	            CLASS_REPORT=build/sram_checks/$${name}_$$corner.rpt FLOW_BUILD=build/sram_checks \
+	            $(LAYOUT) scripts/timing_classes.tcl > build/sram_checks/$${name}_$$corner.log 2>&1 \
+	            || { tail -20 build/sram_checks/$${name}_$$corner.log; exit 1; } ; \
+	        grep -H "^sram_input" build/sram_checks/$${name}_$$corner.rpt || exit 1 ; \
+	    done ; \
+	done
 
 spares-checks: spares-views
 	RESET_XPROP_REGISTERS=$(ECO_SOURCE)/reset_registers.txt $(SPARES_MAKE) checks ; status=$$? ; \

@@ -42,10 +42,12 @@ floorplan-check: $(CI_DATABASE).odb
 # Release 1.1's ECO runs on the routed release layout, which CI does not
 # build, so CI checks its patched model, cases and bench only. The speed
 # grade runs the same bench, so CI takes its flow to the stitched chains
-# with the checks on that database.
+# with the checks on that database. Release 1.3's flow goes as far, with
+# the spare check on its stitched placement.
 CI_STEPS := model-check cases-check bench-assertions index-plant stitch floorplan-check equivalence early bench \
             eco-model-check eco-cases-check eco-bench \
-            grade-place grade-floorplan-check grade-equivalence grade-early
+            grade-place grade-floorplan-check grade-equivalence grade-early \
+            spares-check-test spares-place-check
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -81,13 +83,14 @@ checks:
 
 # The sign-off command judges the routed block; the project checks then cover
 # what it does not measure. Release 1.0 comes first, then its ECO, release
-# 1.1, then the speed grade, release 1.2. Every part always runs, and any
-# failing fails the target.
+# 1.1, then the speed grade, release 1.2, and the grade with spares, release
+# 1.3. Every part always runs, and any failing fails the target.
 signoff: $(FINAL_GDS) views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) ; status=$$? ; \
 	    $(MAKE) --no-print-directory checks || status=1 ; \
 	    $(MAKE) --no-print-directory eco-signoff || status=1 ; \
-	    $(MAKE) --no-print-directory grade-signoff || status=1 ; exit $$status
+	    $(MAKE) --no-print-directory grade-signoff || status=1 ; \
+	    $(MAKE) --no-print-directory spares-signoff || status=1 ; exit $$status
 
 .PHONY: checks signoff $(OWN_CHECKS)
 
