@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
 
 # ---- Trees ------------------------------------------------------------------
 
+# Spare flops are let go while the tree and the chain order take them
+if {[info exists spare_mix]} {
+    puts "cts: [hold_spare_flops 0] spare flops let go"
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -298,18 +303,8 @@ puts "cts: scan hops between leaves $crossings_before before, $crossings_after a
 
 # ---- Spare flops ------------------------------------------------------------
 
-# The spare flops were left free for the tree builder and the chain order.
-# From here on they keep the master of the plan's mix.
 if {[info exists spare_mix]} {
-    set held 0
-    foreach inst [$block getInsts] {
-        if {[string match ${spare_prefix}c* [$inst getName]] &&
-            [string match "${scan_swap_to}x*" [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-            incr held
-        }
-    }
-    puts "cts: $held spare flops set dont_touch"
+    puts "cts: [hold_spare_flops 1] spare flops held again"
 }
 
 # ---- Port budgets against the tree ------------------------------------------

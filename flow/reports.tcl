@@ -55,6 +55,23 @@ proc pin_latency {pin clock corner} {
     return [expr {($early + $late) / 2}]
 }
 
+# Spare flops are held to their master by dont_touch, except where the tree
+# builder and the chain order must reconnect them
+proc hold_spare_flops {held} {
+    if {![info exists ::spare_mix]} {
+        return 0
+    }
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $::spare_prefix* [$inst getName]] &&
+            [string match "${::scan_swap_to}x*" [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch $held
+            incr count
+        }
+    }
+    return $count
+}
+
 proc slvt_share {} {
     set cells 0
     set fast 0

@@ -24,8 +24,8 @@ set flow_modes {
 
 # Spare cells, placed in clusters after global placement (plan 12.2). Each
 # cluster holds this mix of masters and counts, and one tie cell of each
-# kind for its inputs. Gates are dont_touch; the flops are scan flops, left
-# free for the tree builder and the chains.
+# kind for its inputs. The flops are scan flops on the core_clk tree and the
+# chains. Run R18a let repair resize three of them, so all spares are held.
 set spare_prefix        spare_
 set spare_mix {
     SDFHx1_ASAP7_75t_L     2
@@ -50,8 +50,9 @@ set spare_tie_low       TIELOx1_ASAP7_75t_L
 set spare_tie_high      TIEHIx1_ASAP7_75t_L
 
 # Cluster grid in um over the core, first point half a pitch in. A point
-# within spare_macro_keepout of a macro moves to the nearest free point, or
-# is dropped if that lies more than half a pitch away.
+# within spare_macro_keepout of a macro, or whose cluster would touch a
+# slot register (run R18d), moves to the nearest free point, or is dropped
+# if that lies more than half a pitch away.
 set spare_pitch         {25.4 25.92}
 set spare_macro_keepout 3.0
 

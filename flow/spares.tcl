@@ -3,7 +3,9 @@
 # Spare cell clusters after global placement
 # =============================================================================
 # Sourced by flow/place.tcl when spare_mix is set. Detailed placement then
-# legalizes the clusters with the rest of the logic.
+# legalizes the clusters with the rest of the logic. Every spare is
+# dont_touch, and the flops are let go only while the chains and the tree
+# reconnect them.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -21,45 +23,96 @@ foreach inst [$block getInsts] {
                           [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
 }
 
+# A cluster's cells take about 4 um of three rows around its point. Run
+# R18d put five clusters on the top slot row under the macro band, which
+# pushed slot registers out of their columns, so the footprint must also
+# clear every slot register by one row, in buckets of 10 um.
+set row_height [expr {round($::row_height * $dbu)}]
+set site       [expr {round($::site_width * $dbu)}]
+set row_span   [expr {round(4.0 * $dbu)}]
+set footprint  [list [expr {$row_span / 2 + $site * 10}] [expr {2 * $row_height}] \
+                     [expr {$row_span / 2 + $site * 10}] [expr {4 * $row_height}]]
+set bucket     [expr {10 * $dbu}]
+set slot_boxes [dict create]
+set slot_file [open [file join $build_dir slot_map.tsv]]
+gets $slot_file
+while {[gets $slot_file line] >= 0} {
+    set inst [$block findInst [lindex [split $line \t] 0]]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+            dict lappend slot_boxes $bx,$by $entry
+        }
+    }
+}
+close $slot_file
+
 proc spare_blocked {x y} {
     foreach box $::blocked {
         lassign $box x0 y0 x1 y1
-        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return $box }
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
     }
-    return {}
+    lassign $::footprint left below right above
+    set fx0 [expr {$x - $left}]
+    set fy0 [expr {$y - $below}]
+    set fx1 [expr {$x + $right}]
+    set fy1 [expr {$y + $above}]
+    for {set bx [expr {$fx0 / $::bucket}]} {$bx <= $fx1 / $::bucket} {incr bx} {
+        for {set by [expr {$fy0 / $::bucket}]} {$by <= $fy1 / $::bucket} {incr by} {
+            if {![dict exists $::slot_boxes $bx,$by]} continue
+            foreach box [dict get $::slot_boxes $bx,$by] {
+                lassign $box x0 y0 x1 y1
+                if {$fx0 < $x1 && $x0 < $fx1 && $fy0 < $y1 && $y0 < $fy1} { return 1 }
+            }
+        }
+    }
+    return 0
 }
 
+# A blocked grid point moves to the nearest free point within half a pitch,
+# searched on the site and row grid, or is dropped
 lassign $spare_pitch pitch_x pitch_y
 set step_x [expr {round($pitch_x * $dbu)}]
 set step_y [expr {round($pitch_y * $dbu)}]
 set reach  [expr {min($step_x, $step_y) / 2}]
+set offsets {}
+set across [expr {$reach / ($site * 10)}]
+set up     [expr {$reach / $row_height}]
+for {set i [expr {-$across}]} {$i <= $across} {incr i} {
+    for {set j [expr {-$up}]} {$j <= $up} {incr j} {
+        set dx [expr {$i * $site * 10}]
+        set dy [expr {$j * $row_height}]
+        set span [expr {abs($dx) + abs($dy)}]
+        if {$span <= $reach} { lappend offsets [list $span $dx $dy] }
+    }
+}
+set offsets [lsort -integer -index 0 $offsets]
+
 set points {}
+set moved 0
 set dropped 0
 for {set y [expr {[$core yMin] + $step_y / 2}]} {$y < [$core yMax]} {incr y $step_y} {
     for {set x [expr {[$core xMin] + $step_x / 2}]} {$x < [$core xMax]} {incr x $step_x} {
-        set box [spare_blocked $x $y]
-        if {$box eq ""} {
-            lappend points [list $x $y]
-            continue
-        }
-
-        # Nearest free point just outside the blocked box, within the core
-        lassign $box x0 y0 x1 y1
-        set best {}
-        foreach candidate [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
-            lassign $candidate cx cy
-            if {$cx <= [$core xMin] || $cx >= [$core xMax] || $cy <= [$core yMin] || $cy >= [$core yMax]} continue
-            if {[spare_blocked $cx $cy] ne ""} continue
-            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $cx $cy]
+        set found ""
+        foreach offset $offsets {
+            lassign $offset span dx dy
+            set cx [expr {$x + $dx}]
+            set cy [expr {$y + $dy}]
+            if {$cx - $row_span / 2 <= [$core xMin] || $cx + $row_span / 2 >= [$core xMax] ||
+                $cy - $row_height <= [$core yMin] || $cy + 3 * $row_height >= [$core yMax]} continue
+            if {![spare_blocked $cx $cy]} {
+                set found [list $cx $cy]
+                break
             }
         }
-        if {$best eq "" || [lindex $best 0] > $reach} {
+        if {$found eq ""} {
             incr dropped
             continue
         }
-        lappend points [lrange $best 1 2]
+        if {$found ne [list $x $y]} { incr moved }
+        lappend points $found
     }
 }
 
@@ -90,9 +143,6 @@ proc spare_master {name} {
 
 # Cells of a cluster are laid in rows of at most four microns from its point,
 # close enough for the legalizer to keep them together.
-set row_height [expr {round($::row_height * $dbu)}]
-set site       [expr {round($::site_width * $dbu)}]
-set row_span   [expr {round(4.0 * $dbu)}]
 set cluster 0
 set created 0
 foreach point $points {
@@ -148,6 +198,7 @@ foreach point $points {
             [$inst findITerm QN] connect $output
             [$inst findITerm SE] connect $scan_enable
             [$inst findITerm SI] connect $output
+            $inst setDoNotTouch 1
             continue
         }
 
@@ -163,4 +214,4 @@ foreach point $points {
     $high setDoNotTouch 1
     incr cluster
 }
-puts "spares: $cluster clusters, $created cells, $dropped grid points dropped under macros"
+puts "spares: $cluster clusters, $created cells, $moved grid points moved and $dropped dropped"

@@ -20,6 +20,11 @@ proc is_scan_flop {inst} {
 
 # ---- Scan flops by clock ----------------------------------------------------
 
+# Spare flops are let go while the chains take them
+if {[info exists spare_mix]} {
+    puts "stitch: [hold_spare_flops 0] spare flops let go"
+}
+
 set clock_of [dict create]
 set domains  [dict create]
 foreach group $scan_groups {
@@ -328,6 +333,10 @@ if {$own_loops} {
 
 detailed_placement
 check_placement
+
+if {[info exists spare_mix]} {
+    puts "stitch: [hold_spare_flops 1] spare flops held again"
+}
 
 write_db  [file join $build_dir 5_stitch.odb]
 write_def [file join $build_dir 5_stitch.def]
