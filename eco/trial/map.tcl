@@ -61,7 +61,10 @@ proc connect {inst pin net} {
         $iterm disconnect
         $old setDoNotTouch $held
     }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $held
     touch $net
 }
 
@@ -83,6 +86,72 @@ foreach inst [$block getInsts] {
 }
 if {![dict size $free]} {
     error "no spare cells in the database"
+}
+
+# Other spare masters that compute a cone cell's function with some inputs
+# tied, by spare pin: a cone pin, or low or high from the spare's own
+# cluster. A cone cell takes its own master or any of these, whichever free
+# spare lies nearest, so one cluster serves more than one gate of a kind.
+set spare_forms {
+    AND2x2 {
+        {AO21x1  {A1 A A2 B B low}}
+        {OA21x2  {A1 A A2 low B B}}
+        {AO22x1  {A1 A A2 B B1 low B2 low}}
+        {AO32x1  {A1 A A2 B A3 high B1 low B2 low}}
+        {AO221x1 {A1 A A2 B B1 low B2 low C low}}
+        {OA332x1 {A1 A A2 low A3 low B1 B B2 low B3 low C1 high C2 high}}
+    }
+    OR2x2 {
+        {AO21x1  {A1 A A2 high B B}}
+        {OA21x2  {A1 A A2 B B high}}
+        {AO22x1  {A1 A A2 high B1 B B2 high}}
+        {AO32x1  {A1 A A2 high A3 high B1 B B2 high}}
+        {AO221x1 {A1 A A2 high B1 B B2 high C low}}
+        {OA332x1 {A1 A A2 B A3 low B1 high B2 high B3 high C1 high C2 high}}
+    }
+    NAND2x1 {
+        {OAI22x1 {A1 A A2 low B1 B B2 low}}
+    }
+    NOR2x1 {
+        {OAI22x1 {A1 A A2 B B1 high B2 high}}
+    }
+    INVx1 {
+        {INVx4   {A A}}
+        {NAND2x1 {A A B high}}
+        {NOR2x1  {A A B low}}
+    }
+    INVx4 {
+        {INVx1   {A A}}
+    }
+    BUFx4 {
+        {AND2x2  {A A B high}}
+        {OR2x2   {A A B low}}
+    }
+    AO21x1 {
+        {AO22x1  {A1 A1 A2 A2 B1 B B2 high}}
+        {AO32x1  {A1 A1 A2 A2 A3 high B1 B B2 high}}
+        {AO221x1 {A1 A1 A2 A2 B1 B B2 high C low}}
+    }
+    OA21x2 {
+        {OA332x1 {A1 A1 A2 A2 A3 low B1 B B2 low B3 low C1 high C2 high}}
+    }
+    AO22x1 {
+        {AO32x1  {A1 A1 A2 A2 A3 high B1 B1 B2 B2}}
+        {AO221x1 {A1 A1 A2 A2 B1 B1 B2 B2 C low}}
+    }
+}
+
+proc forms_of {base} {
+    set forms {}
+    if {[dict exists $::free $base]} {
+        lappend forms [list $base {}]
+    }
+    if {[dict exists $::spare_forms $base]} {
+        foreach form [dict get $::spare_forms $base] {
+            if {[dict exists $::free [lindex $form 0]]} { lappend forms $form }
+        }
+    }
+    return $forms
 }
 
 # ---- Cone graph ---------------------------------------------------------------
@@ -117,6 +186,25 @@ foreach entry $eco_changed {
     dict lappend on_key $d_key [list fixed [center [find_inst $name]]]
 }
 
+# An input port's net beyond its port buffer, where it has one, so that
+# the buffer still drives every load
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "no net on port $name"
+    }
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} { return $output }
+        }
+    }
+    return $net
+}
+
 proc key_point {key} {
     global block
     lassign $key kind name pin
@@ -130,8 +218,11 @@ proc key_point {key} {
             return [center [[lindex [$net getITerms] 0] getInst]]
         }
         port {
-            set bterm [$block findBTerm $name]
-            lassign [$bterm getFirstPinLocation] found x y
+            set net [port_net $name]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { return [center [$iterm getInst]] }
+            }
+            lassign [[$block findBTerm $name] getFirstPinLocation] found x y
             return [list $x $y]
         }
         register - macro - clock_gate {
@@ -141,44 +232,62 @@ proc key_point {key} {
     return {}
 }
 
+# Points that a node's place is drawn to, with weights. A pin on a net that
+# the database already holds weighs four times a pin on a new net, so that
+# new wire goes onto the cone's own nets, whose paths were not closed
+# before, rather than onto the existing nets.
+set fixed_weight 4.0
+
 proc neighbours {node} {
     set points {}
     dict for {key nodes} $::on_key {
         if {[lsearch -exact $nodes $node] < 0} continue
         set point [key_point $key]
-        if {$point ne {}} { lappend points $point }
+        if {$point ne {}} { lappend points [list {*}$point $::fixed_weight] }
         foreach other $nodes {
             if {$other eq $node} continue
             if {[lindex $other 0] eq "fixed"} {
-                lappend points [lindex $other 1]
+                lappend points [list {*}[lindex $other 1] $::fixed_weight]
             } elseif {[dict exists $::place $other]} {
-                lappend points [dict get $::place $other]
+                lappend points [list {*}[dict get $::place $other] 1.0]
             }
         }
     }
     return $points
 }
 
+proc fixed_pins {node} {
+    set count 0
+    dict for {key nodes} $::on_key {
+        if {[lsearch -exact $nodes $node] >= 0 && [key_point $key] ne {}} { incr count }
+    }
+    return $count
+}
+
 proc settle {nodes} {
     for {set pass 0} {$pass < 30} {incr pass} {
         foreach node $nodes {
-            set points [neighbours $node]
-            if {![llength $points]} continue
             set x 0.0
             set y 0.0
-            foreach point $points {
-                set x [expr {$x + [lindex $point 0] / double([llength $points])}]
-                set y [expr {$y + [lindex $point 1] / double([llength $points])}]
+            set total 0.0
+            foreach point [neighbours $node] {
+                lassign $point px py weight
+                set x [expr {$x + $px * $weight}]
+                set y [expr {$y + $py * $weight}]
+                set total [expr {$total + $weight}]
             }
-            dict set ::place $node [list $x $y]
+            if {$total > 0} {
+                dict set ::place $node [list [expr {$x / $total}] [expr {$y / $total}]]
+            }
         }
     }
 }
 
 # ---- Mapping ------------------------------------------------------------------
 
-# Rarest kinds first, each on the free spare nearest its place, after which
-# the rest settle again around it.
+# Cells with the most pins on existing nets go first, each on the free
+# spare of its master nearest its place, after which the rest settle again
+# around it. Tie cells get a place too, for the nearest tie net.
 set master_of [dict create]
 foreach entry $eco_cells {
     dict set master_of [list cell [lindex $entry 0]] [lindex $entry 1]
@@ -192,41 +301,49 @@ foreach node $movable {
     set master [dict get $master_of $node]
     if {$master in [list $spare_tie_low $spare_tie_high]} continue
     set base [base_of $master]
-    if {![dict exists $free $base]} {
-        error "no spare of kind $base for [lindex $node 1]"
+    if {![llength [forms_of $base]]} {
+        error "no spare computes $base for [lindex $node 1]"
     }
     lappend unmapped $node
 }
-settle $unmapped
+settle $movable
 
 set spare_of [dict create]
+set form_of  [dict create]
 while {[llength $unmapped]} {
     set unmapped [lsort -command {apply {{a b} {
-        set count_a [llength [dict get $::free [base_of [dict get $::master_of $a]]]]
-        set count_b [llength [dict get $::free [base_of [dict get $::master_of $b]]]]
-        expr {$count_a - $count_b}
+        expr {[fixed_pins $b] - [fixed_pins $a]}
     }}} $unmapped]
     set unmapped [lassign $unmapped node]
     set base [base_of [dict get $master_of $node]]
     set target [dict get $place $node]
     set best ""
-    foreach inst [dict get $free $base] {
-        set span [distance $target [center $inst]]
-        if {$best eq "" || $span < $best_distance} {
-            set best $inst
-            set best_distance $span
+    foreach form [forms_of $base] {
+        foreach inst [dict get $free [lindex $form 0]] {
+            set span [distance $target [center $inst]]
+            if {$best eq "" || $span < $best_distance} {
+                set best $inst
+                set best_form $form
+                set best_distance $span
+            }
         }
     }
     if {$best eq ""} {
-        error "the spares of kind $base ran out at [lindex $node 1]"
+        error "the spares that compute $base ran out at [lindex $node 1]"
     }
-    set left [dict get $free $base]
-    dict set free $base [lreplace $left [lsearch -exact $left $best] [lsearch -exact $left $best]]
+    set kind [lindex $best_form 0]
+    set left [dict get $free $kind]
+    dict set free $kind [lreplace $left [lsearch -exact $left $best] [lsearch -exact $left $best]]
     dict set spare_of $node $best
+    dict set form_of $node [lindex $best_form 1]
     dict set place $node [center $best]
-    settle $unmapped
-    puts [format "trial: %s %s on %s, %.1f um from its place" [lindex $node 0] [lindex $node 1] \
-        [$best getName] [expr {$best_distance / double($dbu)}]]
+    puts [format "trial: %s %s as %s on %s, %.1f um from its place" [lindex $node 0] [lindex $node 1] \
+        $base [$best getName] [expr {$best_distance / double($dbu)}]]
+    set open {}
+    foreach other $movable {
+        if {![dict exists $spare_of $other]} { lappend open $other }
+    }
+    settle $open
 }
 
 # ---- Connections ----------------------------------------------------------------
@@ -275,11 +392,7 @@ proc key_net {key} {
             }
         }
         port {
-            set bterm [$block findBTerm $name]
-            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-                error "no net on port $name"
-            }
-            set net [$bterm getNet]
+            set net [port_net $name]
         }
         register - macro - clock_gate {
             set iterm [[find_inst $name] findITerm $pin]
@@ -304,8 +417,23 @@ foreach entry $eco_cells {
     lassign $entry name master source pins
     if {$master in [list $spare_tie_low $spare_tie_high]} continue
     set inst [dict get $spare_of [list cell $name]]
-    foreach {pin key} $pins {
-        connect $inst $pin [key_net $key]
+    set form [dict get $form_of [list cell $name]]
+    if {![llength $form]} {
+        foreach {pin key} $pins {
+            connect $inst $pin [key_net $key]
+        }
+    } else {
+        regexp "^${spare_prefix}c(\\d+)_" [$inst getName] match cluster
+        foreach {pin source} $form {
+            if {$source in {low high}} {
+                set net [$block findNet ${spare_prefix}c${cluster}_$source]
+                if {$net eq "NULL"} { error "no tie net $source for [$inst getName]" }
+            } else {
+                set net [key_net [dict get $pins $source]]
+            }
+            connect $inst $pin $net
+        }
+        connect $inst Y [key_net [dict get $pins Y]]
     }
     incr mapped_cells
 }
