@@ -18,7 +18,9 @@ Rows E1 to E9 come from a review of the plan of the handoff mask ECO of
 release 1.1, made before its patch was written. Rows G1 to G11 come from a
 review of the plan of the 1.2 GHz grade (Kokkola-KLT Design Plan, section
 11) and of its feasibility run R13, made before the grade's first layout
-run. Section numbers in the fix
+run. Rows P1 to P13 come from a review of the spare-cell plan of release
+1.3 (Kokkola-KLT Design Plan, section 12), made on its first layouts and
+the first trial mapping, runs R18a to R18b. Section numbers in the fix
 column refer to the Kokkola-KLT Interface Specification unless the
 Kokkola-KLT Design Plan is named.
 
@@ -410,6 +412,112 @@ The findings are listed below.
      - low
      - Corrected in the plan and the feasibility record.
      - none (document)
+
+   * - P1
+     - A constant in a cone stops the mapping: the trial's cones with one
+       TIEHIx1 added on an AO221 input ended with an unknown dictionary key
+       in the mapping stage, because tie cells were given no place.
+     - high
+     - Tie cells settle with the other cone cells and take the nearest
+       cluster's tie net of their level.
+     - the same cones mapped again in run R20 (the input lands on a
+       cluster's high net)
+   * - P2
+     - A new register behind a clock gate, as every slot register is (1,086
+       of 1,102), or on fab_clk cannot be mapped, and the plan did not say
+       so. The mapping stops on such a register.
+     - high
+     - Plan section 12.7 requires new registers on the root clock with the
+       enable in front of D, and states that fab_clk has no spare flops.
+       The stop stays, with a message that names the rule.
+     - none (document)
+   * - P3
+     - The 25 um reach is a distance, but 833 ps needs time: a slot register
+       moved onto its nearest spare flop 12 um away lost 59 ps of setup.
+       343 slot registers are stronger or SLVT, and every spare flop is
+       SDFHx1 LVT.
+     - high
+     - Plan section 12.3 gives the reach as a distance bound only and says
+       what a change on a tight path must do. Stronger spare flops are not
+       added, which stays open.
+     - trial timing (R20)
+   * - P4
+     - The first trial mapping took setup from +26.4 ps to +7.1 ps, because
+       each s11_k output gained two unbuffered branches 10 to 40 um long
+       (slew 33 to 91 ps).
+     - high
+     - Pins on existing nets weigh four times pins on new nets in the
+       placement of the cone, cells with pins on existing nets are mapped
+       first, and a cell may take any spare that computes its function with
+       tied inputs. The loss that remains is recorded.
+     - trial mappings R20a to R20d, trial sign-off (R20)
+   * - P5
+     - Five clusters stood on the top slot row under the macro band and
+       moved six slot registers more than two rows. Slot displacement fell
+       from 97.8% to 96.1%.
+     - medium
+     - Cluster points keep their cells a row clear of every slot register
+       (flow/spares.tcl).
+     - slot displacement check on R18f and the final layout
+   * - P6
+     - A used spare flop clocks up to 14.1 ps after a gated neighbour at FF,
+       and a short path from that neighbour into it missed hold by up to
+       3.6 ps on the extracted layout. The mapping has no hold step.
+     - medium
+     - Plan section 12.5 states the risk, and the mapping stage stops below
+       zero hold. A hold step through the cluster's HB1 is not written and
+       stays open.
+     - trial hold at FF (R20)
+   * - P7
+     - The trial joined test_mode at the raw port net (2.6 to 94.8 um),
+       past the port buffer, and rebuilt the core reset bypass in 4 cone
+       cells.
+     - medium
+     - Port inputs are taken behind their port buffer. The reset copy stays,
+       since the cone script matches nets by structure, and is listed as a
+       weakness.
+     - trial electrical check (R20)
+   * - P8
+     - One AND2, OR2, XOR2 and AO22 a cluster: the trial took 5 AND2 and 4
+       OR2 from six clusters, up to 40.6 um from their places.
+     - medium
+     - The substitutions of row P4 let a cluster compute up to seven
+       two-input ANDs or ORs. XOR2 and flops stay one and two deep.
+     - trial mapping R20
+   * - P9
+     - The plan expected no change of tree depth, but core_clk depth went
+       from 7 to 8 levels to 8 to 9 and latency rose 17 ps, while skew fell
+       from 28.5 to 24.5 ps.
+     - low
+     - The plan states the measured figures.
+     - clock report of the final layout (R19)
+   * - P10
+     - 12,278 counts both clocks' registers, so the spare flops are 0.82%
+       of core_clk's 11,249 sinks, not 0.75%.
+     - low
+     - Corrected in the plan.
+     - none (document)
+   * - P11
+     - The spare check fails on a layout whose spares are in use (48 inputs
+       off their tie nets in the trial), and the plan did not say how such a
+       layout is checked.
+     - low
+     - The spare check applies to release layouts, where no spare is used.
+       A check of the free spares after an ECO is not written and stays
+       open.
+     - none (document)
+   * - P12
+     - Section 12 had no results and no sign-off record.
+     - low
+     - Results in plan section 12.9 and runs R19 and R20.
+     - R19, R20
+   * - P13
+     - The window banks' pin hold cells are placed in the tree stage only,
+       and the repair after global routing mended wb1 addr_in[0] at
+       -25.9 ps with its own cells.
+     - low
+     - The plan limits the claim to the tree stage.
+     - SRAM input class of the final layout (R18)
 
 The last column names the runs that cover each row, and all of them pass in
 run R08. These are the twelve bench runs, the gate-level simulation of the

@@ -1253,3 +1253,240 @@ Register clock skew at SS          n/a                  28.5 ps
 
 The power figure rests on the typical-only SRAM views (53.4 mW of it is the
 macros), and so does the IR drop, so both are estimates.
+
+12 Release 1.3: spare cells in the 1.2 GHz grade
+================================================
+
+12.1 Purpose
+------------
+
+Release 1.3 is release 1.2's function (release 1.1's patched sources) at
+833 ps, implemented again with clusters of spare cells in its base layers,
+so that a late change can be made in metal alone. Outline, pins,
+constraints and sign-off limits are release 1.2's, and every pin is copied
+from release 1.0's floorplan. The build folder is build/kokkola_klt_spares,
+the layout settings are flow/settings_spares.tcl, which reads the grade's
+settings first, and the sign-off configuration is
+signoff/kokkola_klt_spares.toml with the grade's locked limits.
+
+12.2 Mix
+--------
+
+The mix follows the cells that release 1.1's functional ECO added (86: 82
+copied gates and 4 scan flops) and the cells in the D-input cones of the
+sample-path units' registers in the grade's synthesis (14,068 cells). Both
+are summarized below by function.
+
+================ =============== ======================================
+Function         Release 1.1     Sample-path cones
+                 ECO (86)        (14,068)
+================ =============== ======================================
+INV              13              3,665 (26%)
+FA               0               1,781 (13%)
+AO32             2               1,657 (12%)
+OR2              17              856
+OA332            16              542
+AND2             6               539
+OAI21, AO21      0               1,061
+AO221            2               298
+XOR2, XNOR2      0               499
+OA21             1               289
+OA222, OA22      8               473
+NAND2, NOR2      0               464
+OAI22            4               185
+AND3 to AND5     7               231
+Scan flop        4               5,029 registers
+================ =============== ======================================
+
+A full adder is not taken, since a late change rarely adds arithmetic and
+two XOR2 with an AO21 or OA21 make one. AND3 to AND5 and OR3 are built
+from two-input spares. Every cluster holds the mix below, all LVT, and one
+tie cell of each kind.
+
+==================== ======= =========================================
+Master               Count   Role
+==================== ======= =========================================
+SDFHx1               2       Spare register, on a scan chain
+INVx1                2       Inversion, also of a spare flop's QN
+INVx4                1       Stronger inversion for a longer net
+BUFx4                1       Drive or isolation of a long net
+NAND2x1, NOR2x1      1 each  General two-input logic
+AND2x2, OR2x2        1 each  Decodes, enables and their trees
+XOR2x2               1       Parity, compare, adder bit with AO21
+AO21x1, OA21x2       1 each  Muxing of an enable, reset terms
+AO22x1, OAI22x1      1 each  Two-way select
+AO32x1, OA332x1      1 each  Wide and-or terms, as in the cones
+AO221x1              1       Select with a set or clear term
+HB1xp67              1       Hold delay on a new short path
+TIELOx1, TIEHIx1     1 each  Constants for the spare inputs
+==================== ======= =========================================
+
+A cluster holds 21 cells and 2.55 um2, 9.45 um of row. With the
+substitutions of section 12.7, one cluster computes up to seven two-input
+ANDs or ORs, three NANDs or NORs and four inversions, but only one XOR2
+and two flops.
+
+12.3 Count and clusters
+-----------------------
+
+The clusters stand on a grid of 25.4 x 25.92 um over the core (8 columns
+and 6 rows), the first point half a pitch in. A point that falls within
+3 um of a macro, or whose cluster would come within one row of a slot
+register, moves to the nearest free point on the site and row grid within
+half a pitch (12.7 um), or is dropped. This puts clusters in the 10 um
+channels that face the macro pins, along the upper edge of the macro band
+and beside the slot columns under it, where the sample-path logic is
+densest. Run R18d, which cleared the macros alone, put five clusters on the
+top slot row and moved six slot registers more than two rows.
+With 46 clusters the spares are 966 cells, 1.8% of the 52,500 placed cells
+expected, inside the target of 1 to 2%. No register may lie farther than
+25 um from the centre of a full cluster, where a full cluster holds every
+master of the mix. On a regular grid the farthest point lies 18.1 um from
+a grid point, so the reach leaves 7 um for legalization and for the
+clusters that move off the macros and the slot columns.
+
+The reach bounds distance, not time. A used spare adds wire to the nets of
+its inputs, and an existing net whose paths are near the limit loses a few
+ps for every micron: a what-if of the review moved a slot register onto
+its nearest spare flop, 12 um away, and lost 59 ps of setup. A change on a
+path with little slack must therefore take its spare near the driver, or
+leave the critical net alone, and the mapping stage stops when the change
+leaves setup or hold below zero.
+
+The spares add 117 um2 of cells, 0.37% of the core. Release 1.2 routed at 59.4% with no congestion
+overflow, so no routing effect is expected beyond the ties' short wires.
+The spares are all LVT, so they lower the SLVT share slightly. The share
+is counted with them, and stays at most 25% (release 1.2: 14.9%).
+
+12.4 Ties
+---------
+
+The inputs of each spare gate alternate between the cluster's TIELO and
+TIEHI nets, and each spare flop's D is on the TIELO net. A tie net then
+serves about 24 pins of its own cluster within 5 um, and neither tie
+output has a capacitance limit in Liberty. The tie cells, the gates and
+both tie nets are dont_touch, so repair neither removes nor buffers them.
+A used spare takes its pins off the tie nets, and the mapping may take a
+constant from the nearest cluster's tie net.
+
+12.5 Spare flops
+----------------
+
+Each spare flop is the design's scan flop (SDFHx1), on the core_clk root
+net from the start. The tree builder then takes it as a sink, so a change
+that uses it needs no clock edit and the [frozen] clock_tree stays as it
+is. Its SE is on scan_en and its SI joins a chain when the chains are
+stitched by place, so the flop stays testable and keeps its chain place
+when it is used. The flops are left free through the tree and the scan
+reorder, and are set dont_touch before the repairs that follow, so they
+keep the mix's master.
+
+The cost is 92 more sinks on the core_clk tree (0.82% of its 11,249
+sinks in release 1.2, 45 fF of clock pins), about 0.05 mW of clock power
+at 1.2 GHz, and 92 more flops in the 16 core chains, about 6 a chain. The
+spare flops hang on ungated leaves, so at FF they can clock up to 14 ps
+after the gated registers beside them, and a short path from such a
+register straight into a used spare flop can miss hold unless it goes
+through the cluster's HB1. The spare
+gates' inputs are tied and their outputs unread, so their stuck-at faults
+cannot be tested. The project has no ATPG figure, and the SoC's test
+coverage will count about 6,100 such stuck-at faults (two for each of the
+2,250 tied inputs and for each of the 782 spare gate outputs). A used spare
+gate becomes testable with its new logic.
+
+12.6 Flow
+---------
+
+The spares enter after global placement, before the first design repair
+and detailed placement (flow/spares.tcl from the placement stage). The
+placer has spread the logic at 62% density by then, and detailed placement
+legalizes each cluster within a few microns of its point. The slot
+registers are released in the same stage, and the clusters keep a row away
+from them.
+
+Three findings of release 1.2's review are fixed in this build.
+
+- The flow times the two modes that sign-off times, func and shift, each
+  from its own constraint files, with a slow and a fast scene each. The
+  test controls are no longer left free at the functional budget, so no
+  path from test_mode or scan_en is timed where sign-off does not time
+  it, and shift hold is repaired in shift mode. No exception is added.
+  The routing floor returns to release 1.0's -20 ps.
+- The SRAM setup and hold checks take the 10% of the macros' typical-only
+  views (constraints/kokkola_klt_sram_checks.sdc, read after each mode's
+  files by the flow and by sign-off). The late factor scales the setup
+  check and the early factor the hold check. Releases 1.0 to 1.2 keep
+  their signed-off constraints and are timed with the derated checks by
+  the class script only.
+- The window banks' addr_in hold is mended at each bank pin before the
+  general hold repair of the tree stage (flow/sram_hold.tcl), so that the
+  delay cells stay off the segment that the long address paths share. The
+  repairs after global routing and after routing may still add cells
+  there.
+
+12.7 Metal-only ECO method
+--------------------------
+
+A metal-only ECO keeps every cell's place and master, the ports, pins and
+outline, the clock tree with its sinks, the fill, and the layers from V7
+up (V7, M8, V8 and M9, which carry only the supply grid). The layers that
+may change are M1 (the landing pads of new VIA12 cuts on cell pins), V1,
+M2 to M7 and V2 to V6. The change is made on a copy of release 1.3's
+routed database, as a scripted stage.
+
+- The changed RTL is synthesized twice. Its own synthesis, with the
+  grade's settings, is the netlist that sign-off compares the layout
+  with. A second synthesis may use only the mix's gates, the tie cells
+  and the plain flop, so each gate of its cones has a spare of its
+  master.
+- The cones of the added and changed registers are taken from that
+  second netlist by the cone script of release 1.1's ECO, with registers
+  matched by name and the nets that the database already holds reused.
+- Each cone cell and each added register is mapped onto a free spare,
+  cells with the most pins on existing nets first, each on the spare
+  nearest the weighted mean place of its neighbours. A pin on an existing
+  net weighs four times a pin on a new net, so the new wire goes onto the
+  cone's own nets. A cell takes a spare of its own master or of a master
+  that computes its function with inputs tied to the cluster's tie nets
+  (an AND2 as AO21, OA21, AO22, AO32, AO221 or OA332, an OR2 likewise, a
+  NAND2 or NOR2 as OAI22, an inverter as NAND2, NOR2 or the other
+  inverter, a buffer as AND2 or OR2, an AO21 as AO22, AO32 or AO221).
+  Constants come from the nearest cluster's tie net, and a port input
+  from the net behind its port buffer. No cell is added, moved, resized
+  or removed. The cells of a changed register's old cone stay in place,
+  unread.
+- An added register takes a spare flop, which keeps its clock and its
+  chain place. Spare flops hang on the core_clk root tree, so a new
+  register must be written on the root clock, with any enable as logic in
+  front of D, and the mapping stops on a register behind a clock gate.
+  The fab_clk domain has no spare flops, so a new fab_clk register needs a
+  full mask set.
+- Only nets whose pins change lose their wires: the cone nets, the cone
+  inputs that gain a load, the tie nets of the used spares and the old D
+  nets. The router then routes them in incremental mode with the other
+  wires in place, and may move a few neighbours to resolve spacing.
+- Equivalence is proved by the sign-off checks equiv (the layout against
+  the changed RTL's own synthesis) and rtl (against the changed RTL). The
+  [frozen] table starts from release 1.3's final DEF and keeps ports,
+  pins, pin_order, outline, placement, clock_tree and base_layers with no
+  exception, with the held layers listed. The goals are cells_added 0,
+  cells_moved 0 and nets_rerouted at most twice the estimate.
+
+A change that needs a master outside the mix is made from the mix by the
+second synthesis: AND3 to AND5 and OR3 to OR5 as two-input trees, a mux as
+AO22 or AO221, an adder bit as XOR2 and AO21. A change that needs more of a
+master than the nearest clusters hold takes it from farther clusters, at
+the cost of wire, and XOR2 and flops, which have no substitute, run out
+first.
+
+12.8 Trial ECO
+--------------
+
+The trial change lies in the residual accumulator (eco/trial): a new
+register, s12_open, marks an iteration open from its first sample to its
+last, and a later sample that finds it closed sets s12_window_out. The
+patch applies to a copy of release 1.1's patched sources and no release
+carries it. Its cones in the second synthesis are 20 gates and the new
+register. The nets whose pins change are counted by the mapping stage
+before routing; with a few moved neighbours the estimate is 50 rerouted
+nets, and the goal is at most 100.
