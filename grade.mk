@@ -61,7 +61,7 @@ grade-views: grade-gds
 
 # The grade drops into release 1.0's place in the floorplan, so its abstract
 # must have the same outline and pins.
-grade-views-check: grade-views
+grade-views-check: grade-views $(VIEWS_DIR)/kokkola_klt.lef
 	$(GRADE_MAKE) views-check
 	python3 scripts/compare_lef_pins.py $(VIEWS_DIR)/kokkola_klt.lef $(GRADE_DIR)/views/kokkola_klt.lef
 

@@ -54,7 +54,7 @@ spares-clock-report: spares-gds
 spares-views: spares-gds
 	$(SPARES_MAKE) views
 
-spares-views-check: spares-views
+spares-views-check: spares-views $(VIEWS_DIR)/kokkola_klt.lef
 	$(SPARES_MAKE) views-check
 	python3 scripts/compare_lef_pins.py $(VIEWS_DIR)/kokkola_klt.lef $(SPARES_DIR)/views/kokkola_klt.lef
 
