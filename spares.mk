@@ -22,7 +22,7 @@ views-check: spares-views-check
 
 .PHONY: spares-synth spares-place spares-gds spares-views spares-views-check spares-checks spares-signoff \
         spares-floorplan-check spares-early spares-equivalence spares-classes spares-hold-report \
-        spares-clock-report spares-check spares-check-test spares-place-check \
+        spares-clock-report spares-picture spares-check spares-check-test spares-place-check \
         released-sram-checks
 
 # ---- Layout -------------------------------------------------------------------
@@ -42,6 +42,9 @@ spares-classes: spares-gds
 	    FLOW_GRADE=$(SPARES_SETTINGS) FLOW_BUILD=$(SPARES_DIR) $(LAYOUT) scripts/timing_classes.tcl \
 	    > $(SPARES_DIR)/reports/classes.log 2>&1 || { tail -20 $(SPARES_DIR)/reports/classes.log; exit 1; }
 	@head -12 $(SPARES_DIR)/reports/classes.rpt
+
+spares-picture: spares-gds
+	$(SPARES_MAKE) final_picture
 
 spares-hold-report: spares-gds
 	$(SPARES_MAKE) hold_report
