@@ -10,6 +10,12 @@ source flow/open.tcl
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# A chain may end on a spare flop, whose scan output then needs its port
+# buffer too (run R19a), so the spare flops are held only from here
+if {[info exists spare_mix]} {
+    puts "resize: [hold_spare_flops 1] spare flops held"
+}
+
 # ---- Repair -----------------------------------------------------------------
 
 estimate_parasitics -placement

@@ -4,8 +4,8 @@
 # =============================================================================
 # Sourced by flow/place.tcl when spare_mix is set. Detailed placement then
 # legalizes the clusters with the rest of the logic. Every spare is
-# dont_touch, and the flops are let go only while the chains and the tree
-# reconnect them.
+# dont_touch, and the flops are let go while the chains, the port buffers
+# and the tree connect to them.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

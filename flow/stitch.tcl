@@ -334,9 +334,5 @@ if {$own_loops} {
 detailed_placement
 check_placement
 
-if {[info exists spare_mix]} {
-    puts "stitch: [hold_spare_flops 1] spare flops held again"
-}
-
 write_db  [file join $build_dir 5_stitch.odb]
 write_def [file join $build_dir 5_stitch.def]
