@@ -280,7 +280,10 @@ proc replace_tie {name driver_net} {
 
 set map [open [file join $build_dir scan_chains.tsv] w]
 puts $map "chain\tclock\tlength\tfirst\tlast\tparity\tscan_in\tscan_out"
-set order_file [open [file join $build_dir scan_order.tsv] w]
+# The tree stage reorders the chains and writes scan_order.tsv, which a
+# later ECO reads. This stage's order has a file of its own, so that a rerun
+# of this stage alone cannot leave a stale order beside a kept tree stage.
+set order_file [open [file join $build_dir stitch_order.tsv] w]
 puts $order_file "chain\tposition\tinstance"
 set index 0
 foreach chain $chains {
