@@ -23,7 +23,7 @@ views-check: spares-views-check
 .PHONY: spares-synth spares-place spares-gds spares-views spares-views-check spares-checks spares-signoff \
         spares-floorplan-check spares-early spares-equivalence spares-classes spares-hold-report \
         spares-clock-report spares-picture spares-check spares-check-test spares-place-check \
-        released-sram-checks
+        sram-checks
 
 # ---- Layout -------------------------------------------------------------------
 
@@ -68,10 +68,11 @@ spares-check: spares-gds
 	FLOW_GRADE=$(SPARES_SETTINGS) tclsh scripts/spare_plan.tcl > $(SPARES_DIR)/spare_plan.json
 	python3 scripts/check_spares.py $(SPARES_DIR)/final/kokkola_klt.def $(SPARES_DIR)/spare_plan.json
 
-# CI's part: the same check on the stitched placement
+# CI's part: the same check on the stitched placement, where repair and
+# hold cells are still to come, so the share is left to the routed layout
 spares-place-check: spares-place
 	FLOW_GRADE=$(SPARES_SETTINGS) tclsh scripts/spare_plan.tcl > $(SPARES_DIR)/spare_plan.json
-	python3 scripts/check_spares.py $(SPARES_DIR)/5_stitch.def $(SPARES_DIR)/spare_plan.json
+	python3 scripts/check_spares.py --placement $(SPARES_DIR)/5_stitch.def $(SPARES_DIR)/spare_plan.json
 
 # The check passes a good layout and fails two broken ones
 spares-check-test:
@@ -81,7 +82,7 @@ spares-check-test:
 # checks of release 1.3 by the class script, setup at SS and hold at FF
 RELEASED_TIMING := kokkola_klt:941 kokkola_klt_handoff:941 kokkola_klt_1200:833
 
-released-sram-checks: gds eco-gds grade-gds
+sram-checks: gds eco-gds grade-gds
 	@mkdir -p build/sram_checks
 	for entry in $(RELEASED_TIMING); do \
 	    name=$${entry%%:*} ; period=$${entry##*:} ; \

@@ -3,7 +3,11 @@
 # check_spares.py
 # Spare cell clusters of a layout against the plan
 # =============================================================================
-"""Usage: check_spares.py FINAL.def PLAN.json
+"""Usage: check_spares.py [--placement] FINAL.def PLAN.json
+
+With --placement the layout is a placement before repair, whose cell count
+is not the routed layout's, so the share of spares is printed and not
+judged.
 
 PLAN.json is printed by scripts/spare_plan.tcl. Cell sizes and pin directions
 come from the LEFs that it lists. Spare instances are named
@@ -298,7 +302,7 @@ def shown_list(items):
 
 # ---- Checks -----------------------------------------------------------------
 
-def check(def_path, plan_path):
+def check(def_path, plan_path, judge_share=True):
     plan = read_plan(plan_path)
     masters, sites = read_lefs(plan["lefs"])
     layout = read_def(def_path, plan["prefix"])
@@ -377,7 +381,9 @@ def check(def_path, plan_path):
     share = 100.0 * spare_count / placed
     low, high = plan["share_range"]
     print(f"\nshare: {spare_count} spares of {placed} placed cells, {share:.2f}% (range {low:g} to {high:g}%)")
-    if not low <= share <= high:
+    if not judge_share:
+        print("share: not judged on a placement before repair")
+    elif not low <= share <= high:
         problems.append(f"spare share {share:.2f}% is outside {low:g} to {high:g}%")
 
     # Grid coverage
@@ -501,12 +507,17 @@ def check(def_path, plan_path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    judge_share = True
+    if arguments[:1] == ["--placement"]:
+        judge_share = False
+        arguments = arguments[1:]
+    if len(arguments) != 2:
         print(__doc__)
-        print("spares: FAIL usage: check_spares.py FINAL.def PLAN.json")
+        print("spares: FAIL usage: check_spares.py [--placement] FINAL.def PLAN.json")
         sys.exit(1)
     try:
-        problems, figures = check(sys.argv[1], sys.argv[2])
+        problems, figures = check(arguments[0], arguments[1], judge_share)
     except Unreadable as error:
         print(f"spares: FAIL {error}")
         sys.exit(1)
@@ -517,7 +528,8 @@ def main():
     print()
     for problem in problems:
         print(f"FAIL {problem}")
-    summary = (f"{figures['full']} of {figures['clusters']} clusters full, share {figures['share']:.2f}%, "
+    share_note = "" if judge_share else " (not judged)"
+    summary = (f"{figures['full']} of {figures['clusters']} clusters full, share {figures['share']:.2f}%{share_note}, "
                f"farthest register {figures['farthest']:.2f} um")
     if problems:
         print(f"spares: FAIL {len(problems)} problems, {summary}")
