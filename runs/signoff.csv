@@ -44,3 +44,18 @@ kokkola_klt_handoff,setup_slack_ns,0.040244
 kokkola_klt_handoff,synth_cells,42526
 kokkola_klt_handoff,timed_endpoints,52639
 kokkola_klt_handoff,wire_length_um,470331
+kokkola_klt_spares,bench_cycles_per_feature,512
+kokkola_klt_spares,bench_cycles_per_iteration,64
+kokkola_klt_spares,cell_area_um2,8873.81
+kokkola_klt_spares,core_area_um2,31644
+kokkola_klt_spares,die_area_um2,33213.5
+kokkola_klt_spares,excepted_endpoints,1618
+kokkola_klt_spares,exceptions,6
+kokkola_klt_spares,hold_slack_ns,0.00719
+kokkola_klt_spares,max_delays_ns,7.083
+kokkola_klt_spares,period_ns,0.833
+kokkola_klt_spares,power_mw,74.7754
+kokkola_klt_spares,setup_slack_ns,0.02353
+kokkola_klt_spares,synth_cells,43261
+kokkola_klt_spares,timed_endpoints,52822
+kokkola_klt_spares,wire_length_um,482077
