@@ -95,13 +95,15 @@ trial-gds: $(TRIAL_FINAL) $(TRIAL_NETLIST)
 
 # ---- Sign-off groups ---------------------------------------------------------------
 
-# Each group with its own folder, since a run empties the one it writes
-TRIAL_GROUPS := logic timing layout decks
+# Each group with its own folder, since a run empties the one it writes.
+# The goals check takes its figures from the frozen, placement and bench
+# checks, the locked goals among them.
+TRIAL_GROUPS := logic timing layout decks frozen,placement,bench,goals
 
 trial-signoff: trial-gds
 	status=0 ; for group in $(TRIAL_GROUPS); do \
 	    signoff run $(TRIAL_CONFIG) -j $(SIGNOFF_JOBS) --only $$group \
-	        --out build/signoff/kokkola_klt_trial.$$group || status=1 ; \
+	        --out build/signoff/kokkola_klt_trial.$$(echo $$group | tr , _) || status=1 ; \
 	done ; exit $$status
 
 endif
