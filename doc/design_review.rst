@@ -450,7 +450,7 @@ The findings are listed below.
        placement of the cone, cells with pins on existing nets are mapped
        first, and a cell may take any spare that computes its function with
        tied inputs. The loss that remains is recorded.
-     - trial mappings R20a to R20d, trial sign-off (R20)
+     - trial mappings R20a to R20f, trial sign-off (R20)
    * - P5
      - Five clusters stood on the top slot row under the macro band and
        moved six slot registers more than two rows. Slot displacement fell

@@ -491,3 +491,35 @@ Scan chains, core_clk               16 of 702 to 707     16 of 703 to 704
 The scan-chain and slot maps of release 1.2 are its own, written with its
 views, because its registers are placed anew. Power and IR drop are given
 in the README with the run that measured them.
+
+12 Release 1.3 spare cells
+==========================
+
+Release 1.3 is release 1.2's function at 833 ps, implemented again with 46
+clusters of spare cells in its base layers for metal-only changes. Its
+outline, pins, pin shapes, power straps, port budgets and scan ports are
+release 1.0's, and make views-check holds its LEF to release 1.0's pin for
+pin, so it takes the same place in the SoC floorplan as releases 1.0 to
+1.2. Its views are written to build/kokkola_klt_spares/views by make views.
+
+The figures that change against release 1.2 are listed below (runs R18 and
+R19).
+
+=================================== ==================== ====================
+Figure                              Release 1.2          Release 1.3
+=================================== ==================== ====================
+core_clk mean register latency      SS 256, TT 198,      SS 264, TT 204,
+                                    FF 168 ps            FF 172 ps
+core_clk sinks                      11,249               11,341 (92 spare
+                                                         flops)
+Scan chains, core_clk               16 of 703 to 704     16 of 708 to 709
+                                    flops                flops
+=================================== ==================== ====================
+
+The spare flops are scan flops on the core chains, so the chain lengths of
+the scan-chain map count them, and a metal-only change that uses one keeps
+its chain place. The spare gates' inputs are tied and their outputs unread,
+so the SoC's ATPG will report their stuck-at faults as untestable (about
+6,100). Release 1.3's sign-off derates the SRAM setup and hold checks by
+10%, but its hand-off SDC files are written from the functional and shift
+constraints as for release 1.2, without those derates.

@@ -1490,3 +1490,57 @@ carries it. Its cones in the second synthesis are 20 gates and the new
 register. The nets whose pins change are counted by the mapping stage
 before routing; with a few moved neighbours the estimate is 50 rerouted
 nets, and the goal is at most 100.
+
+12.9 Results
+------------
+
+Release 1.3's layout is run R18g (Run R18: Layouts of Release 1.3 with
+Spare Cells), and its whole sign-off, run R19, ends in SIGNOFF PASS. The
+final settings were judged on two placement seeds (R18e and R18f, +25.3 and
++26.8 ps of setup in the flow). The settings that differ from release 1.2's
+are listed below.
+
+============================ ============ ============ ==========================================
+Setting                      Release 1.2  Release 1.3  Reason
+============================ ============ ============ ==========================================
+Flow constraints             one SDC,     func and     Sign-off's modes, section 12.6 (R18a)
+                             test pins    shift each
+                             free
+route_slack_floor            -40 ps       -20 ps       No test_mode paths at 833 ps (R18a)
+SRAM check derates           none         10%          Review row G3 (R17)
+sram_hold_pins               none         window       Review row G2 (R18a)
+                                          addr_in
+spare_mix, spare_pitch       none         section      Section 12.2 and 12.3
+                                          12.2
+Spare holds                  n/a          from         Resized spare flops (R18a, R18c), scan
+                                          insertion    ports without buffers (R19a)
+Slot clearance of clusters   n/a          one row      Slot rows pushed (R18d)
+============================ ============ ============ ==========================================
+
+Its figures are listed below beside the plan's.
+
+================================== ==================== ====================
+Figure                             Plan                 Run R19
+================================== ==================== ====================
+Setup at SS                        met                  +23.5 ps
+Hold at FF, core_clk and fab_clk   met                  +7.8 ps and +7.2 ps
+Spares                             1 to 2%              966 (1.81% of 53,466)
+Register to full cluster           25 um at most        19.06 um
+Tie fanout and reach               about 24, 5 um       26 at most, 4.94 um
+SLVT share                         at most 25%          11.0%
+Utilization after routing          59.4% + 0.37%        59.6%
+Hold cells                         n/a                  3,845 (release 1.2:
+                                                        3,398)
+Register skew at SS                n/a                  29.0 ps (release 1.2:
+                                                        28.5 ps)
+Power at TT, workload              n/a                  74.8 mW
+Static IR drop                     at most 3%           1.72%
+================================== ==================== ====================
+
+The trial ECO (run R20) mapped 20 cone cells and one register onto 21
+spares in five clusters, 12 of the cells through tied-input forms, with no
+cell added, moved, resized or removed and 45 nets rerouted against the goal
+of 100. Its sign-off groups logic, timing, layout and decks pass, with
++22.7 ps of setup at SS and +7.2 ps of hold at FF, and only M1 to M7 and V1
+to V6 change. The first mapping, before the review's fixes, had cost 19 ps
+of setup on release 1.3's earlier layout R18b.
