@@ -50,7 +50,11 @@ The patch applies with ``patch -p1`` to a copy that holds rtl/ of release
 build/kokkola_klt_trial/src/rtl/, with the 1.2 GHz grade's clocks, since
 the trial is mapped onto release 1.3's layout at 833 ps, and release 1.1's
 testbench and model. trial.mk builds the trial, and
-signoff/kokkola_klt_trial.toml signs off its layout.
+signoff/kokkola_klt_trial.toml signs off its layout. The mapping onto
+release 1.3's spares and the sign-off of its groups are run R20 (Run R20:
+Trial Metal-Only ECO on Release 1.3 Spares). The counts below come from the
+grade's synthesis of the trial; the mapping takes its cones from a second
+synthesis with only the spare masters, which gives 20 cells.
 
 3 Cones
 =======
