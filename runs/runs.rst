@@ -48,6 +48,19 @@ R14g  Grade, routing floor -40 ps   +21.7    0      +7.8     0        n/a   n/a
 R15a  Grade sign-off of R14a        +9.7     0      +8.1     0        0     8,778
 R15   Grade sign-off, recorded      +21.5    0      +7.1     0        0     8,816
 R16   Releases 1.0 to 1.2, clone    +21.5    0      +7.1     0        0     8,816
+R17   Releases 1.0 to 1.2, SRAM     +20.8    0      +11.4    n/a      n/a   n/a
+      checks derated
+R18a  Spares, modes, flops free     +19.3    0      +7.6     0        n/a   n/a
+R18b  Spare flops held after tree   +26.4    0      +7.9     0        n/a   n/a
+R18c  R18b, seed 2                  +24.0    0      +7.5     0        n/a   n/a
+R18d  Spares held from insertion    +25.3    0      +6.8     0        n/a   n/a
+R18e  Clusters clear of slot rows   +25.3    0      +7.8     0        n/a   n/a
+R18f  R18e, seed 2                  +26.8    0      +7.0     0        n/a   n/a
+R18g  Flops held after port buffers +25.2    0      +7.8     0        n/a   n/a
+R19   Release 1.3 sign-off,         +23.5    0      +7.2     0        0     8,874
+      recorded
+R20   Trial metal-only ECO groups   +22.7    0      +7.2     0        0     8,874
+R21   Releases 1.0 to 1.3, clone    @@       @@     @@       @@       @@    @@
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -117,3 +130,21 @@ passing on each layout. Further DRC seeds on release 1.1's GDS (seeds 2 to
 205, all with 0 violations. The runs stopped at the end of the session, as
 each seed added fewer than three new windows.
 
+
+R17 timed the final layouts of releases 1.0 to 1.2 with release 1.3's
+derated SRAM setup and hold checks, by the class script alone; its row
+gives the worst SRAM input over the three, +20.8 ps setup (release 1.2)
+and +11.4 ps hold (releases 1.0 and 1.1) (Run R17: Released Layouts with
+Derated SRAM Checks). R18a to R18g are release 1.3's layouts, with the
+flow's figures after the ECO stage, and R18e and R18f the final settings on
+two placement seeds (Run R18: Layouts of Release 1.3 with Spare Cells).
+R19 is the whole sign-off of R18g with --record, which ends in SIGNOFF PASS
+(Run R19: Sign-off of Release 1.3 with Spares), after R19a on R18e had
+failed port_buffers on three scan outputs. R20 is the trial metal-only ECO
+on a copy of R18g, whose groups logic, timing, layout and decks and whose
+goals pass with no cell added or moved and 45 nets rerouted (Run R20:
+Trial Metal-Only ECO on Release 1.3 Spares). DRC runs with further seeds on
+release 1.0's GDS (seeds 2 and 3) brought its coverage to 134 of the 336
+windows, and on release 1.3's GDS the run of R19 and seeds 2 to 5 covered
+160, all with no violation. Those runs took about 40 minutes each on one
+core and stopped at the session's time budget.
