@@ -60,7 +60,7 @@ R18g  Flops held after port buffers +25.2    0      +7.8     0        n/a   n/a
 R19   Release 1.3 sign-off,         +23.5    0      +7.2     0        0     8,874
       recorded
 R20   Trial metal-only ECO groups   +22.7    0      +7.2     0        0     8,874
-R21   Releases 1.0 to 1.3, clone    @@       @@     @@       @@       @@    @@
+R21   Releases 1.0 to 1.3, clone    +23.5    0      +7.2     0        0     8,874
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -144,7 +144,15 @@ failed port_buffers on three scan outputs. R20 is the trial metal-only ECO
 on a copy of R18g, whose groups logic, timing, layout and decks and whose
 goals pass with no cell added or moved and 45 nets rerouted (Run R20:
 Trial Metal-Only ECO on Release 1.3 Spares). DRC runs with further seeds on
-release 1.0's GDS (seeds 2 and 3) brought its coverage to 134 of the 336
-windows, and on release 1.3's GDS the run of R19 and seeds 2 to 5 covered
-160, all with no violation. Those runs took about 40 minutes each on one
+release 1.0's GDS (seeds 2 to 5) brought its coverage to 161 of the 336
+windows, and on release 1.3's GDS the run of R19 and seeds 2 to 7 covered
+183, all with no violation. Those runs took about 40 minutes each on one
 core and stopped at the session's time budget.
+
+R21 is the release run of release 1.3: make signoff in a fresh clone of
+commit eb3179f beside the locked RTL, testbench and limits, in 9,228 s. It
+rebuilt the four layouts bit for bit equal to those of this checkout and
+ended in SIGNOFF PASS for release 1.0 (29 passed), release 1.1 (30 passed),
+release 1.2 (29 passed) and release 1.3 (29 passed, record applying on 17
+figures), with the five project checks passing on each layout and the spare
+check on release 1.3's.
