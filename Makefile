@@ -223,3 +223,4 @@ include eco/handoff_mask/eco.mk
 include grade.mk
 include spares.mk
 include eco/trial/trial.mk
+include eco/max_iter/max_iter.mk

@@ -1544,3 +1544,96 @@ of 100. Its sign-off groups logic, timing, layout and decks pass, with
 +22.7 ps of setup at SS and +7.2 ps of hold at FF, and only M1 to M7 and V1
 to V6 change. The first mapping, before the review's fixes, had cost 19 ps
 of setup on release 1.3's earlier layout R18b.
+
+13 Release 1.4: iteration cap on release 1.3's spares
+=====================================================
+
+13.1 Change
+-----------
+
+Release 1.4 adds a per-feature iteration cap, set by the global
+configuration, so that a frame's last features can trade accuracy for
+latency (Kokkola-KLT Interface Specification, sections 4.2 and 7.8).
+Global configuration bits 85:82 load a new register, max_iter, which the
+core reset clears. The cap is max_iter for 1 to 8 and 8 for 0 and for 9 to
+15, so a source that writes 0 there sees release 1.3's results. The
+function is release 1.1's patched sources with the patches in
+eco/max_iter, and the change is made in metal alone on a copy of release
+1.3's routed database by the method of section 12.7, at 833 ps with the
+grade's locked limits. The build folder is build/kokkola_klt_maxiter and
+the sign-off configuration signoff/kokkola_klt_maxiter.toml.
+
+The RTL writes max_iter on the root clock with its enable in front of D,
+since spare flops hang on the core_clk root tree (section 12.7), and not
+behind u_global_gate as the other global registers are. The two forms are
+equal for every input, and sign-off's equivalence checks prove the layout
+against the patched RTL.
+
+13.2 Cone
+---------
+
+Release 1.3's netlist already holds most of what the change needs, so the
+gates are written by hand against its nets (eco/max_iter/cone.tcl) in place
+of the two syntheses of section 12.7. The old compare with eight is one
+cell, _052679_ (AND4 of the count's QN outputs 0 to 2 and of QN 3 through an
+inverter), whose output net _019659_ feeds the retire decision (OR3
+_075846_ and AO32 _052680_). The mapping moves that cell's output to a new
+net, and the cap gate drives _019659_ in its place, so every load of the
+old compare reads the new one and no existing gate changes. The next state
+of max_iter reads two kinds of existing nets. The enable of u_global_gate
+is take_global or the core reset, and the D nets of camera 0's origin_v
+bits 8 to 11 are bits 82 to 85 of the request with the core reset (its
+test_mode bypass included) already applied. With the enable high the
+register loads that net, which is 0 in reset, and with it low it holds.
+check_cone.py evaluates the gates for all 8,192 combinations of field,
+count, enable and data against that function.
+
+The registers and gates are listed below.
+
+=============================== ======= ===========================================
+Cell                            Count   Function
+=============================== ======= ===========================================
+cfg_max_iter[0..3] (SDFHx1)     4       Added registers on spare flops
+NOR2, AO21 per bit              8       Next state: enable ? data : held value
+XOR2                            3       Count bits 0 to 2 differ from the field
+INV, AND2, AO21                 3       Default cap: field bit 3 set, or bits 0 to 2
+                                        all 0
+OR2, OR2, OR2, NOR2             4       Match: field used, and no bit differs
+AO21                            1       Default ? old compare : match, onto _019659_
+=============================== ======= ===========================================
+
+The cone's inputs from the database are listed below.
+
+============================================= ===================================
+Net (pin of release 1.3's database)           Read by
+============================================= ===================================
+u_global_gate enable (u_icg/ENA)              4 NOR2 and 4 AO21
+origin_v[8..11] D of camera 0                 AO21 of each bit
+upd4_iterations[0..2] QN                      XOR2 of each bit
+QN 3 inverted (_052679_/D)                    OR2 with bit 2's difference
+_052679_ output, moved to a new net           the cap AO21
+============================================= ===================================
+
+13.3 Estimate of rerouted nets
+------------------------------
+
+The estimate is made from the cone alone, before any mapping run, by
+counting the nets whose pins change.
+
+============================================= ====== =========================================
+Nets                                          Count  Reason
+============================================= ====== =========================================
+New gate outputs and the moved compare output 19     18 gate outputs and the AND4's new net
+Existing nets gaining loads                   9      Enable, four D nets, three QN nets and
+                                                     QN 3 inverted
+Old compare net _019659_                      1      New driver
+Spare flop outputs                            4      QN feeds the cone besides the next SI
+Cluster tie nets                              10     Two a cluster, five clusters (two for
+                                                     the flops and their logic near
+                                                     u_request_ingress, three for the XOR2s)
+Total                                         43
+============================================= ====== =========================================
+
+The goal nets_rerouted is therefore at most 86. A hold cell in front of a
+spare flop (section 13.6) adds two nets, its output and the tie net it
+leaves, and the router may move a few neighbours.
