@@ -1637,3 +1637,31 @@ Total                                         43
 The goal nets_rerouted is therefore at most 86. A hold cell in front of a
 spare flop (section 13.6) adds two nets, its output and the tie net it
 leaves, and the router may move a few neighbours.
+
+13.4 Spares by cluster
+----------------------
+
+The mapping's choice of spares, run with nothing changed (make
+maxiter-plan) before the first mapping run, takes 23 spares in six
+clusters, 12 of the gates through tied-input forms, as listed below.
+
+======== ==================================================== ==========================
+Cluster  Spares taken                                         Cells
+======== ==================================================== ==========================
+c10      SDFHx1 (2), AO32, AO221, AO21, AO22, OAI22, NOR2,    max_iter[0] and [3], next
+         NAND2                                                state of bits 0 to 3,
+                                                              hold of bits 0 and 1, the
+                                                              inverted field bit 3
+c11      SDFHx1 (2), XOR2, AO32, AO22                         max_iter[1] and [2],
+                                                              differ 0, default cap
+c12      XOR2, AO32, OA332, AO221, NOR2                       differ 1, cap, match
+c04      XOR2, AO22                                           differ 2, its OR2
+c18      NOR2                                                 hold of bit 2
+c09      OAI22                                                hold of bit 3
+======== ==================================================== ==========================
+
+Bits 2 and 3 take their hold NOR2 from c18 and c09, about 20 um from their
+places, since c10 has one NOR2 and one OAI22, and the XOR2 of bit 2 comes
+from c04, 31.8 um away, because c11 and c12 have one XOR2 each. Six
+clusters, against the five of section 13.3, add two tie nets to the
+estimate's 43, and the goal stays at 86.

@@ -112,7 +112,7 @@ def main():
     eight_key = moved_keys[("_052679_", "Y")]
 
     order = []
-    for name, master, pins in cells:
+    for name, master, source, pins in cells:
         base = re.sub(r"x\d+(p\d+)?(f)?_ASAP7_75t_[A-Z]+$", "", master)
         if base not in GATES:
             fail(f"{name}: no model of {master}")
