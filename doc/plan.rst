@@ -1665,3 +1665,53 @@ places, since c10 has one NOR2 and one OAI22, and the XOR2 of bit 2 comes
 from c04, 31.8 um away, because c11 and c12 have one XOR2 each. Six
 clusters, against the five of section 13.3, add two tie nets to the
 estimate's 43, and the goal stays at 86.
+
+13.5 Starting slack
+-------------------
+
+The paths that the change touches were timed on release 1.3's routed
+layout at 833 ps, with its extracted parasitics and the SRAM check derates,
+by scripts/path_slack.tcl (run R22a). Their worst slack is listed below.
+
+============================================ ============ ============ ======================================
+Path                                         Setup at SS  Hold at FF   Worst endpoint (SS)
+============================================ ============ ============ ======================================
+Through the old compare (_052679_/Y)         +206.0 ps    +71.6 ps     u_scheduler.iterating[3]
+Through upd4_iterations[0] QN                +211.0 ps    +39.4 ps     u_scheduler.iterating[3]
+Into u_global_gate enable                    +220.8 ps    +156.5 ps    the gate's ENA
+Into camera 0 origin_v[8..11] D              +383.2 ps    +66.6 ps     the registers' D
+Through the retire OR3 (_075846_/Y)          +206.0 ps    +62.6 ps     u_scheduler.iterating[3]
+============================================ ============ ============ ======================================
+
+The cap compare adds four gate levels (XOR2, OR2, OR2 and NOR2 into the cap
+AO21) and up to 30 um of wire in front of the retire decision, about 100 ps
+at SS, against 206 ps of slack. The field's own path from the spare flops
+through the same gates is static in use but is timed as any other. The
+register's D paths start at +220.8 ps (enable) and +383.2 ps (data); the
+eight new loads on the enable net slow u_global_gate's enable by a few
+picoseconds.
+
+13.6 Spare flops, hold and scan
+-------------------------------
+
+The four flops are spare_c10_SDFHx1_0 and _1 and spare_c11_SDFHx1_0 and
+_1. They hang on core_clk leaves (clknet_leaf_65_core_clk for c10), while
+the other global registers are behind u_global_gate, so the new register
+clocks at the root tree's arrival and its D paths come from ungated skid
+and reset registers. A used spare flop whose D misses hold at FF by the
+stage's margin (0 ps in the release) takes the nearest free HB1, or two
+inverters of one cluster, in front of D, and the wires are routed again in
+a second round (review row P6). Each flop keeps its SE on scan_en and its
+SI and QN in the chain, so it keeps its chain place, and its QN gains the
+cone's loads beside the next SI. The scan flush check runs on the layout
+with the chain order of release 1.3.
+
+13.7 Spares left
+----------------
+
+Of the 966 spares, the change takes 23, so 943 stay free, among them 88 of
+the 92 spare flops and 43 of the 46 XOR2. scripts/check_spares_eco.py
+counts the used and free spares of the layout by kind and cluster against
+the mapping's record, fails on any spare used but not recorded or removed,
+and gives each register's distance to the nearest free spare flop and to
+the nearest cluster that still holds each kind.

@@ -443,7 +443,7 @@ proc key_net {key} {
             set net [port_net $name]
         }
         pin {
-            set net [dict get $pin_nets $key]
+            set net [dict get $::pin_nets $key]
         }
         register - macro - clock_gate {
             set iterm [[find_inst $name] findITerm $pin]

@@ -92,4 +92,42 @@ maxiter-gds: $(MAXITER_FINAL) $(MAXITER_NETLIST)
 
 .PHONY: maxiter-synth maxiter-cone-check maxiter-plan maxiter-layout maxiter-gds
 
+# The hold step on a copy: a register straight from a gated neighbour's QN
+# (review row P6), held to a margin above its slack without the step
+maxiter-hold-demo: spares-gds
+	rm -rf $(MAXITER_DIR)/hold_demo
+	@mkdir -p $(MAXITER_DIR)/hold_demo
+	MAP_HOLD_MARGIN=30 FLOW_BUILD=$(MAXITER_DIR)/hold_demo ECO_START=$(MAXITER_BASE_ODB) \
+	    ECO_CONES=$(MAXITER_SOURCE)/hold_case.tcl FLOW_GRADE=$(SPARES_SETTINGS) $(LAYOUT) $(MAXITER_SOURCE)/map.tcl \
+	    > $(MAXITER_DIR)/hold_demo/eco.log 2>&1 || { tail -20 $(MAXITER_DIR)/hold_demo/eco.log; exit 1; }
+	@grep "^map: hold" $(MAXITER_DIR)/hold_demo/eco.log
+	@grep -q "^map: hold cell" $(MAXITER_DIR)/hold_demo/eco.log || { echo "FAIL: the hold step added no cell"; exit 1; }
+
+# ---- Views, checks and sign-off ---------------------------------------------------
+
+MAXITER_PLAN := $(MAXITER_DIR)/spare_plan.json
+
+maxiter-views: maxiter-gds
+	$(MAXITER_MAKE) views
+
+maxiter-views-check: maxiter-views $(VIEWS_DIR)/kokkola_klt.lef
+	$(MAXITER_MAKE) views-check
+	python3 scripts/compare_lef_pins.py $(VIEWS_DIR)/kokkola_klt.lef $(MAXITER_DIR)/views/kokkola_klt.lef
+
+# Used and free spares after the change, against the mapping's record
+maxiter-spares-check: maxiter-gds
+	FLOW_GRADE=$(SPARES_SETTINGS) tclsh scripts/spare_plan.tcl > $(MAXITER_PLAN)
+	python3 scripts/check_spares_eco.py $(MAXITER_FINAL) $(SPARES_DIR)/final/kokkola_klt.def $(MAXITER_PLAN) \
+	    $(MAXITER_DIR)/spare_map.tsv --report $(MAXITER_DIR)/reports/spares_eco.rpt
+
+maxiter-checks: maxiter-views
+	RESET_XPROP_REGISTERS=$(ECO_SOURCE)/reset_registers.txt $(MAXITER_MAKE) checks ; status=$$? ; \
+	    $(MAKE) --no-print-directory maxiter-spares-check || status=1 ; exit $$status
+
+maxiter-signoff: maxiter-views
+	signoff run $(MAXITER_CONFIG) -j $(SIGNOFF_JOBS) ; status=$$? ; \
+	    $(MAKE) --no-print-directory maxiter-checks || status=1 ; exit $$status
+
+.PHONY: maxiter-hold-demo maxiter-views maxiter-views-check maxiter-spares-check maxiter-checks maxiter-signoff
+
 endif
