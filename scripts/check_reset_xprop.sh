@@ -10,7 +10,8 @@
 # RESET_XPROP_ROUTED the routed one. RESET_XPROP_REGISTERS names a list of
 # registers that must also be known after reset, one a line: the reset domain
 # (core or fabric), the RTL signal below the top and the netlist flops of its
-# bits.
+# bits. RESET_XPROP_ROUTED_REGISTERS, if set, gives the routed netlist's
+# flops in the same form, where a metal-only change put registers on spares.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -162,7 +163,9 @@ if [ -n "$registers" ]; then
     [ -f "$registers" ] || fail "no register list $registers"
     error=$(probe "$registers" "$work/registers_rtl.sv" 2>&1) || fail "$error"
     error=$(probe "$registers" "$work/registers_synth.sv" "$synth_netlist" 2>&1) || fail "$error"
-    error=$(probe "$registers" "$work/registers_routed.sv" "$routed_netlist" 2>&1) || fail "$error"
+    routed_registers=${RESET_XPROP_ROUTED_REGISTERS:-$registers}
+    [ -f "$routed_registers" ] || fail "no register list $routed_registers"
+    error=$(probe "$routed_registers" "$work/registers_routed.sv" "$routed_netlist" 2>&1) || fail "$error"
     rtl_probe=("$work/registers_rtl.sv")
     synth_probe=("$work/registers_synth.sv")
     routed_probe=("$work/registers_routed.sv")

@@ -120,8 +120,15 @@ maxiter-spares-check: maxiter-gds
 	python3 scripts/check_spares_eco.py $(MAXITER_FINAL) $(SPARES_DIR)/final/kokkola_klt.def $(MAXITER_PLAN) \
 	    $(MAXITER_DIR)/spare_map.tsv --report $(MAXITER_DIR)/reports/spares_eco.rpt
 
-maxiter-checks: maxiter-views
-	RESET_XPROP_REGISTERS=$(ECO_SOURCE)/reset_registers.txt $(MAXITER_MAKE) checks ; status=$$? ; \
+# The routed netlist holds the new register's bits on spare flops
+$(MAXITER_DIR)/reset_registers_routed.txt: $(MAXITER_FINAL) $(MAXITER_SOURCE)/reset_registers.txt
+	awk -F'\t' 'NR == FNR { if ($$1 == "added") spare[$$2] = $$3; next } \
+	    { for (i = 1; i <= NF; i++) if ($$i in spare) $$i = spare[$$i]; print }' \
+	    $(MAXITER_DIR)/spare_map.tsv FS=' ' $(MAXITER_SOURCE)/reset_registers.txt > $@
+
+maxiter-checks: maxiter-views $(MAXITER_DIR)/reset_registers_routed.txt
+	RESET_XPROP_REGISTERS=$(MAXITER_SOURCE)/reset_registers.txt \
+	    RESET_XPROP_ROUTED_REGISTERS=$(MAXITER_DIR)/reset_registers_routed.txt $(MAXITER_MAKE) checks ; status=$$? ; \
 	    $(MAKE) --no-print-directory maxiter-spares-check || status=1 ; exit $$status
 
 maxiter-signoff: maxiter-views
