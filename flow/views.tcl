@@ -140,6 +140,20 @@ if {$kind eq "constraints"} {
     source flow/constraints.tcl
     source flow/reports.tcl
 
+    # A release that times its modes from lists reads the files after the
+    # mode's own as sign-off does, such as the SRAM check derates.
+    set extra_sdc {}
+    if {[info exists flow_modes] && [dict exists $flow_modes $mode]} {
+        set files [dict get $flow_modes $mode]
+        set extra_sdc [lrange $files [expr {[lsearch -exact $files $source_sdc] + 1}] end]
+        if {[lsearch -exact $files $source_sdc] < 0} {
+            error "views: the $mode mode's files do not hold $source_sdc"
+        }
+    }
+    foreach file $extra_sdc {
+        read_sdc $file
+    }
+
     # Written constraints
     set written [file join $views ${design_top}_$mode.sdc]
     write_sdc -digits 4 $written.body
@@ -196,7 +210,7 @@ if {$kind eq "constraints"} {
         "# [file tail $written]" \
         "# Constraints of the $mode mode of $design_top, standing alone" \
         "#" \
-        "# Written by write_sdc from $source_sdc, read on the" \
+        "# Written by write_sdc from [join [concat $source_sdc $extra_sdc] {, }], read on the" \
         "# final layout with the parasitics of ${design_top}_slow.spef," \
         "# ${design_top}_typical.spef and ${design_top}_fast.spef." \
         "#" \
