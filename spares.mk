@@ -78,6 +78,10 @@ spares-place-check: spares-place
 spares-check-test:
 	tests/spares/run.sh
 
+# The ECO check passes the trial ECO and fails inputs derived from it
+spares-eco-check-test:
+	tests/spares_eco/run.sh
+
 # The released layouts of 1.0, 1.1 and 1.2, timed with the derated SRAM
 # checks of release 1.3 by the class script, setup at SS and hold at FF
 RELEASED_TIMING := kokkola_klt:941 kokkola_klt_handoff:941 kokkola_klt_1200:833
