@@ -42,6 +42,111 @@ $(MAXITER_COPY)/patched: $(MAXITER_COPY)/sources.stamp
 
 maxiter-sources: $(MAXITER_COPY)/patched
 
+# ---- Model, cases and bench --------------------------------------------------------
+
+MAXITER_MODEL    := $(MAXITER_DIR)/model
+MAXITER_REGEN    := $(MAXITER_DIR)/cases_regen
+MAXITER_MUTANTS  := $(wildcard $(MAXITER_SOURCE)/mutants/*.patch)
+MAXITER_KIT_GATE  = $(firstword $(wildcard $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v))
+
+maxiter-model-check: $(MAXITER_COPY)/patched
+	$(MAKE) -C $(MAXITER_COPY)/model check BUILD=$(CURDIR)/$(MAXITER_MODEL)
+
+# Each case that the patched generator writes must be committed in exactly
+# one folder, release 1.1's in tests/cases and the change's in
+# $(MAXITER_CASES), and equal it.
+maxiter-cases-check: $(MAXITER_COPY)/patched
+	$(MAKE) -C $(MAXITER_COPY)/model $(CURDIR)/$(MAXITER_MODEL)/gen_cases BUILD=$(CURDIR)/$(MAXITER_MODEL)
+	rm -rf $(MAXITER_REGEN)
+	mkdir -p $(MAXITER_REGEN)
+	$(MAXITER_MODEL)/gen_cases $(MAXITER_REGEN)
+	old=0; new=0; \
+	for name in $$(ls $(MAXITER_REGEN)); do \
+	    if [ -d $(MAXITER_CASES)/$$name ]; then \
+	        test ! -d tests/cases/$$name || { echo "FAIL: case $$name is in both folders"; exit 1; }; \
+	        diff -r $(MAXITER_CASES)/$$name $(MAXITER_REGEN)/$$name || exit 1; new=$$((new + 1)); \
+	    else \
+	        diff -r tests/cases/$$name $(MAXITER_REGEN)/$$name || exit 1; old=$$((old + 1)); \
+	    fi; \
+	done; \
+	for name in $$(ls $(MAXITER_CASES)); do \
+	    test -d $(MAXITER_REGEN)/$$name || { echo "FAIL: case $$name is not written by the generator"; exit 1; }; \
+	done; \
+	test $$new -gt 0 || { echo "FAIL: no case of $(MAXITER_CASES) written"; exit 1; }; \
+	echo "PASS maxiter cases: $$old in tests/cases and $$new in $(MAXITER_CASES) as generated"
+
+# The runs of $(MAXITER_DESIGN) that the release's design.json lacks, with
+# simulator $(1) on RTL folder $(2), logs in $(3). Counts the runs with and
+# without BENCH PASS as the last line in passed and failed. A random start
+# takes BENCH_RANDOM_START as scripts/run_bench_sim.sh does.
+define maxiter_runs
+mkdir -p $(3); \
+python3 -c 'import json; old = json.load(open("design.json"))["bench"]["plusargs"]; \
+    print("\n".join(run for run in json.load(open("$(MAXITER_DESIGN)"))["bench"]["plusargs"] if run not in old))' \
+    > $(3)/runs.txt || exit 1; \
+test -s $(3)/runs.txt || { echo "FAIL: $(MAXITER_DESIGN) has no run of its own"; exit 1; }; \
+test -n "$(MAXITER_KIT_GATE)" || { echo "FAIL: no clock gate model in the kit"; exit 1; }; \
+period=$$(python3 -c 'import json; print(json.load(open("$(MAXITER_DESIGN)"))["clocks"][0]["period_ns"])') || exit 1; \
+sed -e "s|^rtl/|$(2)/|" -e "s|^tb/|$(MAXITER_COPY)/tb/|" $(MAXITER_COPY)/tb/files.f > $(3)/files.f; \
+passed=0; failed=0; \
+while read -r plusargs; do \
+    name=$$(echo "$$plusargs" | tr -d '+' | tr ' /' ',_'); \
+    seed=$$(echo "$$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
+    start=""; \
+    case " $$plusargs " in *" +verilator+rand+reset+2 "*) \
+        start_seed=$$(echo "$$plusargs" | sed -n 's/.*+verilator+seed+\([0-9]*\).*/\1/p'); \
+        test -n "$$BENCH_RANDOM_START" -a -n "$$start_seed" || { echo "FAIL: $$name needs BENCH_RANDOM_START"; exit 1; }; \
+        start=$$(echo "$$BENCH_RANDOM_START" | sed "s/SEED/$$start_seed/g");; \
+    esac; \
+    $(1) -f $(3)/files.f -v $(MAXITER_KIT_GATE) --top kokkola_klt_tb --seed $${seed:-1} $$start \
+        $$plusargs +period_ns=$$period > $(3)/$$name.log 2>&1; \
+    status=$$?; \
+    last=$$(grep -v '^[[:space:]]*$$' $(3)/$$name.log | tail -1); \
+    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+        passed=$$((passed + 1)); \
+    else \
+        failed=$$((failed + 1)); \
+        echo "run $$name failed (exit $$status): $$(grep -m 1 "^BENCH" $(3)/$$name.log || echo "$$last")"; \
+        grep -m 3 -A 2 "^ERROR" $(3)/$$name.log | cut -c 1-160; \
+    fi; \
+done < $(3)/runs.txt
+endef
+
+maxiter-bench-assertions: $(MAXITER_COPY)/patched
+	@$(call maxiter_runs,$(BENCH_SIMULATE),$(MAXITER_COPY)/rtl,$(MAXITER_DIR)/bench_sim); \
+	if [ $$failed -eq 0 ] && [ $$passed -gt 0 ]; then \
+	    echo "PASS maxiter bench_sim: $$passed of $$passed runs new in $(MAXITER_DESIGN), four states, assertions on"; \
+	else \
+	    echo "FAIL maxiter bench_sim: $$failed of $$((passed + failed)) new runs failed"; exit 1; \
+	fi
+
+# Each mutant goes on a copy of the patched RTL, and the new runs must fail
+# on it. The runs leave the RTL's assertions out, so only the bench's own
+# checks catch a mutant. The unmutated copy must pass the same runs first.
+maxiter-mutant-test: $(MAXITER_COPY)/patched
+	@test -n "$(MAXITER_MUTANTS)" || { echo "FAIL: no mutant in $(MAXITER_SOURCE)/mutants"; exit 1; }
+	@rm -rf $(MAXITER_DIR)/mutants
+	@$(call maxiter_runs,$(CHECK_SIMULATE),$(MAXITER_COPY)/rtl,$(MAXITER_DIR)/mutants/none); \
+	if [ $$failed -ne 0 ] || [ $$passed -eq 0 ]; then echo "FAIL maxiter mutants: the new runs fail without a mutant"; exit 1; fi; \
+	echo "no mutant: $$passed of $$passed runs pass"
+	@survived=0; \
+	for mutant in $(MAXITER_MUTANTS); do \
+	    mutant_name=$$(basename $$mutant .patch); \
+	    folder=$(MAXITER_DIR)/mutants/$$mutant_name; \
+	    mkdir -p $$folder; cp -r $(MAXITER_COPY)/rtl $$folder/; \
+	    patch -p1 --no-backup-if-mismatch -s -d $$folder < $$mutant || { echo "FAIL: mutant $$mutant_name does not apply"; exit 1; }; \
+	    if diff -rq $(MAXITER_COPY)/rtl $$folder/rtl > /dev/null; then echo "FAIL: mutant $$mutant_name changes nothing"; exit 1; fi; \
+	    echo "mutant $$mutant_name:"; \
+	    $(call maxiter_runs,$(CHECK_SIMULATE),$$folder/rtl,$$folder); \
+	    if [ $$failed -eq 0 ]; then echo "mutant $$mutant_name SURVIVED"; survived=$$((survived + 1)); \
+	    else echo "mutant $$mutant_name caught by $$failed of $$((passed + failed)) runs"; fi; \
+	done; \
+	total=$$(echo $(MAXITER_MUTANTS) | wc -w); \
+	if [ $$survived -eq 0 ]; then echo "PASS maxiter mutants: $$total of $$total caught"; \
+	else echo "FAIL maxiter mutants: $$survived of $$total survived"; exit 1; fi
+
+.PHONY: maxiter-model-check maxiter-cases-check maxiter-bench-assertions maxiter-mutant-test
+
 # ---- Synthesis ------------------------------------------------------------------
 
 # The release's own netlist, which sign-off compares the layout with
@@ -127,8 +232,9 @@ $(MAXITER_DIR)/reset_registers_routed.txt: $(MAXITER_FINAL) $(MAXITER_SOURCE)/re
 	    $(MAXITER_DIR)/spare_map.tsv FS=' ' $(MAXITER_SOURCE)/reset_registers.txt > $@
 
 maxiter-checks: maxiter-views $(MAXITER_DIR)/reset_registers_routed.txt
-	RESET_XPROP_REGISTERS=$(MAXITER_SOURCE)/reset_registers.txt \
-	    RESET_XPROP_ROUTED_REGISTERS=$(MAXITER_DIR)/reset_registers_routed.txt $(MAXITER_MAKE) checks ; status=$$? ; \
+	UTILIZATION_FLOORPLAN_DEF=$(SPARES_DIR)/1_floorplan.def RESET_XPROP_REGISTERS=$(MAXITER_SOURCE)/reset_registers.txt \
+	    RESET_XPROP_ROUTED_REGISTERS=$(MAXITER_DIR)/reset_registers_routed.txt \
+	    STEP_MAKE_FLAGS="-o $(MAXITER_FINAL)" $(MAXITER_MAKE) checks ; status=$$? ; \
 	    $(MAKE) --no-print-directory maxiter-spares-check || status=1 ; exit $$status
 
 maxiter-signoff: maxiter-views
