@@ -106,7 +106,8 @@ Type Packet                Beats   Effect
 0    Null                  1       None
 1    Feature request       1       Starts tracking one feature
 2    Camera configuration  1       Sets one camera's origin, step and bands
-3    Global configuration  1       Sets the threshold, turn length and handoff mask
+3    Global configuration  1       Sets the threshold, turn length, handoff mask and
+                                   iteration cap
 4    Grid load             257     Loads one camera's 32 x 32 distortion grid
 5-15 Reserved              any     Dropped through its tlast
 ==== ===================== ======= ===================================================
@@ -149,7 +150,13 @@ Bits      Field        Meaning
 121:106   threshold    Convergence threshold
 105:90    turn         Length of one full turn of u, 0 for no wrap
 89:86     handoff_off  Handoff mask (section 7.9)
+85:82     max_iter     Iteration cap (section 7.8)
 ========= ============ =================================================
+
+Release 1.4 reads max_iter. Earlier releases ignore bits 85:82, as release
+1.0 ignores bits 89:86. A source that leaves other values in bits 85:82
+must clear them for release 1.4, or its features retire at the cap that
+those values give.
 
 A grid load starts with an opener beat (type 4, camera in bits 123:122),
 followed by 256 node beats in raster order, four nodes a beat. Node beat n
@@ -175,10 +182,12 @@ configured[c]      4       1      Cleared by a grid opener, set by a complete lo
 threshold          1       16     Global configuration
 turn               1       16     Global configuration
 handoff_off        1       4      Global configuration
+max_iter           1       4      Global configuration
 ================== ======= ====== ==============================================
 
 Release 1.1 has the handoff_off register. Release 1.0 has none and ignores
-bits 89:86 of the global configuration.
+bits 89:86 of the global configuration. Release 1.4 has the max_iter
+register. Earlier releases have none and ignore bits 85:82.
 
 4.3 Order of effect
 -------------------
@@ -312,7 +321,7 @@ The status codes and the fields they carry are listed below.
 Code Status           Position                      Iterations Residual
 ==== ================ ============================= ========== ================
 0    CONVERGED        After the last update         1 to 8     Last iteration
-1    MAX_ITERATIONS   After the eighth update       8          Eighth iteration
+1    MAX_ITERATIONS   After the last update         Cap        Last iteration
 2    OUT_OF_GRID      Before the failing iteration  0 to 7     0
 3    OUT_OF_WINDOW    Before the failing iteration  0 to 7     0
 4    ILL_CONDITIONED  As accepted                   0          0
@@ -321,7 +330,9 @@ Code Status           Position                      Iterations Residual
 7    FILL_MISSING     As accepted                   0          0
 ==== ================ ============================= ========== ================
 
-"As accepted" is the request's position after the wrap of section 7.1.
+"As accepted" is the request's position after the wrap of section 7.1. The
+cap is that of section 7.8, 1 to 8 in release 1.4 and always 8 in earlier
+releases, which ignore bits 85:82.
 
 6.3 Order
 ---------
@@ -481,8 +492,26 @@ the feature retires with OUT_OF_GRID. Otherwise, an iteration in which any
 sample lies outside the window applies no update, and the feature retires
 with OUT_OF_WINDOW. Otherwise the update is applied and the iteration count
 rises by one. The feature retires with CONVERGED when the iteration converged,
-and with MAX_ITERATIONS after the eighth update. The residual field of both
-is Sa of the last iteration.
+also when the count has reached the cap. Otherwise it retires with
+MAX_ITERATIONS when the count equals the cap. The residual field of both is
+Sa of the last iteration.
+
+The cap follows from max_iter as listed below.
+
+============ ==========
+max_iter     Cap
+============ ==========
+0            8
+1 to 8       max_iter
+9 to 15      8
+============ ==========
+
+Reset clears max_iter, so the cap is 8 until a global configuration sets
+it, and a source that writes 0 there gets the results of earlier releases
+bit for bit. A feature keeps the cap that was in force at its acceptance,
+because a global configuration waits until every earlier feature has
+retired (section 4.3). Release 1.4 has max_iter. Earlier releases ignore
+bits 85:82 and use a cap of 8.
 
 7.9 Handoff
 -----------
@@ -516,7 +545,8 @@ least two features in flight and no result backpressure, iteration starts
 are spaced exactly 64 cycles apart, and one eight-iteration feature retires
 every 512 cycles. FEATURES_IN_FLIGHT features (the RTL parameter, 6 to 14)
 iterate at once. A feature spends about FEATURES_IN_FLIGHT x 512 cycles in
-flight.
+flight. These figures hold for features of eight iterations. A cap below 8
+(section 7.8) only retires features sooner and frees their slots.
 
 Fills use the window banks' free cycles. This costs no throughput when
 consecutive samples within a patch row lie at most two fisheye pixels apart

@@ -55,7 +55,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/max_iter/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -23,6 +23,10 @@ MAXITER_MAKE      = $(MAKE) --no-print-directory BUILD_DIR=$(MAXITER_DIR) RTL_FI
 
 ifeq ($(BUILD_DIR),$(RELEASE_DIR))
 
+all: maxiter-gds
+views: maxiter-views
+views-check: maxiter-views-check
+
 .PHONY: maxiter-sources maxiter-model-check maxiter-cases-check maxiter-bench
 
 # ---- Patched sources ------------------------------------------------------------
@@ -75,16 +79,17 @@ maxiter-cases-check: $(MAXITER_COPY)/patched
 	test $$new -gt 0 || { echo "FAIL: no case of $(MAXITER_CASES) written"; exit 1; }; \
 	echo "PASS maxiter cases: $$old in tests/cases and $$new in $(MAXITER_CASES) as generated"
 
-# The runs of $(MAXITER_DESIGN) that the release's design.json lacks, with
-# simulator $(1) on RTL folder $(2), logs in $(3). Counts the runs with and
-# without BENCH PASS as the last line in passed and failed. A random start
-# takes BENCH_RANDOM_START as scripts/run_bench_sim.sh does.
+# The cap run, and the converge run that the sign-off bench carries it in
+MAXITER_RUNS := "+test=max_iter +seed=13" "+test=converge +seed=2"
+
+# The runs above with simulator $(1) on RTL folder $(2), logs in $(3).
+# Counts the runs with and without BENCH PASS as the last line in passed and
+# failed. A random start takes BENCH_RANDOM_START as scripts/run_bench_sim.sh
+# does.
+
 define maxiter_runs
 mkdir -p $(3); \
-python3 -c 'import json; old = json.load(open("design.json"))["bench"]["plusargs"]; \
-    print("\n".join(run for run in json.load(open("$(MAXITER_DESIGN)"))["bench"]["plusargs"] if run not in old))' \
-    > $(3)/runs.txt || exit 1; \
-test -s $(3)/runs.txt || { echo "FAIL: $(MAXITER_DESIGN) has no run of its own"; exit 1; }; \
+printf '%s\n' $(MAXITER_RUNS) > $(3)/runs.txt; \
 test -n "$(MAXITER_KIT_GATE)" || { echo "FAIL: no clock gate model in the kit"; exit 1; }; \
 period=$$(python3 -c 'import json; print(json.load(open("$(MAXITER_DESIGN)"))["clocks"][0]["period_ns"])') || exit 1; \
 sed -e "s|^rtl/|$(2)/|" -e "s|^tb/|$(MAXITER_COPY)/tb/|" $(MAXITER_COPY)/tb/files.f > $(3)/files.f; \
@@ -115,9 +120,9 @@ endef
 maxiter-bench-assertions: $(MAXITER_COPY)/patched
 	@$(call maxiter_runs,$(BENCH_SIMULATE),$(MAXITER_COPY)/rtl,$(MAXITER_DIR)/bench_sim); \
 	if [ $$failed -eq 0 ] && [ $$passed -gt 0 ]; then \
-	    echo "PASS maxiter bench_sim: $$passed of $$passed runs new in $(MAXITER_DESIGN), four states, assertions on"; \
+	    echo "PASS maxiter bench_sim: $$passed of $$passed runs with the cap cases, four states, assertions on"; \
 	else \
-	    echo "FAIL maxiter bench_sim: $$failed of $$((passed + failed)) new runs failed"; exit 1; \
+	    echo "FAIL maxiter bench_sim: $$failed of $$((passed + failed)) runs with the cap cases failed"; exit 1; \
 	fi
 
 # Each mutant goes on a copy of the patched RTL, and the new runs must fail
@@ -207,6 +212,32 @@ maxiter-hold-demo: spares-gds
 	    > $(MAXITER_DIR)/hold_demo/eco.log 2>&1 || { tail -20 $(MAXITER_DIR)/hold_demo/eco.log; exit 1; }
 	@grep "^map: hold" $(MAXITER_DIR)/hold_demo/eco.log
 	@grep -q "^map: hold cell" $(MAXITER_DIR)/hold_demo/eco.log || { echo "FAIL: the hold step added no cell"; exit 1; }
+
+# ---- Changed nets routed below M7 ---------------------------------------------------
+
+# The first round's changed nets routed again on M6 and below, every other
+# net held, so that M7 and V6 keep release 1.3's shapes. The inputs are
+# left by maxiter-layout. The held wiring as the router saw it must equal
+# the edited DEF's on every layer.
+MAXITER_LOW_DIR    := $(MAXITER_DIR)/masks
+MAXITER_LOW_LAYERS := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+MAXITER_LOW         = ROUTE_LOW_DEF=$(MAXITER_DIR)/map_edit_1.def ROUTE_LOW_NETS=$(MAXITER_DIR)/map_nets_1.txt \
+                      ROUTE_LOW_DIR=$(MAXITER_LOW_DIR) FLOW_GRADE=$(SPARES_SETTINGS) \
+                      $(subst -threads $(TOOL_THREADS),-threads 4,$(LAYOUT)) $(MAXITER_SOURCE)/route_low.tcl
+
+maxiter-route-low: $(MAXITER_DIR)/map_edit_1.def $(MAXITER_DIR)/map_nets_1.txt
+	@mkdir -p $(MAXITER_LOW_DIR)
+	for stage in route check timing; do \
+	    ROUTE_LOW_STAGE=$$stage $(MAXITER_LOW) > $(MAXITER_LOW_DIR)/$$stage.log 2>&1 \
+	        || { tail -20 $(MAXITER_LOW_DIR)/$$stage.log; exit 1; }; \
+	done
+	@grep -h "^route_low" $(MAXITER_LOW_DIR)/route.log $(MAXITER_LOW_DIR)/check.log $(MAXITER_LOW_DIR)/timing.log
+	python3 scripts/compare_masks.py $(MAXITER_DIR)/map_edit_1.def $(MAXITER_LOW_DIR)/route_low_held.def \
+	    --hold $(MAXITER_LOW_LAYERS) --report $(MAXITER_LOW_DIR)/held.rpt
+	python3 scripts/compare_masks.py $(SPARES_DIR)/final/kokkola_klt.def $(MAXITER_LOW_DIR)/kokkola_klt.def \
+	    --hold M7 V6 V7 M8 V8 M9 --only-nets $(MAXITER_DIR)/map_nets_1.txt --report $(MAXITER_LOW_DIR)/masks.rpt
+
+.PHONY: maxiter-route-low
 
 # ---- Views, checks and sign-off ---------------------------------------------------
 

@@ -1,0 +1,13 @@
+--- a/rtl/klt_scheduler.sv
++++ b/rtl/klt_scheduler.sv
+@@ -454,8 +454,8 @@
+   // Iteration cap, MAX_ITERATIONS unless the field holds 1 to 8
+   logic [3:0]  iteration_cap;
+ 
+-  assign iteration_cap = (cfg_max_iter >= 4'd1 && cfg_max_iter <= 4'(MAX_ITERATIONS)) ?
+-                         cfg_max_iter : 4'(MAX_ITERATIONS);
++  assign iteration_cap = (cfg_max_iter <= 4'(MAX_ITERATIONS)) ?
++                         ((cfg_max_iter == 4'd0) ? 4'd1 : cfg_max_iter) : 4'(MAX_ITERATIONS);
+ 
+   // Retirement decision
+   logic        write_back;
