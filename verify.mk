@@ -82,15 +82,23 @@ checks:
 # ---- Whole sign-off -------------------------------------------------------------
 
 # The sign-off command judges the routed block; the project checks then cover
-# what it does not measure. Release 1.0 comes first, then its ECO, release
-# 1.1, then the speed grade, release 1.2, and the grade with spares, release
-# 1.3. Every part always runs, and any failing fails the target.
+# what it does not measure. Release 1.0, its ECO release 1.1, the speed grade
+# release 1.2, the grade with spares release 1.3 and its metal-only ECO
+# release 1.4 are built first, then signed off side by side with
+# SIGNOFF_RELEASE_JOBS checks each, and their project checks follow one
+# release at a time, since they share work folders. Every part always runs,
+# and any failing fails the target.
+SIGNOFF_RELEASE_JOBS ?= 3
+RELEASE_CONFIGS      := $(SIGNOFF_CONFIG) signoff/kokkola_klt_handoff.toml signoff/kokkola_klt_1200.toml \
+                        signoff/kokkola_klt_spares.toml signoff/kokkola_klt_maxiter.toml
+
 signoff: $(FINAL_GDS) views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) ; status=$$? ; \
+	scripts/signoff_releases.sh $(SIGNOFF_RELEASE_JOBS) $(RELEASE_CONFIGS) ; status=$$? ; \
 	    $(MAKE) --no-print-directory checks || status=1 ; \
-	    $(MAKE) --no-print-directory eco-signoff || status=1 ; \
-	    $(MAKE) --no-print-directory grade-signoff || status=1 ; \
-	    $(MAKE) --no-print-directory spares-signoff || status=1 ; exit $$status
+	    $(MAKE) --no-print-directory eco-checks || status=1 ; \
+	    $(MAKE) --no-print-directory grade-checks || status=1 ; \
+	    $(MAKE) --no-print-directory spares-checks || status=1 ; \
+	    $(MAKE) --no-print-directory maxiter-checks || status=1 ; exit $$status
 
 .PHONY: checks signoff $(OWN_CHECKS)
 
