@@ -43,11 +43,14 @@ floorplan-check: $(CI_DATABASE).odb
 # build, so CI checks its patched model, cases and bench only. The speed
 # grade runs the same bench, so CI takes its flow to the stitched chains
 # with the checks on that database. Release 1.3's flow goes as far, with
-# the spare check on its stitched placement.
+# the spare check on its stitched placement. Release 1.4's mapping needs
+# release 1.3's routed layout, so CI checks its model, cases, gates, cap
+# runs and mutants only.
 CI_STEPS := model-check cases-check bench-assertions index-plant stitch floorplan-check equivalence early bench \
             eco-model-check eco-cases-check eco-bench \
             grade-place grade-floorplan-check grade-equivalence grade-early \
-            spares-check-test spares-place-check
+            spares-check-test spares-place-check \
+            maxiter-model-check maxiter-cases-check maxiter-cone-check maxiter-bench-assertions maxiter-mutant-test
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
