@@ -519,9 +519,88 @@ The findings are listed below.
      - The plan limits the claim to the tree stage.
      - SRAM input class of the final layout (R18)
 
-The last column names the runs that cover each row, and all of them pass in
-run R08. These are the twelve bench runs, the gate-level simulation of the
-synthesized and final netlists, the placement and sign-off checks and the
-project checks. The mutation check leaves five survivors, which are listed
-with their reasons in the testbench notes (Kokkola-KLT Top-Level Testbench,
-section 9).
+   * - Q1
+     - Bits 85:82 were ignored before release 1.4, and release 1.1's case
+       handoff carries 2, 3 and 4 there, so played unchanged on release 1.4
+       its features retire early and its records no longer match.
+     - high
+     - The Interface Specification (section 4.1) says that a source must
+       clear bits 85:82 for release 1.4. The converge run clears them before
+       it plays case handoff, and the generator models the case so.
+     - converge run on release 1.4 (R22c, R23)
+   * - Q2
+     - The cap compare costs 161 ps, not about 100 ps: the path through the
+       cap gate falls from +206.0 to +44.9 ps, because bit 0's XOR2 went to
+       c11, 43 um from the count registers.
+     - medium
+     - The plan gives the measured figure. Mapping cells on the count nets
+       first is not done, and stays open.
+     - path_slack on the mapped layout (R22b), sign-off timing (R23)
+   * - Q3
+     - The global gate's enable gains eight loads on 77.6 um and loses 74.9
+       ps (+220.8 to +145.9 ps, 237 ps slew against 320 ps), since the hold
+       gates of bits 2 and 3 went to c18 and c09.
+     - medium
+     - The plan gives the measured figure. A BUFx4 to isolate the new loads
+       is not used, and stays open.
+     - path_slack on the mapped layout (R22b), sign-off electrical (R23)
+   * - Q4
+     - After the change 393 registers lie beyond the 25 um reach of a full
+       cluster (worst 30.12 um) and the worst distance to a free spare flop
+       is 25.70 um; the plan gave counts only.
+     - medium
+     - Plan section 13.7 gives the figures and the 50 um bound that the
+       spare check after an ECO applies.
+     - maxiter-spares-check (R22c)
+   * - Q5
+     - The project checks of release 1.4 rebuilt the whole layout in its
+       folder, and four of them passed on that wrong layout.
+     - high
+     - The checks take the final DEF as given (-o). A check that the final
+       DEF equals the mapping's output is not written, and stays open.
+     - release 1.4 checks on the mapped layout (R22c)
+   * - Q6
+     - A hold cell reroutes three nets, not two, and the inverter-pair
+       fallback runs only when every HB1 is taken, and was never run.
+     - low
+     - Plan section 13.3 corrected. The fallback stays unexercised.
+     - hold demonstration (R22a)
+   * - Q7
+     - Rows P6 and P11 say that the hold step and the spare check after an
+       ECO are not written.
+     - low
+     - Both exist now (eco/max_iter/map.tcl, scripts/check_spares_eco.py);
+       the rows are left as reviewed for release 1.3 and this row records
+       the change.
+     - maxiter-hold-demo, maxiter-spares-check (R22a, R22c)
+   * - Q8
+     - The two forms of the max_iter register are equal only with scan_en
+       at 0, since the global gate opens on scan_en.
+     - low
+     - Plan section 13.1 says functional mode.
+     - sign-off equiv (R23)
+   * - Q9
+     - A count above the cap is prevented only by the rule that a global
+       configuration waits for every feature to retire, and no assertion
+       guards it.
+     - low
+     - Not added, since the RTL is frozen for the metal-only change. Stays
+       open.
+     - none
+   * - Q10
+     - The mapping and the slack script run 8 threads whatever the tool's
+       option says.
+     - low
+     - Not changed. Stays open.
+     - none
+
+The last column names the runs that cover each row. Rows R1 to R12 and S1
+to S5 pass in run R08, with the twelve bench runs, the gate-level
+simulation of the synthesized and final netlists, the placement and
+sign-off checks and the project checks. Rows G1 to G11 are covered by the
+grade's runs R13 to R15 and R17, rows P1 to P13 by the spare layouts R18,
+release 1.3's sign-off R19 and the trial ECO R20, and rows Q1 to Q10 by
+release 1.4's runs R22 and R23, where the last column names them. A row
+whose last column says none is a document change or stays open. The
+mutation check leaves five survivors, which are listed with their reasons
+in the testbench notes (Kokkola-KLT Top-Level Testbench, section 9).

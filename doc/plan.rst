@@ -1566,8 +1566,8 @@ the sign-off configuration signoff/kokkola_klt_maxiter.toml.
 The RTL writes max_iter on the root clock with its enable in front of D,
 since spare flops hang on the core_clk root tree (section 12.7), and not
 behind u_global_gate as the other global registers are. The two forms are
-equal for every input, and sign-off's equivalence checks prove the layout
-against the patched RTL.
+equal in functional mode (scan_en at 0, since the gate opens on scan_en),
+and sign-off's equivalence checks prove the layout against the patched RTL.
 
 13.2 Cone
 ---------
@@ -1635,8 +1635,8 @@ Total                                         43
 ============================================= ====== =========================================
 
 The goal nets_rerouted is therefore at most 86. A hold cell in front of a
-spare flop (section 13.6) adds two nets, its output and the tie net it
-leaves, and the router may move a few neighbours.
+spare flop (section 13.6) adds three nets, its output, the old D net and the
+tie net it leaves, and the router may move a few neighbours.
 
 13.4 Spares by cluster
 ----------------------
@@ -1684,12 +1684,14 @@ Through the retire OR3 (_075846_/Y)          +206.0 ps    +62.6 ps     u_schedul
 ============================================ ============ ============ ======================================
 
 The cap compare adds four gate levels (XOR2, OR2, OR2 and NOR2 into the cap
-AO21) and up to 30 um of wire in front of the retire decision, about 100 ps
-at SS, against 206 ps of slack. The field's own path from the spare flops
-through the same gates is static in use but is timed as any other. The
-register's D paths start at +220.8 ps (enable) and +383.2 ps (data); the
-eight new loads on the enable net slow u_global_gate's enable by a few
-picoseconds.
+AO21) in front of the retire decision. The plan expected about 100 ps at SS
+against 206 ps of slack. On the mapped layout (run R22b) the path through
+the cap gate has +44.9 ps, a loss of 161 ps, because bit 0's XOR2 lies in
+c11, 43 um from the count registers, and the field's QN nets run up to
+93.4 um (review row Q2). The eight new loads on the enable net take
+u_global_gate's enable from +220.8 to +145.9 ps, with a slew of 237 ps
+against the limit of 320 ps (row Q3). The field's own path from the spare
+flops through the same gates is static in use but is timed as any other.
 
 13.6 Spare flops, hold and scan
 -------------------------------
@@ -1709,9 +1711,31 @@ with the chain order of release 1.3.
 13.7 Spares left
 ----------------
 
-Of the 966 spares, the change takes 23, so 943 stay free, among them 88 of
-the 92 spare flops and 43 of the 46 XOR2. scripts/check_spares_eco.py
+Of the 874 spare gates and flops (966 with the tie cells), the change takes
+23, so 851 stay free, among them 88 of the 92 spare flops and 43 of the 46
+XOR2. Six clusters are no longer full. The worst distance from a register
+to a full cluster rises from 19.06 to 30.12 um, and 393 registers lie beyond
+the 25 um reach of section 12.3, which no longer holds after release 1.4.
+The worst distance to a free spare flop rises from 18.92 to 25.70 um (run
+R22c, review row Q4). scripts/check_spares_eco.py
 counts the used and free spares of the layout by kind and cluster against
 the mapping's record, fails on any spare used but not recorded or removed,
 and gives each register's distance to the nearest free spare flop and to
-the nearest cluster that still holds each kind.
+the nearest cluster that still holds each kind. It fails a distance above
+twice the reach (50 um).
+
+13.8 Results
+------------
+
+The mapping stage (run R22a) takes 11 s. It maps the 19 gates and 4
+registers onto 23 spares in the six clusters of section 13.4, routes 45
+nets again in one round and needs no hold cell, since hold at FF into the
+used flops is +55.1 to +101.0 ps. On a copy, the short-path case of review
+row P6 (a register straight from a gated neighbour's QN, +17.6 ps) took the
+cluster's HB1 at a margin of 30 ps and rose to +32.7 ps. The sign-off
+groups of run R22 find no cell added, moved, resized or removed, 46 nets
+rerouted against the goal of 86, and only M1 to M7 and V1 to V6 changed,
+with V7, M8, V8 and M9 held. The five project checks and the spare check
+after an ECO pass on the layout, and its LEF pins and outline equal release
+1.0's. The whole sign-off is run R23.
+
