@@ -156,3 +156,11 @@ ended in SIGNOFF PASS for release 1.0 (29 passed), release 1.1 (30 passed),
 release 1.2 (29 passed) and release 1.3 (29 passed, record applying on 17
 figures), with the five project checks passing on each layout and the spare
 check on release 1.3's.
+
+R22 is release 1.4's mapping onto a copy of release 1.3's routed database
+(Run R22: Release 1.4 Mapping on Release 1.3's Spares): 23 spares take the
+change with no cell added, moved, resized or removed, 46 nets rerouted
+against the goal of 86, and the groups logic, timing, layout, decks, frozen
+and placement pass. R23 is release 1.4's whole sign-off, recorded in
+runs/signoff.csv with --record.
+
