@@ -85,7 +85,7 @@ and one neighbour, _007978_, which the router moved on M2 to M4.
 
 So M1 to M7 and V1 to V6 change, five nets reach M7, and V7, M8, V8 and M9
 stay. The attempt to route the changed nets below M7 with every other net
-held is listed in section 4.
+held is run R22d in section 4.
 
 4 Open
 ======
@@ -93,6 +93,14 @@ held is listed in section 4.
 - The review found the cap path and the enable net longer than planned
   (rows Q2 and Q3). The mapping was not run again with a better choice of
   spares.
-- The attempt to hold M7 and V6 by routing only the changed nets below M7
-  was started on the mapping's edit database and had not ended when this
-  record was written.
+- R22d, route below M7 (make maxiter-route-low, eco/max_iter/route_low.tcl):
+  in a scratch session from the mapping's edit DEF, every other net's wires
+  became special shapes, and only the 45 changed nets were routed, on M2 to
+  M6, then spliced into the edit DEF. Against release 1.3, M7 and V6 then
+  hold as well as V7 to M9, exactly the 45 changed nets differ (the
+  neighbour _007978_ no longer moves), the router's DRC is clean, a fresh
+  session finds no open, and timing is +25.2 ps setup and +7.8 ps hold
+  (normal route +25.1 and +7.8 ps). Release 1.4 does not carry this layout:
+  its whole sign-off (R23) ran on the normal route, and sign-off was not run
+  on the spliced DEF. The held clock nets lose their double spacing as
+  obstructions, which the router's DRC does not judge.
