@@ -162,5 +162,7 @@ R22 is release 1.4's mapping onto a copy of release 1.3's routed database
 change with no cell added, moved, resized or removed, 46 nets rerouted
 against the goal of 86, and the groups logic, timing, layout, decks, frozen
 and placement pass. R23 is release 1.4's whole sign-off, recorded in
-runs/signoff.csv with --record.
+runs/signoff.csv with --record, which ended in SIGNOFF PASS with 29 checks
+passed: setup +21.9 ps at SS, hold +7.2 ps at FF, power 74.8 mW, IR drop
+1.72%, no DRC violation on the default windows (runs/r23_maxiter_signoff.txt).
 

@@ -44,6 +44,21 @@ kokkola_klt_handoff,setup_slack_ns,0.040244
 kokkola_klt_handoff,synth_cells,42526
 kokkola_klt_handoff,timed_endpoints,52639
 kokkola_klt_handoff,wire_length_um,470331
+kokkola_klt_maxiter,bench_cycles_per_feature,512
+kokkola_klt_maxiter,bench_cycles_per_iteration,64
+kokkola_klt_maxiter,cell_area_um2,8873.81
+kokkola_klt_maxiter,core_area_um2,31644
+kokkola_klt_maxiter,die_area_um2,33213.5
+kokkola_klt_maxiter,excepted_endpoints,1626
+kokkola_klt_maxiter,exceptions,6
+kokkola_klt_maxiter,hold_slack_ns,0.007184
+kokkola_klt_maxiter,max_delays_ns,7.083
+kokkola_klt_maxiter,period_ns,0.833
+kokkola_klt_maxiter,power_mw,74.7761
+kokkola_klt_maxiter,setup_slack_ns,0.021931
+kokkola_klt_maxiter,synth_cells,43076
+kokkola_klt_maxiter,timed_endpoints,52830
+kokkola_klt_maxiter,wire_length_um,482627
 kokkola_klt_spares,bench_cycles_per_feature,512
 kokkola_klt_spares,bench_cycles_per_iteration,64
 kokkola_klt_spares,cell_area_um2,8873.81
