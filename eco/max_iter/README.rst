@@ -71,6 +71,13 @@ patched generator writes the case unchanged and models its records with
 the same bits cleared, so the case in tests/cases stays valid for every
 release.
 
+The patched bench also holds every result of every run to the iteration
+cap (Kokkola-KLT Interface Specification, sections 6.2 and 7.8): it notes
+the cap in effect as each feature request transfers, from the last global
+configuration before it or 8 after a core reset, and fails a result whose
+iteration count exceeds that cap, or whose MAX_ITERATIONS comes at another
+count. Each run prints how many results it held so.
+
 The make targets below check the model, the cases and the run. Each
 runs on the patched copy in build/kokkola_klt_maxiter/src.
 
@@ -90,7 +97,9 @@ maxiter-mutant-test        The same runs without assertions fail on every mutant
 ========================== =====================================================
 
 The mutants below each change the patched RTL in one place. Every one is
-caught by a result mismatch in both runs.
+caught by a result mismatch in both runs, and all but cap_before_converged
+by the cap assertion too; maxiter-mutant-test prints its error count for
+each mutant.
 
 ====================== ============================================ =============================================
 Mutant                 Change                                       First mismatch

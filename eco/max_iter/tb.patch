@@ -16,7 +16,97 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period));
      void'($value$plusargs("fab_period_ns=%f", fab_period));
-@@ -1012,6 +1014,16 @@
+@@ -560,6 +562,7 @@
+   always @(negedge core_clk) begin
+     if (req_tvalid && req_ready_seen) begin
+       request_transfer_cycle[req_pos] = core_cycle;
++      cap_request_beat(req_pos);
+       req_pos++;
+       req_tvalid = 1'b0;
+     end
+@@ -613,6 +616,57 @@
+   end
+ 
+   // ==========================================================================
++  // Iteration cap of release 1.4
++  // ==========================================================================
++
++  // No feature runs more iterations than the cap in effect when its request
++  // transferred, and MAX_ITERATIONS comes exactly at that cap (Kokkola-KLT
++  // Interface Specification, sections 6.2 and 7.8). A global configuration
++  // takes effect in request order, since it waits until every earlier
++  // feature has retired (section 4.3), and a core reset clears max_iter.
++  // The caps wait in one queue per tag, in the order that the scoreboard
++  // matches results of one tag.
++  int cap_in_effect = 8;
++  int cap_of_tag [256][$];
++  int cap_results_checked = 0;
++
++  function automatic int cap_of_field(input logic [3:0] field);
++    return (field >= 4'd1 && field <= 4'd8) ? int'(field) : 8;
++  endfunction
++
++  function automatic void cap_request_beat(input int index);
++    if (index == 0 || play_req[index - 1][128]) begin
++      if (play_req[index][127:124] == PACKET_GLOBAL)
++        cap_in_effect = cap_of_field(play_req[index][85:82]);
++      else if (play_req[index][127:124] == PACKET_FEATURE)
++        cap_of_tag[request_tag(play_req[index][127:0])].push_back(cap_in_effect);
++    end
++  endfunction
++
++  function automatic void cap_reset();
++    cap_in_effect = 8;
++    for (int tag = 0; tag < 256; tag++)
++      cap_of_tag[tag].delete();
++  endfunction
++
++  function automatic void cap_check_result(input logic [127:0] record);
++    int cap;
++    if (cap_of_tag[record_tag(record)].size() == 0) begin
++      fail($sformatf("cap: result of tag %0d without a transferred feature request: %s",
++                     record_tag(record), describe(record)));
++      return;
++    end
++    cap = cap_of_tag[record_tag(record)].pop_front();
++    cap_results_checked++;
++    if (record_iterations(record) > cap)
++      fail($sformatf("cap: %0d iterations above the cap of %0d: %s",
++                     record_iterations(record), cap, describe(record)));
++    if (record_status(record) == STATUS_MAX_ITERATIONS && record_iterations(record) != cap)
++      fail($sformatf("cap: MAX_ITERATIONS after %0d iterations under a cap of %0d: %s",
++                     record_iterations(record), cap, describe(record)));
++  endfunction
++
++  // ==========================================================================
+   // Result sink and scoreboard
+   // ==========================================================================
+ 
+@@ -663,6 +717,7 @@
+ 
+     results_received++;
+     close_entry(entry);
++    cap_check_result(record);
+     if (record !== expect_result[entry])
+       fail($sformatf("result mismatch for tag %0d\n  expected %s\n  received %s",
+                      record_tag(record), describe(expect_result[entry]), describe(record)));
+@@ -733,6 +788,7 @@
+              test_name, records_received, records_discarded, core_releases, pixel_carried, pixel_lost);
+     $display("INFO %s: longest stall of a window beat %0d cycles, at beat %0d of its fill",
+              test_name, fill_stall_worst, fill_stall_offset);
++    $display("INFO %s: %0d results held to the iteration cap", test_name, cap_results_checked);
+     $display("INFO %s: errors bench %0d request %0d fill %0d result %0d reset %0d pixel %0d",
+              test_name, bench_errors, req_violations, fill_violations, res_violations,
+              reset_violations, pixel_violations);
+@@ -840,6 +896,7 @@
+   task automatic core_reset(input int cycles);
+     @(negedge core_clk);
+     core_rst_n = 1'b0;
++    cap_reset();
+     repeat (cycles) @(negedge core_clk);
+     core_rst_n = 1'b1;
+     core_release_edge = core_cycle + 1;
+@@ -1012,6 +1069,16 @@
      run_case(name, 100000);
    endtask
  
@@ -33,7 +123,7 @@
    // Case converge, then case handoff under heavier result backpressure.
    // The first mask of case handoff comes behind features in flight that
    // hand off to the masked camera. It must wait with exactly two requests
-@@ -1023,6 +1035,7 @@
+@@ -1023,6 +1090,7 @@
      run_case("converge", 100000);
  
      load_case("handoff");
@@ -41,7 +131,7 @@
      waiting = -1;
      seen_feature = 1'b0;
      for (int index = 0; index < case_req_beats && waiting < 0; index++)
-@@ -1050,6 +1063,57 @@
+@@ -1050,6 +1118,57 @@
      result_ready_percent = 70;
  
      run_case("seam", 100000);
@@ -99,7 +189,7 @@
    endtask
  
    task automatic test_errors();
-@@ -1511,6 +1575,7 @@
+@@ -1511,6 +1630,7 @@
        "reset_core"   : test_reset_core();
        "reset_fabric" : test_reset_fabric();
        "stress"       : test_stress();
