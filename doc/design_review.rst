@@ -556,9 +556,12 @@ The findings are listed below.
      - The project checks of release 1.4 rebuilt the whole layout in its
        folder, and four of them passed on that wrong layout.
      - high
-     - The checks take the final DEF as given (-o). A check that the final
-       DEF equals the mapping's output is not written, and stays open.
-     - release 1.4 checks on the mapped layout (R22c)
+     - The checks take the final DEF as given (-o), and make
+       maxiter-final-check, the first step of release 1.4's checks, fails
+       unless the final DEF and database equal the mapping's output. Given
+       release 1.3's DEF in place of the final DEF, it fails.
+     - release 1.4 checks on the mapped layout (R22c); maxiter-final-check
+       in the release run (R24)
    * - Q6
      - A hold cell reroutes three nets, not two, and the inverter-pair
        fallback runs only when every HB1 is taken, and was never run.
@@ -584,9 +587,15 @@ The findings are listed below.
        configuration waits for every feature to retire, and no assertion
        guards it.
      - low
-     - Not added, since the RTL is frozen for the metal-only change. Stays
-       open.
-     - none
+     - The RTL is frozen for the metal-only change, so the patched bench
+       holds it: each result's iteration count must not exceed the cap in
+       effect when its feature request transferred, and MAX_ITERATIONS
+       must come exactly at that cap. The assertion fires on five of the
+       six cap mutants (on cap_zero as a count of 9 above a cap of 8);
+       cap_before_converged keeps the count and is caught by the record
+       comparison only.
+     - maxiter-bench-assertions and maxiter-mutant-test, all twelve bench
+       runs of the release and the cap run with the assertion (R24)
    * - Q10
      - The mapping and the slack script run 8 threads whatever the tool's
        option says.

@@ -145,6 +145,7 @@ maxiter-mutant-test: $(MAXITER_COPY)/patched
 	    $(call maxiter_runs,$(CHECK_SIMULATE),$$folder/rtl,$$folder); \
 	    if [ $$failed -eq 0 ]; then echo "mutant $$mutant_name SURVIVED"; survived=$$((survived + 1)); \
 	    else echo "mutant $$mutant_name caught by $$failed of $$((passed + failed)) runs"; fi; \
+	    echo "mutant $$mutant_name: $$(cat $$folder/*.log | grep -c '^ERROR.* cap: ') errors of the bench's iteration cap assertion"; \
 	done; \
 	total=$$(echo $(MAXITER_MUTANTS) | wc -w); \
 	if [ $$survived -eq 0 ]; then echo "PASS maxiter mutants: $$total of $$total caught"; \
@@ -262,7 +263,17 @@ $(MAXITER_DIR)/reset_registers_routed.txt: $(MAXITER_FINAL) $(MAXITER_SOURCE)/re
 	    { for (i = 1; i <= NF; i++) if ($$i in spare) $$i = spare[$$i]; print }' \
 	    $(MAXITER_DIR)/spare_map.tsv FS=' ' $(MAXITER_SOURCE)/reset_registers.txt > $@
 
+# The final database must be the mapping's output, not a layout that a
+# sub-make built in this folder (review row Q5). MAXITER_FINAL_CHECK_DEF
+# names another DEF to see the check fail.
+MAXITER_FINAL_CHECK_DEF ?= $(MAXITER_FINAL)
+maxiter-final-check:
+	@cmp $(MAXITER_DIR)/eco.def $(MAXITER_FINAL_CHECK_DEF) && cmp $(MAXITER_DIR)/eco.odb $(MAXITER_DIR)/final/kokkola_klt.odb \
+	    && echo "PASS maxiter final: $(MAXITER_FINAL_CHECK_DEF) and the final database equal the mapping's output" \
+	    || { echo "FAIL maxiter final: $(MAXITER_FINAL_CHECK_DEF) or the final database is not the mapping's output"; exit 1; }
+
 maxiter-checks: maxiter-views $(MAXITER_DIR)/reset_registers_routed.txt
+	$(MAKE) --no-print-directory maxiter-final-check || exit 1
 	UTILIZATION_FLOORPLAN_DEF=$(SPARES_DIR)/1_floorplan.def RESET_XPROP_REGISTERS=$(MAXITER_SOURCE)/reset_registers.txt \
 	    RESET_XPROP_ROUTED_REGISTERS=$(MAXITER_DIR)/reset_registers_routed.txt \
 	    STEP_MAKE_FLAGS="-o $(MAXITER_FINAL)" $(MAXITER_MAKE) checks ; status=$$? ; \
@@ -272,6 +283,7 @@ maxiter-signoff: maxiter-views
 	signoff run $(MAXITER_CONFIG) -j $(SIGNOFF_JOBS) ; status=$$? ; \
 	    $(MAKE) --no-print-directory maxiter-checks || status=1 ; exit $$status
 
-.PHONY: maxiter-hold-demo maxiter-views maxiter-views-check maxiter-spares-check maxiter-checks maxiter-signoff
+.PHONY: maxiter-hold-demo maxiter-views maxiter-views-check maxiter-spares-check maxiter-final-check maxiter-checks \
+        maxiter-signoff
 
 endif
