@@ -61,5 +61,43 @@ if {[info exists ::env(PICTURE_PLACEMENT)]} {
     lappend options -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 }
 
+# ---- ECO view -----------------------------------------------------------------
+
+# PICTURE_ECO names a spare map (change, node, spare, master, with a header):
+# the spares that an ECO used (rows cell and added) are highlighted, and the
+# nets that it routed again (rows rerouted_net), every other net hidden.
+# Needs openroad's -gui option, which stays open on an error, so a missing
+# name ends the run with exit status 1.
+if {[info exists ::env(PICTURE_ECO)]} {
+    gui::set_display_controls "Nets/*" visible false
+    set block [ord::get_db_block]
+    set map_file [open $::env(PICTURE_ECO)]
+    gets $map_file
+    set counts [dict create cells 0 nets 0]
+    while {[gets $map_file line] >= 0} {
+        lassign [split $line \t] change node spare
+        if {$change eq "cell" || $change eq "added"} {
+            if {[$block findInst $spare] eq "NULL"} {
+                puts "picture: spare '$spare' of $::env(PICTURE_ECO) is not in the layout"
+                exit 1
+            }
+            gui::highlight_inst $spare 0
+            dict incr counts cells
+        } elseif {$change eq "rerouted_net"} {
+            if {[$block findNet $node] eq "NULL"} {
+                puts "picture: net '$node' of $::env(PICTURE_ECO) is not in the layout"
+                exit 1
+            }
+            gui::highlight_net $node 1
+            dict incr counts nets
+        }
+    }
+    close $map_file
+    puts "picture: [dict get $counts cells] spares and [dict get $counts nets] nets highlighted"
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    lappend options -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+}
+
 save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
 exit

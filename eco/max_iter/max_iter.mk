@@ -214,6 +214,16 @@ maxiter-hold-demo: spares-gds
 	@grep "^map: hold" $(MAXITER_DIR)/hold_demo/eco.log
 	@grep -q "^map: hold cell" $(MAXITER_DIR)/hold_demo/eco.log || { echo "FAIL: the hold step added no cell"; exit 1; }
 
+# The used spares and the nets routed again over the final layout
+maxiter-picture: $(MAXITER_FINAL)
+	PICTURE_DEF=$(MAXITER_FINAL) PICTURE_PNG=$(MAXITER_DIR)/final/eco.png PICTURE_RESOLUTION=0.2 \
+	    PICTURE_ECO=$(MAXITER_DIR)/spare_map.tsv \
+	    $(PICTURE_GUI) flow/picture.tcl > $(MAXITER_DIR)/final/picture.log 2>&1 \
+	    || { tail -20 $(MAXITER_DIR)/final/picture.log; exit 1; }
+	@grep "^picture:" $(MAXITER_DIR)/final/picture.log
+
+.PHONY: maxiter-picture
+
 # ---- Changed nets routed below M7 ---------------------------------------------------
 
 # The first round's changed nets routed again on M6 and below, every other
