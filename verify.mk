@@ -87,16 +87,18 @@ checks:
 # The sign-off command judges the routed block; the project checks then cover
 # what it does not measure. Release 1.0, its ECO release 1.1, the speed grade
 # release 1.2, the grade with spares release 1.3 and its metal-only ECO
-# release 1.4 are built first, then signed off side by side with
-# SIGNOFF_RELEASE_JOBS checks each, and their project checks follow one
-# release at a time, since they share work folders. Every part always runs,
+# release 1.4 are built first, then signed off side by side, at most
+# SIGNOFF_RELEASE_RUNS at once with SIGNOFF_RELEASE_JOBS checks each (memory
+# bounds the runs at once, scripts/signoff_releases.sh), and their project
+# checks follow one release at a time, since they share work folders. Every part always runs,
 # and any failing fails the target.
 SIGNOFF_RELEASE_JOBS ?= 3
+SIGNOFF_RELEASE_RUNS ?= 3
 RELEASE_CONFIGS      := $(SIGNOFF_CONFIG) signoff/kokkola_klt_handoff.toml signoff/kokkola_klt_1200.toml \
                         signoff/kokkola_klt_spares.toml signoff/kokkola_klt_maxiter.toml
 
 signoff: $(FINAL_GDS) views
-	scripts/signoff_releases.sh $(SIGNOFF_RELEASE_JOBS) $(RELEASE_CONFIGS) ; status=$$? ; \
+	scripts/signoff_releases.sh $(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_RELEASE_RUNS) $(RELEASE_CONFIGS) ; status=$$? ; \
 	    $(MAKE) --no-print-directory checks || status=1 ; \
 	    $(MAKE) --no-print-directory eco-checks || status=1 ; \
 	    $(MAKE) --no-print-directory grade-checks || status=1 ; \
