@@ -600,8 +600,13 @@ The findings are listed below.
      - The mapping and the slack script run 8 threads whatever the tool's
        option says.
      - low
-     - Not changed. Stays open.
-     - none
+     - Kept as designed: flow/settings.tcl pins the thread count of every
+       layout script at 8, so that runs repeat, and the layout command's
+       option in the make include gives the same 8; the slack script and
+       the mapping read that setting. Only the route below M7 sets 4 of
+       its own. A change of the count is a change of flow/settings.tcl,
+       which every stage's stamp holds.
+     - none (document)
 
 The last column names the runs that cover each row. Rows R1 to R12 and S1
 to S5 pass in run R08, with the twelve bench runs, the gate-level

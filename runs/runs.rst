@@ -61,6 +61,11 @@ R19   Release 1.3 sign-off,         +23.5    0      +7.2     0        0     8,87
       recorded
 R20   Trial metal-only ECO groups   +22.7    0      +7.2     0        0     8,874
 R21   Releases 1.0 to 1.3, clone    +23.5    0      +7.2     0        0     8,874
+R22   Release 1.4 mapping, flow     +25.1    0      +7.8     0        0     8,874
+      timing
+R22d  R22, changed nets below M7    +25.2    0      +7.8     0        0     8,874
+R23   Release 1.4 sign-off,         +21.9    0      +7.2     0        0     8,874
+      recorded
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
