@@ -66,6 +66,9 @@ R22   Release 1.4 mapping, flow     +25.1    0      +7.8     0        0     8,87
 R22d  R22, changed nets below M7    +25.2    0      +7.8     0        0     8,874
 R23   Release 1.4 sign-off,         +21.9    0      +7.2     0        0     8,874
       recorded
+R24a  Releases 1.0 to 1.4, clone    +21.9    0      +7.2     0        0     8,874
+      without the lock, five at once
+R24   Releases 1.0 to 1.4, clone    +21.9    0      +7.2     0        0     8,874
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -170,4 +173,34 @@ and placement pass. R23 is release 1.4's whole sign-off, recorded in
 runs/signoff.csv with --record, which ended in SIGNOFF PASS with 29 checks
 passed: setup +21.9 ps at SS, hold +7.2 ps at FF, power 74.8 mW, IR drop
 1.72%, no DRC violation on the default windows (runs/r23_maxiter_signoff.txt).
+
+R24a was make signoff in a clean clone of commit f12d616 placed where the
+locked files do not lie beside it, so the lock check did not apply. It
+rebuilt the five layouts bit for bit equal to those of this checkout and
+ran the five sign-offs at once with three checks each. Releases 1.0, 1.2,
+1.3 and 1.4 ended in SIGNOFF PASS and the project checks passed on all five
+layouts, but release 1.1's routing check lost a 6.2 GB process to the
+kernel's out-of-memory killer and failed, so the run failed (3,872 s).
+make signoff since runs at most three sign-offs at once
+(SIGNOFF_RELEASE_RUNS), the next starting when one ends.
+
+R24 is the release run of release 1.4: make signoff in a clean clone of
+commit 5923209 beside the locked RTL, testbench and limits, with make -j 2,
+in 6,744 s (1 h 52 min: synthesis, the five layouts and their views took 6
+minutes, the sign-offs 104 minutes, three at once and then two, and the
+project checks the rest). It rebuilt the five layouts with final DEF and GDS bit for bit
+equal to those of this checkout (release 1.0 a94373b5, release 1.1
+a4298da6, release 1.2 1718cc17, release 1.3 f4603072, release 1.4 573cb572,
+the first digits of the DEF's SHA-256); the views differ only in the
+SPEF files' date lines, the checksums that list them and the tools' logs.
+All five configurations ended in SIGNOFF PASS with the lock and record
+checks applying: release 1.0 29 passed, release 1.1 30 (frozen 11 of 11,
+goals 6 of 6), release 1.2 29, release 1.3 29 and release 1.4 30 (frozen
+11 of 11, goals 6 of 6, record 17 of 17). The five project checks passed on
+every layout, the spare check on release 1.3's, and on release 1.4's the
+check that the final database is the mapping's output and the spare check
+after an ECO (23 used, 851 free, 25.70 um to a free flop). The excerpt is
+runs/r24_release_run.txt. Release 1.4's bench runs in this sign-off carry
+the iteration cap assertion (review row Q9), which the sign-offs of R23
+did not.
 
