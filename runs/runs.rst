@@ -202,5 +202,8 @@ check that the final database is the mapping's output and the spare check
 after an ECO (23 used, 851 free, 25.70 um to a free flop). The excerpt is
 runs/r24_release_run.txt. Release 1.4's bench runs in this sign-off carry
 the iteration cap assertion (review row Q9), which the sign-offs of R23
-did not.
+did not. DRC runs with seeds 2 to 12 on release 1.4's GDS (the drc check
+alone, one job each, in this checkout, whose layout equals R24's) passed,
+and with R24's default draw covered 209 of the 336 windows
+(scripts/drc_windows.py); seeds 10 to 12 added four or five windows each.
 
