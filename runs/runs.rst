@@ -67,7 +67,7 @@ R22d  R22, changed nets below M7    +25.2    0      +7.8     0        0     8,87
 R23   Release 1.4 sign-off,         +21.9    0      +7.2     0        0     8,874
       recorded
 R24a  Releases 1.0 to 1.4, clone    +21.9    0      +7.2     0        0     8,874
-      without the lock, five at once
+      no lock, five at once
 R24   Releases 1.0 to 1.4, clone    +21.9    0      +7.2     0        0     8,874
 ===== ============================= ======== ====== ======== ======== ===== =========
 
