@@ -107,6 +107,18 @@ signoff: $(FINAL_GDS) views
 
 .PHONY: checks signoff $(OWN_CHECKS)
 
+# ---- Power by macro, cell group and unit ------------------------------------
+
+# From a sign-off run's power and activity checks, with the specification's
+# fixed power of each macro added. POWER_RUN names the run's folder.
+POWER_RUN   ?= build/signoff/$(SIGNOFF_NAME)
+POWER_FIXED := --fixed fakeram_256x128=3 --fixed fakeram_256x64=2
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN) $(POWER_FIXED) --report $(POWER_RUN)/power_breakdown.txt
+
+.PHONY: power-breakdown
+
 # ---- Bench in four states -------------------------------------------------------
 
 bench-assertions:

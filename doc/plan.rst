@@ -1739,3 +1739,148 @@ with V7, M8, V8 and M9 held. The five project checks and the spare check
 after an ECO pass on the layout, and its LEF pins and outline equal release
 1.0's. The whole sign-off is run R23.
 
+
+14 Release 1.5: power recovery in the 1.2 GHz grade
+===================================================
+
+14.1 Purpose
+------------
+
+Release 1.4 draws 74.78 mW at TT on the workload (run R23), and release 1.5
+must draw at most 64.0 mW with release 1.4's function, the grade's locked
+limits, release 1.0's outline and pins and release 1.3's spare clusters.
+Release 1.5 is a new implementation at 833 ps. Its RTL is release 1.4's
+patched sources with the patch in eco/low_power, its build folder
+build/kokkola_klt_low_power and its sign-off configuration
+signoff/kokkola_klt_low_power.toml.
+
+14.2 Breakdown of release 1.4
+-----------------------------
+
+Run R25 reads release 1.4's sign-off power run (scripts/power_breakdown.py
+on the power table, the activity and the figures of run R23). The macros
+take 53.42 mW. Of that, 23 mW is the specification's fixed 3 mW for each
+256x128 macro and 2 mW for each 256x64 macro, 1.16 mW is their leakage and
+29.1 mW is their views' internal power. The views charge 1.345 pJ on each
+clock edge at the clock pin (3.23 mW at 1.2 GHz), whatever ce_in holds, and
+next to nothing at the other pins. Every macro is clocked on every cycle
+today.
+
+The macros' share of the workload's 83,678 core_clk cycles is listed below.
+A read is a cycle with ce_in high and we_in low.
+
+================ ======= ============ ========= ============ =========
+Macro            Count   ce high      Writes    Reads        Internal
+================ ======= ============ ========= ============ =========
+Grid banks       4       98.2%        0.31%     97.9%        3.229 mW
+Template bank    1       27.5%        3.06%     24.5%        3.238 mW
+Window banks     4       31.3-31.7%   3.44%     27.8-28.3%   3.236 mW
+================ ======= ============ ========= ============ =========
+
+The standard cells take 21.36 mW, as listed below.
+
+=============== ======= ========== ================================================
+Group           Cells   Power      Content
+=============== ======= ========== ================================================
+Clock tree      1,221   6.35 mW    Tree buffers and the nine SRAM clock leaves
+                                   (0.19 mW)
+Registers       12,390  10.35 mW   Flops and clock gates, mostly clock pin power
+Logic           30,676  3.12 mW    Combinational cells
+Repair buffers  2,969   0.85 mW    Buffers added by timing repair
+Port buffers    1,399   0.40 mW    Input and output buffers
+Hold cells      3,845   0.16 mW    Delay cells of hold repair
+Spare cells     966     0.14 mW    Spare flops on the clock tree
+=============== ======= ========== ================================================
+
+Leakage is 1.33 mW, of which the cells take 0.17 mW.
+
+14.3 Levers
+-----------
+
+Each lever's saving is estimated from the breakdown. A lever that saves
+under 0.3 mW in the estimate is not built.
+
+================================ ============ ==================================================
+Lever                            Estimate     Basis
+================================ ============ ==================================================
+L1 Clock gate in each SRAM       11.45 mW     3.23 mW times the share of cycles without
+wrapper                                       access: window banks 8.87, template bank
+                                              2.35, grid banks 0.23
+L2 Grid reads skipped while      12.19 mW     Grid banks clocked on 3.0 to 3.6% of cycles in
+the bank holds the word                       place of 98.2% (probe below), with L1
+L3 Hold cells                    under 0.16   Their whole share is 0.16 mW: not built
+L4 Threshold voltage swap        under 0.17   Cell leakage is 0.17 mW: not built
+Cost of L1 and L2                -0.10 mW     Nine clock gates, 36 flops and four 8-bit
+                                              compares
+Total                            23.5 mW      74.78 mW down to about 51.3 mW
+================================ ============ ==================================================
+
+L1 puts the project's clock gate wrapper (klt_clock_gate) into both SRAM
+wrappers, with the wrapper's ce as its enable and scan_en as its test
+enable, so that a macro's clock stops on every cycle without an access.
+ce_in still carries the enable, so a macro sees the same pins on every
+cycle that it is clocked.
+
+L2 keeps each grid bank's last read address and a valid flag. A sample
+whose address equals a valid kept address leaves the bank's ce low, and the
+S1 blend takes the bank's read data as it stands, since the macro's output
+changes only on a clock edge and the bank's clock is stopped. A write into
+the bank (a grid load) and the core reset clear the flag. The probe that
+gives the estimate ran the workload on release 1.4's RTL with this rule
+beside the grid unit: 81,920 samples needed 2,146, 2,693, 2,168 and 2,716
+reads in banks 0 to 3, so that with the writes (0.31%) the banks are
+clocked on 2.9 to 3.6% of the cycles. A bank word holds eight node columns,
+so a patch mostly keeps its words, and the reads come from the next
+feature's first sample and from node row changes.
+
+The clock tree keeps its structure. Its register share follows from the
+12,390 flops, and the SRAM clock leaves now drive a clock gate in place of a
+macro pin.
+
+14.4 Estimates and the SRAM model
+---------------------------------
+
+The macros' share of the saving (23.6 of 23.5 mW net) rests on the
+typical-only views, which charge the energy of an access on every clock
+edge, so it is an estimate. A macro with per-access energy draws little on
+an edge with ce low. There, L1 would save only the idle clock pin's share
+on the window and template banks, and L2 would save the energy of 95% of
+the grid reads (from 97.9% of the cycles to about 3% in each of the four
+banks), since those reads are accesses.
+
+14.5 Gate enables
+-----------------
+
+Each gate's enable is the wrapper's ce, so its setup is checked at the
+gate's clock pin, which runs one gate delay ahead of the macro's. On
+release 1.4's layout (run R23, SS with the SRAM check derates) the grid
+banks' ce had 290.8 ps and their address 72.9 ps with the banks 100 ps
+ahead, and the window banks' ce 64.4 ps and their address 34.9 ps at 20 ps
+ahead. The template bank's inputs had 232.6 ps. L2 puts an 8-bit compare of
+the address behind the rounding onto the grid banks' ce, about four gate
+levels or 40 ps, plus the gate's setup and its own delay, which leaves an
+estimated 10 to 20 ps. If the gate enable misses at SS, the grid banks'
+advance comes down from 100 ps (their read data had 370.5 ps to spare),
+and hold repair then takes the inputs' hold. Hold at FF into a gate's
+enable gains the advance, since the enable starts from registers on the
+mean clock.
+
+14.6 Clocking and layout
+------------------------
+
+Each gate is placed beside its macro's clock pin and drives that pin
+alone. The SRAM clock leaf of section 12.6 drives the gate's clock pin in
+place of the macro's, and its aim is the macro's advance plus the gate's
+delay, so that the macro pin keeps release 1.3's arrival. The tree is built
+through the gates. Every other stage, the spare clusters and the settings
+are release 1.3's, and the settings file of release 1.5 lists each change.
+
+14.7 Test, resets and the sample path
+-------------------------------------
+
+scan_en opens every SRAM gate, so during shift each macro is clocked on
+every cycle with ce_in and we_in from the logic, as in release 1.4. The
+kept addresses are scan flops, so the core reset that follows a test
+clears the valid flags before the first sample. L2 adds no stage: the
+compare sits in S0 beside the address, so the sample path keeps its 15
+cycles and an iteration its 64 cycles.

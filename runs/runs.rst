@@ -69,6 +69,7 @@ R23   Release 1.4 sign-off,         +21.9    0      +7.2     0        0     8,87
 R24a  Releases 1.0 to 1.4, clone    +21.9    0      +7.2     0        0     8,874
       no lock, five at once
 R24   Releases 1.0 to 1.4, clone    +21.9    0      +7.2     0        0     8,874
+R25   Release 1.4 power breakdown   n/a      n/a    n/a      n/a      n/a   n/a
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -206,4 +207,9 @@ did not. DRC runs with seeds 2 to 12 on release 1.4's GDS (the drc check
 alone, one job each, in this checkout, whose layout equals R24's) passed,
 and with R24's default draw covered 209 of the 336 windows
 (scripts/drc_windows.py); seeds 10 to 12 added four or five windows each.
+
+R25 breaks release 1.4's power at TT on the workload (74.78 mW, run R23)
+down by macro, with each macro's enabled cycles, and by cell group and unit
+(Run R25: Power Breakdown of Release 1.4). The macros take 53.42 mW, 29.1
+mW of it at their clock pins on every cycle.
 
