@@ -20,9 +20,14 @@ review of the plan of the 1.2 GHz grade (Kokkola-KLT Design Plan, section
 11) and of its feasibility run R13, made before the grade's first layout
 run. Rows P1 to P13 come from a review of the spare-cell plan of release
 1.3 (Kokkola-KLT Design Plan, section 12), made on its first layouts and
-the first trial mapping, runs R18a to R18b. Section numbers in the fix
-column refer to the Kokkola-KLT Interface Specification unless the
-Kokkola-KLT Design Plan is named.
+the first trial mapping, runs R18a to R18b. Rows Q1 to Q10 come from a
+review of the plan of release 1.4 (Kokkola-KLT Design Plan, section
+13). Rows W1 to W5 come from a
+review of the power recovery plan of release 1.5 (section 14), made before
+its RTL patch, in which the grid read reuse was also run beside release
+1.4's grid unit in four states with grid loads, resets and samples outside
+the grid. Section numbers in the fix column refer to the Kokkola-KLT
+Interface Specification unless the Kokkola-KLT Design Plan is named.
 
 The findings are listed below.
 
@@ -607,6 +612,57 @@ The findings are listed below.
        its own. A change of the count is a change of flow/settings.tcl,
        which every stage's stamp holds.
      - none (document)
+   * - W1
+     - The grid banks' gate enable at SS: the compare of the kept address
+       behind the rounding is five gate levels or more, and with the gate's
+       setup and delay the plan's 10 to 20 ps estimate recomputes to -17 to
+       0 ps with the banks 100 ps ahead. The macros' ce_in pins carry the
+       same late signal.
+     - medium
+     - None in the design: the 100 ps advance is kept and the layout is
+       judged. In the first layout (R26a, flow timing at SS with the SRAM
+       check derates) the grid gate enables have +56.9 ps and the grid ce_in
+       pins +72.0 ps. Hold at FF into the enables gains the advance.
+     - sign-off slack and corners (R26)
+   * - W2
+     - The bench never sees the core reset clear the valid flags: after a
+       core reset every camera is unconfigured, and the grid load before the
+       next sample clears the flags as well. A mutant without the reset term
+       survives every run.
+     - low
+     - The reset stays, so that the four-state check finds the flags known
+       after reset. The patch adds an RTL assertion that the flags are clear
+       after every cycle of core reset (a_held_clear_after_reset), and plan
+       section 14.7 gives the reason.
+     - lowpower-mutant-test (mutant no_reset, assertions on), reset-xprop
+       with the flags in its register list (R26)
+   * - W3
+     - Plan section 14.6 cited section 12.6 for the SRAM clock leaves, which
+       section 5.1 describes.
+     - low
+     - Reference corrected.
+     - none (document)
+   * - W4
+     - The estimate's figures differ slightly from the probe's counts:
+       the grid banks are clocked on 2.87 to 3.56% of the cycles, L2 saves
+       12.27 mW, and 97% of the grid reads go, not 95%.
+     - low
+     - Plan sections 14.3 and 14.4 corrected. The total is 23.62 mW, about
+       51.2 mW against 64.0 mW.
+     - none (document)
+   * - W5
+     - A grid load after the features have drained, then a sample that
+       needs the bank word read last before the load, with that word changed
+       by the load. No case of the locked bench holds it, and a mutant whose
+       load leaves the flags set passes all of its runs.
+     - medium
+     - A case generator patch writes case regrid/short, which reloads a
+       camera's grid three times between features whose first sample needs
+       the last word of every bank, with each of those words changed. The
+       locked bench plays it as +test=short with its own case root. It passes
+       on the patched RTL and on release 1.4's, and fails the mutant with 8
+       errors.
+     - lowpower-regrid, lowpower-cases-check and lowpower-mutant-test (R26)
 
 The last column names the runs that cover each row. Rows R1 to R12 and S1
 to S5 pass in run R08, with the twelve bench runs, the gate-level
@@ -614,7 +670,8 @@ simulation of the synthesized and final netlists, the placement and
 sign-off checks and the project checks. Rows G1 to G11 are covered by the
 grade's runs R13 to R15 and R17, rows P1 to P13 by the spare layouts R18,
 release 1.3's sign-off R19 and the trial ECO R20, and rows Q1 to Q10 by
-release 1.4's runs R22 and R23, where the last column names them. A row
-whose last column says none is a document change or stays open. The
+release 1.4's runs R22 and R23, and rows W1 to W5 by release 1.5's runs
+R26, where the last column names them. A row whose last column says none
+is a document change or stays open. The
 mutation check leaves five survivors, which are listed with their reasons
 in the testbench notes (Kokkola-KLT Top-Level Testbench, section 9).

@@ -1806,13 +1806,13 @@ Lever                            Estimate     Basis
 L1 Clock gate in each SRAM       11.45 mW     3.23 mW times the share of cycles without
 wrapper                                       access: window banks 8.87, template bank
                                               2.35, grid banks 0.23
-L2 Grid reads skipped while      12.19 mW     Grid banks clocked on 3.0 to 3.6% of cycles in
+L2 Grid reads skipped while      12.27 mW     Grid banks clocked on 2.9 to 3.6% of cycles in
 the bank holds the word                       place of 98.2% (probe below), with L1
 L3 Hold cells                    under 0.16   Their whole share is 0.16 mW: not built
 L4 Threshold voltage swap        under 0.17   Cell leakage is 0.17 mW: not built
 Cost of L1 and L2                -0.10 mW     Nine clock gates, 36 flops and four 8-bit
                                               compares
-Total                            23.5 mW      74.78 mW down to about 51.3 mW
+Total                            23.62 mW     74.78 mW down to about 51.2 mW
 ================================ ============ ==================================================
 
 L1 puts the project's clock gate wrapper (klt_clock_gate) into both SRAM
@@ -1840,12 +1840,12 @@ macro pin.
 14.4 Estimates and the SRAM model
 ---------------------------------
 
-The macros' share of the saving (23.6 of 23.5 mW net) rests on the
+The macros' share of the saving (23.72 mW of the 23.62 mW net) rests on the
 typical-only views, which charge the energy of an access on every clock
 edge, so it is an estimate. A macro with per-access energy draws little on
 an edge with ce low. There, L1 would save only the idle clock pin's share
-on the window and template banks, and L2 would save the energy of 95% of
-the grid reads (from 97.9% of the cycles to about 3% in each of the four
+on the window and template banks, and L2 would save the energy of 97% of
+the grid reads (from 97.9% of the cycles to 2.6 to 3.2% in each of the four
 banks), since those reads are accesses.
 
 14.5 Gate enables
@@ -1869,7 +1869,7 @@ mean clock.
 ------------------------
 
 Each gate is placed beside its macro's clock pin and drives that pin
-alone. The SRAM clock leaf of section 12.6 drives the gate's clock pin in
+alone. The SRAM clock leaf of section 5.1 drives the gate's clock pin in
 place of the macro's, and its aim is the macro's advance plus the gate's
 delay, so that the macro pin keeps release 1.3's arrival. The tree is built
 through the gates. Every other stage, the spare clusters and the settings
@@ -1880,7 +1880,10 @@ are release 1.3's, and the settings file of release 1.5 lists each change.
 
 scan_en opens every SRAM gate, so during shift each macro is clocked on
 every cycle with ce_in and we_in from the logic, as in release 1.4. The
-kept addresses are scan flops, so the core reset that follows a test
-clears the valid flags before the first sample. L2 adds no stage: the
+valid flags have a synchronous core reset on the free clock, so every core
+reset clears them, after a test too. A core reset leaves every camera
+unconfigured, and the grid load that must come before the next sample
+clears the flags as well, so no bench run can see the reset term. An RTL
+assertion holds it (review row W2). L2 adds no stage: the
 compare sits in S0 beside the address, so the sample path keeps its 15
 cycles and an iteration its 64 cycles.
