@@ -224,3 +224,4 @@ include grade.mk
 include spares.mk
 include eco/trial/trial.mk
 include eco/max_iter/max_iter.mk
+include low_power.mk

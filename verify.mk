@@ -40,17 +40,23 @@ floorplan-check: $(CI_DATABASE).odb
 # ---- CI -----------------------------------------------------------------------
 
 # Release 1.1's ECO runs on the routed release layout, which CI does not
-# build, so CI checks its patched model, cases and bench only. The speed
+# build, so CI checks its patched model and cases only. Its sign-off bench
+# (eco-bench), whose RTL, patches, bench and cases all stand in the lock,
+# runs in make signoff's whole sign-off of release 1.1, to keep CI near 20
+# minutes. The speed
 # grade runs the same bench, so CI takes its flow to the stitched chains
 # with the checks on that database. Release 1.3's flow goes as far, with
 # the spare check on its stitched placement. Release 1.4's mapping needs
 # release 1.3's routed layout, so CI checks its model, cases, gates, cap
-# runs and mutants only.
+# runs and mutants only. Release 1.5 goes as far as release 1.3, with the
+# locked bench on its RTL and its new case.
 CI_STEPS := model-check cases-check bench-assertions index-plant stitch floorplan-check equivalence early bench \
-            eco-model-check eco-cases-check eco-bench \
+            eco-model-check eco-cases-check \
             grade-place grade-floorplan-check grade-equivalence grade-early \
             spares-check-test spares-place-check \
-            maxiter-model-check maxiter-cases-check maxiter-cone-check maxiter-bench-assertions maxiter-mutant-test
+            maxiter-model-check maxiter-cases-check maxiter-cone-check maxiter-bench-assertions maxiter-mutant-test \
+            lowpower-unchanged-check lowpower-cases-check lowpower-bench-assertions lowpower-mutant-test lowpower-bench \
+            lowpower-place lowpower-floorplan-check lowpower-equivalence lowpower-early lowpower-place-spares
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -86,16 +92,18 @@ checks:
 
 # The sign-off command judges the routed block; the project checks then cover
 # what it does not measure. Release 1.0, its ECO release 1.1, the speed grade
-# release 1.2, the grade with spares release 1.3 and its metal-only ECO
-# release 1.4 are built first, then signed off side by side, at most
-# SIGNOFF_RELEASE_RUNS at once with SIGNOFF_RELEASE_JOBS checks each (memory
-# bounds the runs at once, scripts/signoff_releases.sh), and their project
-# checks follow one release at a time, since they share work folders. Every part always runs,
-# and any failing fails the target.
+# release 1.2, the grade with spares release 1.3, its metal-only ECO release
+# 1.4 and the power recovery release 1.5 are built first, then signed off
+# side by side, at most SIGNOFF_RELEASE_RUNS at once with
+# SIGNOFF_RELEASE_JOBS checks each (memory bounds the runs at once,
+# scripts/signoff_releases.sh), and their project checks follow one release
+# at a time, since they share work folders. Every part always runs, and any
+# failing fails the target.
 SIGNOFF_RELEASE_JOBS ?= 3
 SIGNOFF_RELEASE_RUNS ?= 3
 RELEASE_CONFIGS      := $(SIGNOFF_CONFIG) signoff/kokkola_klt_handoff.toml signoff/kokkola_klt_1200.toml \
-                        signoff/kokkola_klt_spares.toml signoff/kokkola_klt_maxiter.toml
+                        signoff/kokkola_klt_spares.toml signoff/kokkola_klt_maxiter.toml \
+                        signoff/kokkola_klt_low_power.toml
 
 signoff: $(FINAL_GDS) views
 	scripts/signoff_releases.sh $(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_RELEASE_RUNS) $(RELEASE_CONFIGS) ; status=$$? ; \
@@ -103,7 +111,8 @@ signoff: $(FINAL_GDS) views
 	    $(MAKE) --no-print-directory eco-checks || status=1 ; \
 	    $(MAKE) --no-print-directory grade-checks || status=1 ; \
 	    $(MAKE) --no-print-directory spares-checks || status=1 ; \
-	    $(MAKE) --no-print-directory maxiter-checks || status=1 ; exit $$status
+	    $(MAKE) --no-print-directory maxiter-checks || status=1 ; \
+	    $(MAKE) --no-print-directory lowpower-checks || status=1 ; exit $$status
 
 .PHONY: checks signoff $(OWN_CHECKS)
 

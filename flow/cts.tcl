@@ -15,18 +15,46 @@ set block [ord::get_db_block]
 # before the flops. Their clock pins are taken off before the tree is built
 # and hung on its register leaves afterwards.
 set sram_clocks {}
+set sram_gates 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm $sram_clock_pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "SRAM [$inst getName] has no clock on $sram_clock_pin"
     }
+
+    # An SRAM behind a clock gate of its own: the gate is placed at the
+    # clock pin and its clock input takes the leaf in place of the SRAM's.
+    set gate ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+            set gate [$other getInst]
+        }
+    }
+    if {$gate ne ""} {
+        if {[llength [[$iterm getNet] getITerms]] != 2} {
+            error "the clock gate of SRAM [$inst getName] drives more than the SRAM"
+        }
+        if {[info exists sram_clock_gate_master]} {
+            $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate_master]
+        }
+        set pin [$iterm getBBox]
+        $gate setLocation [expr {[$pin xCenter] - [[$gate getMaster] getWidth] / 2}] [$pin yCenter]
+        $gate setPlacementStatus PLACED
+        set iterm [$gate findITerm CLK]
+        incr sram_gates
+    }
+
     set clock [get_property [sta::db_to_sta_pin $iterm] clocks]
     if {[llength $clock] != 1} {
         error "SRAM [$inst getName] is clocked by [llength $clock] clocks"
     }
-    lappend sram_clocks [list $iterm [$iterm getNet] $clock]
+    lappend sram_clocks [list $iterm [$iterm getNet] $clock $inst]
     $iterm disconnect
+}
+if {$sram_gates} {
+    detailed_placement
+    puts "cts: $sram_gates SRAM clock gates placed at their SRAMs"
 }
 
 # ---- Trees ------------------------------------------------------------------
@@ -83,8 +111,7 @@ set reach [expr {$sram_clock_reach * $dbu}]
 set means [dict create]
 set tapped [dict create]
 foreach entry $sram_clocks {
-    lassign $entry iterm root clock
-    set macro [$iterm getInst]
+    lassign $entry iterm root clock macro
     if {![dict exists $means $clock]} {
         set latencies {}
         foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -95,6 +122,9 @@ foreach entry $sram_clocks {
         dict set means $clock [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     }
     set advance [sram_advance [$macro getName]]
+    if {[$iterm getInst] ne $macro} {
+        set advance [expr {$advance + $sram_clock_gate_delay}]
+    }
     set target [expr {[dict get $means $clock] - $advance}]
 
     # A tree net feeds one SRAM leaf at most, since each tap's wire slows

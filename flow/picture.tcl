@@ -99,5 +99,41 @@ if {[info exists ::env(PICTURE_ECO)]} {
     lappend options -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 }
 
+# ---- Named cells ----------------------------------------------------------------
+
+# PICTURE_CELLS lists instance name patterns: each matching cell is
+# highlighted with its nets, except nets of more than 20 pins such as
+# scan_en. Needs openroad's -gui option. A pattern that matches nothing ends
+# the run with exit status 1.
+if {[info exists ::env(PICTURE_CELLS)]} {
+    gui::set_display_controls "Nets/*" visible false
+    set block [ord::get_db_block]
+    set count 0
+    foreach pattern $::env(PICTURE_CELLS) {
+        set matched 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            gui::highlight_inst [$inst getName] 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"
+                    && [llength [$net getITerms]] <= 20} {
+                    gui::highlight_net [$net getName] 1
+                }
+            }
+            incr matched
+        }
+        if {!$matched} {
+            puts "picture: no cell matches '$pattern'"
+            exit 1
+        }
+        incr count $matched
+    }
+    puts "picture: $count cells highlighted"
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    lappend options -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+}
+
 save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
 exit

@@ -135,10 +135,40 @@ foreach clock [all_clocks] {
     }
 }
 
+# ---- SRAM clock pins ----------------------------------------------------------
+
+# Each SRAM's clock pin against the mean of the clock's registers: a negative
+# lead means the SRAM is clocked after them
+set sram_rows {}
+foreach clock [all_clocks] {
+    set pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+    foreach corner $corners {
+        set everything {}
+        set srams {}
+        foreach pin $pins {
+            set value [pin_latency $pin $clock $corner]
+            if {$value eq ""} continue
+            if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+                lappend srams [list [get_full_name $pin] $value]
+            } else {
+                lappend everything $value
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$everything] / max([llength $everything], 1)}]
+        foreach entry [lsort -index 0 $srams] {
+            lassign $entry name value
+            lappend sram_rows [format "%-8s  %-8s  %-40s %7.1f  %7.1f" [get_name $clock] $corner $name \
+                $value [expr {$mean - $value}]]
+        }
+    }
+}
+
 set header [format "%-8s  %-8s  %-18s %6s  %7s  %7s  %7s  %6s  %7s" \
     clock corner group pins min mean max skew "off mean"]
+set sram_header [format "%-8s  %-8s  %-40s %7s  %7s" clock corner "SRAM clock pin" latency lead]
 set text [join [concat [list "Clock latency in ps (midpoint of early and late), skew within the group," \
-    "and the largest distance from the mean of all registers of the clock" "" $header] $rows] \n]
+    "and the largest distance from the mean of all registers of the clock" "" $header] $rows \
+    [list "" "SRAM clock pins, latency and lead on the registers' mean in ps" "" $sram_header] $sram_rows] \n]
 puts $text
 if {[info exists ::env(CLOCK_REPORT)]} {
     set file [open $::env(CLOCK_REPORT) w]
