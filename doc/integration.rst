@@ -523,3 +523,22 @@ so the SoC's ATPG will report their stuck-at faults as untestable (about
 6,100). Release 1.3's sign-off derates the SRAM setup and hold checks by
 10%, but its hand-off SDC files are written from the functional and shift
 constraints as for release 1.2, without those derates.
+
+13 Release 1.5 power recovery
+=============================
+
+Release 1.5 is release 1.4's function, iteration cap included, implemented
+again at 833 ps with a clock gate at each SRAM and grid read reuse, and
+draws 51.0 mW at TT on the workload against release 1.4's 74.8 mW (runs
+R25 and R26, estimates on the SRAMs' typical-only views). Its outline,
+pins, pin shapes, power straps, port budgets, scan ports and spare clusters
+are release 1.3's, and make views-check holds its LEF to release 1.0's pin
+for pin. Its views are written to build/kokkola_klt_low_power/views by make
+views.
+
+Each SRAM's clock runs through a clock gate placed at its clock pin, whose
+test enable is scan_en. While the chains shift, every SRAM is therefore
+clocked on every cycle with the ce and we that the logic drives, as in
+release 1.4. The core chains hold 711 to 712 flops each (release 1.3: 708
+to 709), with the grid unit's kept addresses and valid flags and release
+1.4's cap register among them.

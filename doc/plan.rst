@@ -1887,3 +1887,57 @@ clears the flags as well, so no bench run can see the reset term. An RTL
 assertion holds it (review row W2). L2 adds no stage: the
 compare sits in S0 beside the address, so the sample path keeps its 15
 cycles and an iteration its 64 cycles.
+
+14.8 Results
+------------
+
+The first layout of release 1.5, run R26a, met every target, so it is the
+release's layout. The settings that differ from release 1.3's are listed
+below.
+
+============================ ============== ============== ==========================================
+Setting                      Release 1.3    Release 1.5    Reason
+============================ ============== ============== ==========================================
+SRAM clock gates             none           one a macro,   Plan section 14.6
+                                            at its pin
+sram_clock_gate_master       n/a            ICGx3 (SLVT)   The gate drives the 25 fF clock pin alone
+sram_clock_gate_delay        n/a            25 ps          Added to each SRAM leaf's advance
+============================ ============== ============== ==========================================
+
+The breakdown of run R26, lever by lever beside run R25, is listed below.
+Run R26 is the recorded whole sign-off of that layout.
+
+================================ ============ ============ ============ ============
+Group                            R25          R26          Estimate     Measured
+================================ ============ ============ ============ ============
+Window banks (L1)                21.51 mW     12.64 mW     -8.87 mW     -8.87 mW
+Template bank (L1)               6.48 mW      4.08 mW      -2.35 mW     -2.40 mW
+Grid banks (L1 and L2)           25.44 mW     12.94 mW     -12.50 mW    -12.50 mW
+Registers                        10.35 mW     10.50 mW     +0.10 mW     +0.15 mW
+Clock tree                       6.35 mW      6.34 mW      n/a          -0.01 mW
+Other cells                      4.66 mW      4.54 mW      n/a          -0.12 mW
+Total                            74.78 mW     51.03 mW     -23.62 mW    -23.74 mW
+================================ ============ ============ ============ ============
+
+The grid banks are clocked on 2.9 to 3.6% of the cycles, the template
+bank on 27.5% and the window banks on 31.3 to 31.7%, each exactly its ce
+share. The other cells are the logic and the repair, port, hold and spare
+cells, and the hold cells fell from 3,845 to 3,579.
+
+The SRAM leaves aim at the registers' mean less the advance. As in release
+1.3, the aim is set on the placed tree and the routed arrivals differ from
+it, as listed below (SS, lead on the registers' mean, make clock_report).
+
+=================== ============================== ==============================
+SRAM                Release 1.3 lead               Release 1.5 lead
+=================== ============================== ==============================
+Grid banks 0 to 3   63.7, 103.8, 39.5, 7.6 ps      39.1, -26.1, 72.8, 54.4 ps
+Template bank       49.4 ps                        57.6 ps
+Window banks 0 to 3 -17.6, -16.1, -23.7, -14.2 ps  -19.0, 2.5, 5.4, 35.5 ps
+=================== ============================== ==============================
+
+No grid bank keeps the 100 ps aim in either release. Grid bank 1 found no
+tree buffer within reach near its aim and is clocked 26.1 ps after the
+mean. The read side of every grid bank still has over 300 ps of setup
+slack at SS, and the inputs' hold is repaired, so sign-off passes with
+these arrivals. A closer lead would need a leaf of its own for that bank.

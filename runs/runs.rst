@@ -70,6 +70,10 @@ R24a  Releases 1.0 to 1.4, clone    +21.9    0      +7.2     0        0     8,87
       no lock, five at once
 R24   Releases 1.0 to 1.4, clone    +21.9    0      +7.2     0        0     8,874
 R25   Release 1.4 power breakdown   n/a      n/a    n/a      n/a      n/a   n/a
+R26a  Release 1.5 layout, flow      +25.2    0      +8.0     0        0     8,845
+R26a  Release 1.5 sign-off          +31.3    0      +2.0     0        0     8,845
+R26   Release 1.5 sign-off,         +31.3    0      +2.0     0        0     8,845
+      recorded
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -212,4 +216,13 @@ R25 breaks release 1.4's power at TT on the workload (74.78 mW, run R23)
 down by macro, with each macro's enabled cycles, and by cell group and unit
 (Run R25: Power Breakdown of Release 1.4). The macros take 53.42 mW, 29.1
 mW of it at their clock pins on every cycle.
+
+R26a is release 1.5's first layout (Run R26: Release 1.5 Layout and
+Sign-off): release 1.4's function with a clock gate at each SRAM and grid
+read reuse, laid out by release 1.3's stages in 2 min 34 s with setup
++25.2 ps and hold +8.0 ps in the flow's timing and no overflow. Its whole
+sign-off passed every check but the record check, which had no row yet,
+with 51.03 mW at TT. R26 is the same layout's whole sign-off with
+--record, and the breakdown after the change stands beside R25's in the
+plan's section 14.8.
 

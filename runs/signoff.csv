@@ -44,6 +44,21 @@ kokkola_klt_handoff,setup_slack_ns,0.040244
 kokkola_klt_handoff,synth_cells,42526
 kokkola_klt_handoff,timed_endpoints,52639
 kokkola_klt_handoff,wire_length_um,470331
+kokkola_klt_low_power,bench_cycles_per_feature,512
+kokkola_klt_low_power,bench_cycles_per_iteration,64
+kokkola_klt_low_power,cell_area_um2,8845.02
+kokkola_klt_low_power,core_area_um2,31644
+kokkola_klt_low_power,die_area_um2,33213.5
+kokkola_klt_low_power,excepted_endpoints,1636
+kokkola_klt_low_power,exceptions,6
+kokkola_klt_low_power,hold_slack_ns,0.001962
+kokkola_klt_low_power,max_delays_ns,7.083
+kokkola_klt_low_power,period_ns,0.833
+kokkola_klt_low_power,power_mw,51.0345
+kokkola_klt_low_power,setup_slack_ns,0.031319
+kokkola_klt_low_power,synth_cells,43328
+kokkola_klt_low_power,timed_endpoints,53001
+kokkola_klt_low_power,wire_length_um,484462
 kokkola_klt_maxiter,bench_cycles_per_feature,512
 kokkola_klt_maxiter,bench_cycles_per_iteration,64
 kokkola_klt_maxiter,cell_area_um2,8873.81
