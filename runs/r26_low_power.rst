@@ -54,8 +54,17 @@ for the configuration yet. Its first attempt stopped at the design check
 ("14 runs (at most 12)"): sign-off's bench takes twelve runs, so the cap
 run and the regrid case run in lowpower-bench-assertions instead.
 
-R26 is the same layout's whole sign-off with --record. The excerpt is
+R26 is the same layout's whole sign-off with --record, which ended in
+SIGNOFF PASS with 28 checks passed in 40 min. The excerpt is
 runs/r26_low_power_signoff.txt.
+
+The sign-off's mutant draw on the patched RTL caught 27 of 30 and 18 of 20
+(90% and 90%). Three of its mutants lie in the new logic, and all three were
+caught by the bounds run: the reuse condition stuck at 0 and inverted in
+klt_grid_interp.sv, and a grid bank's gate enable inverted at the macro's
+ce_in. The five survivors are release 1.4's, outside the new logic, with
+their reasons in the testbench notes (Kokkola-KLT Top-Level Testbench,
+section 9).
 
 3 Power
 =======
@@ -83,5 +92,6 @@ register). The bench runs and mutants of the new logic passed
 Worst hold at FF is +2.0 ps, from scan_in[10] into the head of a chain
 under the functional budget (release 1.4: +7.2 ps). The grid banks' clock
 leads at SS are 39.1, -26.1, 72.8 and 54.4 ps against an aim of 100 ps
-(release 1.3: 63.7, 103.8, 39.5 and 7.6 ps). Only the default DRC window
-draw ran on this layout.
+(release 1.3: 63.7, 103.8, 39.5 and 7.6 ps). DRC covered 165 of the 336
+windows with no violation, over the default draw (R26 and R27) and seeds 2
+to 5.

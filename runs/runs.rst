@@ -74,6 +74,7 @@ R26a  Release 1.5 layout, flow      +25.2    0      +8.0     0        0     8,84
 R26a  Release 1.5 sign-off          +31.3    0      +2.0     0        0     8,845
 R26   Release 1.5 sign-off,         +31.3    0      +2.0     0        0     8,845
       recorded
+R27   Releases 1.0 to 1.5, clone    +31.3    0      +2.0     0        0     8,845
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -225,4 +226,22 @@ sign-off passed every check but the record check, which had no row yet,
 with 51.03 mW at TT. R26 is the same layout's whole sign-off with
 --record, and the breakdown after the change stands beside R25's in the
 plan's section 14.8.
+
+R27 is the release run of release 1.5: make signoff in a clean clone of
+commit 8d8e79d beside the locked RTL, testbench and limits, with make -j 2,
+in 6,419 s (1 h 47 min: the six layouts and their views took 7 minutes,
+the sign-offs 97 minutes, three at once twice, and the project checks the
+rest). It rebuilt the six layouts with final DEF and GDS bit for bit equal
+to those of this checkout (release 1.0 a94373b5, release 1.1 a4298da6,
+release 1.2 1718cc17, release 1.3 f4603072, release 1.4 573cb572, release
+1.5 73767789, the first digits of the DEF's SHA-256). All six
+configurations ended in SIGNOFF PASS with the lock and record checks
+applying: release 1.0 29 passed, release 1.1 30, release 1.2 29, release
+1.3 29, release 1.4 30 and release 1.5 29 (goals 4 of 4, record 17 of 17).
+The five project checks passed on every layout, the spare check on
+releases 1.3 and 1.5, and on release 1.4's the final-database check and the
+spare check after an ECO. The excerpt is runs/r27_release_run.txt. DRC
+runs with seeds 2 to 5 on release 1.5's GDS (the drc check alone, one job
+each, in this checkout, whose layout equals R27's) passed, and with R27's
+default draw covered 165 of the 336 windows (scripts/drc_windows.py).
 
