@@ -92,6 +92,6 @@ register). The bench runs and mutants of the new logic passed
 Worst hold at FF is +2.0 ps, from scan_in[10] into the head of a chain
 under the functional budget (release 1.4: +7.2 ps). The grid banks' clock
 leads at SS are 39.1, -26.1, 72.8 and 54.4 ps against an aim of 100 ps
-(release 1.3: 63.7, 103.8, 39.5 and 7.6 ps). DRC covered 165 of the 336
+(release 1.3: 63.7, 103.8, 39.5 and 7.6 ps). DRC covered 184 of the 336
 windows with no violation, over the default draw (R26 and R27) and seeds 2
-to 5.
+to 7.

@@ -241,7 +241,8 @@ applying: release 1.0 29 passed, release 1.1 30, release 1.2 29, release
 The five project checks passed on every layout, the spare check on
 releases 1.3 and 1.5, and on release 1.4's the final-database check and the
 spare check after an ECO. The excerpt is runs/r27_release_run.txt. DRC
-runs with seeds 2 to 5 on release 1.5's GDS (the drc check alone, one job
+runs with seeds 2 to 7 on release 1.5's GDS (the drc check alone, one job
 each, in this checkout, whose layout equals R27's) passed, and with R27's
-default draw covered 165 of the 336 windows (scripts/drc_windows.py).
+default draw covered 184 of the 336 windows (scripts/drc_windows.py);
+seeds 6 and 7 added 11 and 8 windows.
 
