@@ -11,8 +11,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 NETLIST   := $(BUILD_DIR)/synth/kokkola_klt.v
 
 SDC_FILES := $(wildcard constraints/*.sdc)
-# A speed grade's settings file adds to the release's, and FLOW_PIN_DEF names
-# the floorplan whose pins it copies
+# A speed grade's settings file adds to the release's, FLOW_PIN_DEF names
+# the floorplan whose pins it copies or spreads, and FLOW_FLOORPLAN_SCRIPTS
+# any other script that a release's floorplan reads
 SETTINGS  := flow/settings.tcl $(FLOW_GRADE)
 ifneq ($(FLOW_GRADE),)
 export FLOW_GRADE
@@ -65,7 +66,7 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
 	    $(LAYOUT) $(2) > $(BUILD_DIR)/$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/$(1).log; exit 1; }
 endef
 
-$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST),flow/macros.tcl flow/pins.tcl flow/power.tcl $(FLOW_PIN_DEF)))
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST),flow/macros.tcl flow/pins.tcl flow/power.tcl $(FLOW_PIN_DEF) $(FLOW_FLOORPLAN_SCRIPTS)))
 $(eval $(call layout_stage,2_scan,flow/scan.tcl,$(BUILD_DIR)/1_floorplan.odb,))
 $(eval $(call layout_stage,3_preplace,flow/preplace.tcl,$(BUILD_DIR)/2_scan.odb,))
 $(eval $(call layout_stage,4_place,flow/place.tcl,$(BUILD_DIR)/3_preplace.odb,flow/spares.tcl))
@@ -225,3 +226,4 @@ include spares.mk
 include eco/trial/trial.mk
 include eco/max_iter/max_iter.mk
 include low_power.mk
+include compact.mk

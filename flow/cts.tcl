@@ -131,6 +131,7 @@ foreach entry $sram_clocks {
     # the registers below that net
     set pin [$iterm getBBox]
     set best ""
+    set candidates {}
     foreach driver [tree_buffers $root] {
         if {[dict exists $tapped [[$driver findITerm A] getNet]]} continue
         if {[string match clkbuf_sram_* [$driver getName]]} continue
@@ -139,6 +140,19 @@ foreach entry $sram_clocks {
         if {$distance > $reach} continue
         set output [sta::db_to_sta_pin [$driver findITerm Y]]
         set miss [expr {abs([pin_latency $output $clock $setup_corner] - $target)}]
+        set latency [pin_latency $output $clock $setup_corner]
+        lappend candidates [list [[$driver findITerm A] getNet] $miss $distance $latency $driver]
+
+        # A tree buffer's own output net is a tap one stage later, whose
+        # arrival is taken as the output's plus the buffer's own delay
+        set leaf_net [[$driver findITerm Y] getNet]
+        if {[info exists sram_clock_tries] && ![dict exists $tapped $leaf_net]} {
+            set input [pin_latency [sta::db_to_sta_pin [$driver findITerm A]] $clock $setup_corner]
+            if {$input ne ""} {
+                set later [expr {2 * $latency - $input}]
+                lappend candidates [list $leaf_net [expr {abs($later - $target)}] $distance $later $driver]
+            }
+        }
         if {$best eq "" || $miss < $best_miss} {
             set best $driver
             set best_miss $miss
@@ -153,12 +167,79 @@ foreach entry $sram_clocks {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$name]
     set leaf [odb::dbNet_create $block clknet_sram_$name]
     $leaf setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    dict set tapped [[$best findITerm A] getNet] 1
+    if {![info exists sram_clock_tries]} {
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        dict set tapped [[$best findITerm A] getNet] 1
+    }
     [$buffer findITerm Y] connect $leaf
     $iterm connect $leaf
     $buffer setLocation [expr {[$pin xCenter] - [[$buffer getMaster] getWidth] / 2}] [$pin yCenter]
     $buffer setPlacementStatus PLACED
+
+    # With sram_clock_tries set, the taps nearest the aim are each tried and
+    # the SRAM's own clock pin is timed, wire to the leaf buffer and clock
+    # gate included, and the tap that comes closest to the aim at the pin
+    # is kept. The aim at the pin is the mean less the advance.
+    if {[info exists sram_clock_tries]} {
+        set macro_pin [sta::db_to_sta_pin [$macro findITerm $sram_clock_pin]]
+        set pin_target [expr {[dict get $means $clock] - [sram_advance [$macro getName]]}]
+        set tried 0
+        set best ""
+        set offsets {}
+        set done [dict create]
+        # The first round takes the taps whose buffer output is nearest the
+        # aim; the second shifts every tap's output by the mean that the
+        # first round measured between it and the pin, and tries the taps
+        # nearest the aim by that.
+        foreach round {1 2} {
+            if {$round == 1} {
+                set ranked [lsort -real -index 1 $candidates]
+            } else {
+                if {![llength $offsets]} break
+                set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+                set ranked {}
+                foreach candidate $candidates {
+                    lassign $candidate tap - - latency
+                    lappend ranked [list {*}$candidate [expr {abs($latency + $offset - $pin_target)}]]
+                }
+                set ranked [lsort -real -index 5 $ranked]
+            }
+            set count 0
+            foreach candidate $ranked {
+                if {$count >= $sram_clock_tries} break
+                lassign $candidate tap predicted distance latency driver
+                if {[dict exists $done $tap]} continue
+                dict set done $tap 1
+                incr count
+                [$buffer findITerm A] connect $tap
+                estimate_parasitics -placement
+                set arrival [pin_latency $macro_pin $clock $setup_corner]
+                [$buffer findITerm A] disconnect
+                incr tried
+                if {$arrival eq ""} continue
+                lappend offsets [expr {$arrival - $latency}]
+                set miss [expr {abs($arrival - $pin_target)}]
+                if {$best eq "" || $miss < $best_miss} {
+                    set best $driver
+                    set best_tap $tap
+                    set best_miss $miss
+                    set best_distance $distance
+                    set best_arrival $arrival
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "no tap of [$macro getName] could be timed at its clock pin"
+        }
+        [$buffer findITerm A] connect $best_tap
+        dict set tapped $best_tap 1
+        set side [expr {$best_tap eq [[$best findITerm A] getNet] ? "beside" : "below"}]
+        puts [format "cts: %s clocked $side %s, %.1f um away, %.1f ps at its pin, aim %.1f ps (%g ps ahead), %.1f ps off, %d taps tried%s" \
+            [$macro getName] [$best getName] [expr {double($best_distance) / $dbu}] $best_arrival $pin_target \
+            [sram_advance [$macro getName]] $best_miss $tried \
+            [expr {$best_miss > $sram_clock_tolerance ? " (over $sram_clock_tolerance ps)" : ""}]]
+        continue
+    }
     puts [format "cts: %s clocked beside %s, %.1f um away, aim %.1f ps (%g ps ahead), %.1f ps off" \
         [$macro getName] [$best getName] [expr {double($best_distance) / $dbu}] $target $advance $best_miss]
 }

@@ -4,7 +4,14 @@
 # =============================================================================
 # FLOW_PIN_DEF names the DEF whose signal pins are copied shape for shape,
 # so that a speed grade keeps release 1.0's pins. A port that the DEF does
-# not place, or a pin without a port, stops the floorplan.
+# not place, or a pin without a port, stops the floorplan. A layout on
+# another outline sets pin_spread, and its pins are spread onto the new
+# edges by flow/pins_spread.tcl instead.
+
+if {[info exists pin_spread] && $pin_spread} {
+    source flow/pins_spread.tcl
+    return
+}
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
