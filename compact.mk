@@ -83,9 +83,12 @@ compact-views-check: compact-views $(VIEWS_DIR)/kokkola_klt.lef
 	python3 scripts/compare_lef_pin_order.py $(VIEWS_DIR)/kokkola_klt.lef $(COMPACT_DIR)/views/kokkola_klt.lef \
 	    $(COMPACT_DIR)/1_floorplan.def
 
-# Pin coordinates of the derivative for the integration notes
+# Pin coordinates of the derivative for the integration notes: the list in
+# doc/compact_pins.csv, and the table by port group in the build folder
 compact-pin-table: compact-views
-	python3 scripts/pin_table.py $(COMPACT_DIR)/views/kokkola_klt.lef > $(COMPACT_DIR)/views/pin_table.rst
+	python3 scripts/pin_table.py $(COMPACT_DIR)/views/kokkola_klt.lef doc/compact_pins.csv \
+	    > $(COMPACT_DIR)/views/pin_table.rst
+	@tail -1 $(COMPACT_DIR)/views/pin_table.rst
 
 .PHONY: compact-views compact-views-check compact-pin-table
 
@@ -136,4 +139,14 @@ compact-congestion:
 	python3 scripts/congestion_map.py $(COMPACT_MAP_DIR)/reports/congestion_map.csv $(COMPACT_MAP_DIR)/7_cts.def \
 	    $(COMPACT_MAP_DIR)/reports/congestion_map.png $(notdir $(COMPACT_MAP_DIR))
 
-.PHONY: compact-congestion
+# Placement of a floorplan variant (or the release's own) after the tree,
+# with the slot registers, pixel bus stages and control units highlighted
+compact-placement-picture:
+	@test -f $(COMPACT_MAP_DIR)/7_cts.def || { echo "FAIL picture: no $(COMPACT_MAP_DIR)/7_cts.def"; exit 1; }
+	PICTURE_DEF=$(COMPACT_MAP_DIR)/7_cts.def PICTURE_PNG=$(COMPACT_MAP_DIR)/reports/placement.png \
+	    PICTURE_RESOLUTION=0.25 PICTURE_PLACEMENT=$(COMPACT_MAP_DIR)/slot_map.tsv $(PICTURE_GUI) flow/picture.tcl \
+	    > $(COMPACT_MAP_DIR)/reports/placement_picture.log 2>&1 \
+	    || { tail -20 $(COMPACT_MAP_DIR)/reports/placement_picture.log; exit 1; }
+	@grep -h "^picture:" $(COMPACT_MAP_DIR)/reports/placement_picture.log || true
+
+.PHONY: compact-congestion compact-placement-picture

@@ -137,6 +137,17 @@ foreach entry $sram_clocks {
         if {[string match clkbuf_sram_* [$driver getName]]} continue
         set box [$driver getBBox]
         set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+
+        # Measured taps count the reach to the nearest pin of the tap's net,
+        # where its wire passes, so that the upper nets of the tree, whose
+        # drivers stand far off, can serve an SRAM that needs an early clock
+        if {[info exists sram_clock_tries]} {
+            foreach net_pin [[[$driver findITerm A] getNet] getITerms] {
+                set other [$net_pin getBBox]
+                set span [expr {abs([$other xCenter] - [$pin xCenter]) + abs([$other yCenter] - [$pin yCenter])}]
+                set distance [expr {min($distance, $span)}]
+            }
+        }
         if {$distance > $reach} continue
         set output [sta::db_to_sta_pin [$driver findITerm Y]]
         set miss [expr {abs([pin_latency $output $clock $setup_corner] - $target)}]

@@ -8,8 +8,8 @@
 # corner keep-outs, and put on the nearest track of its layer. The even
 # spreads of pins.tcl (pixel bus slots, scan chain stretches) are linear in
 # the edge length, so they come out as pins.tcl would place them on this
-# die, and the ports that the pin placer set keep their order. Two pins of
-# one edge and layer that would share a track, a pin out of its order, a
+# die, and the ports that the pin placer set keep their order and their
+# spacing in tracks, up to two. A pin pushed into the corner keep-out, a
 # port that the DEF does not place, or a pin without a port stop the
 # floorplan.
 
@@ -103,23 +103,63 @@ foreach entry [lrange [split $marked "\x01"] 1 end] {
 
 # ---- Order and spacing ------------------------------------------------------
 
-# Along each edge and layer the pins keep their order, one track apart at
-# least
+# Along each edge and layer the pins keep their order. Scaling would bring
+# neighbours that release 1.0's pin placer set two tracks apart onto
+# adjacent tracks, so each pin keeps as many tracks to the one before as it
+# had there, up to two, and moves on along the edge where it must.
 set groups [dict create]
 foreach pin $placed {
     dict lappend groups "[lindex $pin 1] [lindex $pin 2]" $pin
 }
+set kept {}
 foreach key [lsort [dict keys $groups]] {
+    lassign $key edge layer_name
+    set axis [expr {$edge in {west east} ? "y" : "x"}]
+    lassign [track_grid [$tech findLayer $layer_name] $axis] origin count step
+    set limit [expr {[lindex $new_size [expr {$axis eq "x" ? 0 : 1}]] - $keepout}]
     set pins [lsort -integer -index 3 [dict get $groups $key]]
+    set tracks [lmap pin $pins {lindex $pin 4}]
+    set gaps [list 0]
     for {set i 1} {$i < [llength $pins]} {incr i} {
-        set before [lindex $pins [expr {$i - 1}]]
-        set this   [lindex $pins $i]
-        if {[lindex $this 4] <= [lindex $before 4]} {
-            lappend faults "pins [lindex $before 0] and [lindex $this 0] on $key share a track or swap"
+        set gap [expr {min(2, round(double([lindex $pins $i 3] - [lindex $pins $i-1 3]) / $step))}]
+        if {$gap < 1} {
+            lappend faults "pins [lindex $pins $i-1 0] and [lindex $pins $i 0] on $key share a track in the source"
         }
+        lappend gaps [expr {max($gap, 1)}]
     }
-    puts "pins: $key [llength $pins] pins spread in their order"
+
+    # Forward from the first pin, then back from the keep-out at the far end
+    set low  [expr {int(ceil(($keepout - $origin) / double($step)))}]
+    set high [expr {int(floor(($limit - $origin) / double($step)))}]
+    for {set i 1} {$i < [llength $tracks]} {incr i} {
+        set least [expr {[lindex $tracks $i-1] + [lindex $gaps $i]}]
+        if {[lindex $tracks $i] < $least} { lset tracks $i $least }
+    }
+    for {set i [expr {[llength $tracks] - 1}]} {$i >= 0} {incr i -1} {
+        set most [expr {$i == [llength $tracks] - 1 ? $high : [lindex $tracks $i+1] - [lindex $gaps $i+1]}]
+        if {[lindex $tracks $i] > $most} { lset tracks $i $most }
+    }
+
+    set moved 0
+    for {set i 0} {$i < [llength $pins]} {incr i} {
+        set this [lindex $pins $i]
+        if {[lindex $tracks $i] != [lindex $this 4]} { incr moved }
+        if {[lindex $tracks $i] < $low} {
+            lappend faults "pin [lindex $this 0] on $key runs into the corner keep-out"
+        }
+        set along_new [expr {$origin + [lindex $tracks $i] * $step}]
+        set this [lreplace $this 4 4 [lindex $tracks $i]]
+        if {$axis eq "x"} {
+            set this [lreplace $this 5 5 $along_new]
+        } else {
+            set this [lreplace $this 6 6 $along_new]
+        }
+        set pins [lreplace $pins $i $i $this]
+    }
+    lappend kept {*}$pins
+    puts "pins: $key [llength $pins] pins spread in their order, $moved moved on to keep their spacing"
 }
+set placed $kept
 
 # ---- Place ------------------------------------------------------------------
 

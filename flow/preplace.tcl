@@ -158,6 +158,28 @@ for {set bit 0} {[$block findBTerm "${pixel_bus_in}\[$bit\]"] ne "NULL"} {incr b
         incr strip_count
     }
 }
+
+# With pixel_valid_slots set, the second stage's valid register stands under
+# its pin too, where the placer may otherwise leave it below the band. The
+# south valid input fans out to the first stage's clock gates and has no
+# single register to place.
+if {[info exists pixel_valid_slots] && $pixel_valid_slots} {
+    foreach {port finder rows} [list $pixel_valid_out register_before_port $north_rows] {
+        set inst [$finder $port]
+        if {$inst eq ""} {
+            lappend strip_misses $port
+            continue
+        }
+        set pin_box [[$block findBTerm $port] getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+        set y [lindex $rows [expr {$bit % $pixel_stage_rows}]]
+        if {![llength [place_in_row $inst $x $y]]} {
+            lappend strip_misses $port
+            continue
+        }
+        incr strip_count
+    }
+}
 puts "preplace: $strip_count pixel bus registers under their pins"
 if {[llength $strip_misses]} {
     error "no pixel bus register placed for [llength $strip_misses] ports, such as [lrange $strip_misses 0 3]"

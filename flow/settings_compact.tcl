@@ -14,7 +14,7 @@ source flow/settings_low_power.tcl
 # 522 rows of 0.27 um and 3,417 sites of 0.054 um with release 1.0's 2.16 um
 # margin give a die of 188.838 x 145.26 um, exactly 1.3:1 (an even row count
 # is the only way to an exact ratio), and 27,430.6 um2 against the limit of
-# 27,600. The next even count, 524 rows, gives 27,641 um2 (plan 15.1).
+# 27,600. The next even count, 524 rows, gives 27,634.9 um2 (plan 15.1).
 set core_width          184.518
 set core_height         140.94
 
@@ -25,11 +25,12 @@ set pin_spread          1
 # ---- Floorplan --------------------------------------------------------------
 
 # Release 1.5's macros and cells fill 65% of the smaller core at the
-# floorplan (plan 15.2), against release 1.0's target of 52%; the check
-# allows the same 2 points below the target and 3 above it.
+# floorplan (plan 15.2), against release 1.0's target of 52%. The placed
+# design, which the floorplan check reads, adds 4.6 points of repair and
+# spare cells (69.3%, run R29c), so its limit is 72%.
 set utilization_target  65
 set utilization_margin  2
-set utilization_limit   68
+set utilization_limit   72
 
 # Floorplan variants of run R28: "moved" is release 1.5's band, channels and
 # strips on the new core; "flow" is the floorplan designed for the smaller
@@ -52,11 +53,35 @@ if {$compact_floorplan eq "flow"} {
     set macro_band_west 6.0
 }
 
+# The band hangs 7.98 um below the core's top in place of 8.0. With 8.0 its
+# halo ended 8 nm short of the VSS rail's centre at the row edge above the
+# window banks, outside the macros' own grid, whose straps the core's stop
+# at, so that rail had no via over 21.6 um above two of them (PDN-0257, run
+# R29c), and 8.05 um left it further out (run R29f). At 7.98 um the band
+# rises one step of the macro grid and its halo covers the rail, as in
+# release 1.5.
+set north_strip         7.98
+
+# The second stage's valid register stands under its pin, as the data bits
+# do; left to the placer, it stood below the band in run R29c, 97 um from
+# its pin (plan 15.3).
+set pixel_valid_slots   1
+
+# ---- Power grid -------------------------------------------------------------
+
+# With release 1.5's 10 um offset the ninth VDD strap on M9 falls beyond the
+# smaller core, and no VDD strap stands over the template macro and the east
+# logic. At 5 um each net keeps nine straps (plan 15.2).
+set m9_offset           5.0
+
 # ---- Spare cells ------------------------------------------------------------
 
-# Eight columns and six rows of cluster points over the smaller core, as on
-# release 1.5's (plan 15.6)
-set spare_pitch         {23.064 23.49}
+# Release 1.5's eight columns and six rows of cluster points, shrunk to the
+# smaller core, put three columns onto the back-to-back macro pairs, and the
+# nine points in the band found no free place within half a pitch: 39
+# clusters in place of 46 (run R29c). Ten columns of six rows give 48, with
+# twelve points dropped in the band (plan 15.2).
+set spare_pitch         {18.4 23.49}
 
 # ---- Clock trees ------------------------------------------------------------
 
@@ -69,7 +94,7 @@ set spare_pitch         {23.064 23.49}
 # the first round, and the best is kept; a miss over 25 ps is reported. The
 # taps early enough for a 100 ps lead stand higher in the tree and further
 # away (run R29a: 38 to 89 ps late within 60 um), so the reach covers half
-# the die's width (plan 15.5).
+# the die's width, counted to the nearest pin of the tap's net (plan 15.5).
 set sram_clock_tries     8
 set sram_clock_tolerance 25
 set sram_clock_reach     95.0
@@ -84,14 +109,16 @@ set sram_clock_reach     95.0
 # nothing gained, since the read data to the interpolation multipliers and
 # the template reads have over 300 ps to spare either way. The window banks
 # keep release 1.0's 20 ps, since their address inputs hold the worst setup
-# path. At 55 ps the template macro's best tap still came 22.1 ps early on
-# the placed tree and led by 88.6 ps once routed, 33.6 ps over its aim (run
-# R29c), while its paths leave any lead from the 55 ps of hold to over 200
-# ps open: inputs +234.9 ps, gate enable +218.4 ps and reads +583.6 ps at
-# SS at that lead. Its aim is set to 85 ps, the lead of that tap, so that the
-# setting and the routed tree agree (plan 15.5).
+# path. The template macro takes the grid banks' 55 ps: its paths leave any
+# lead from the 55 ps of hold to over 200 ps open (inputs +234.9 ps, gate
+# enable +218.4 ps, reads +583.6 ps at SS at 88.6 ps of lead, run R29c), but
+# an aim of 85 ps was met on one tree and missed by 53 ps on the next (runs
+# R29c and R29g), where no tap that early lay within reach. Every aim and
+# lead is at SS. At FF, where hold is timed, the tree's delays and with them
+# the leads are about two thirds as long, and hold repair covers the rest
+# of the 55 ps (plan 15.5).
 set sram_clock_advance   {
     *u_grid_interp*     55
-    *u_template_unit*   85
+    *u_template_unit*   55
     *u_window_gather*   20
 }

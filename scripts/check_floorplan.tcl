@@ -244,10 +244,11 @@ report scan_swap [expr {![llength $plain] && [llength $scan_flops]}] \
     "[llength $scan_flops] scan flops, [llength $plain] plain flops left [lrange $plain 0 3]"
 
 # Repair puts buffers and inverter pairs on these nets, so each net is
-# followed back through them to a port or to the first other cell.
+# followed back through them to a port or to the first other cell. On the
+# compact die repair built scan_en trees 26 stages deep.
 proc source_of {net} {
     set inversions 0
-    for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
                 return [list port [$bterm getName] [expr {$inversions % 2}]]
