@@ -48,15 +48,16 @@ floorplan-check: $(CI_DATABASE).odb
 # with the checks on that database. Release 1.3's flow goes as far, with
 # the spare check on its stitched placement. Release 1.4's mapping needs
 # release 1.3's routed layout, so CI checks its model, cases, gates, cap
-# runs and mutants only. Release 1.5 goes as far as release 1.3, with the
-# locked bench on its RTL and its new case.
+# runs and mutants only. Release 1.5's RTL checks and locked bench run here,
+# and its flow, which make signoff rebuilds, gives way to release 1.6's: the
+# same RTL on the smaller outline, as far as release 1.3's flow goes.
 CI_STEPS := model-check cases-check bench-assertions index-plant stitch floorplan-check equivalence early bench \
             eco-model-check eco-cases-check \
             grade-place grade-floorplan-check grade-equivalence grade-early \
             spares-check-test spares-place-check \
             maxiter-model-check maxiter-cases-check maxiter-cone-check maxiter-bench-assertions maxiter-mutant-test \
             lowpower-unchanged-check lowpower-cases-check lowpower-bench-assertions lowpower-mutant-test lowpower-bench \
-            lowpower-place lowpower-floorplan-check lowpower-equivalence lowpower-early lowpower-place-spares
+            compact-place compact-floorplan-check compact-equivalence compact-early compact-place-spares
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -93,7 +94,8 @@ checks:
 # The sign-off command judges the routed block; the project checks then cover
 # what it does not measure. Release 1.0, its ECO release 1.1, the speed grade
 # release 1.2, the grade with spares release 1.3, its metal-only ECO release
-# 1.4 and the power recovery release 1.5 are built first, then signed off
+# 1.4, the power recovery release 1.5 and its compact derivative release 1.6
+# are built first, then signed off
 # side by side, at most SIGNOFF_RELEASE_RUNS at once with
 # SIGNOFF_RELEASE_JOBS checks each (memory bounds the runs at once,
 # scripts/signoff_releases.sh), and their project checks follow one release
@@ -103,7 +105,7 @@ SIGNOFF_RELEASE_JOBS ?= 3
 SIGNOFF_RELEASE_RUNS ?= 3
 RELEASE_CONFIGS      := $(SIGNOFF_CONFIG) signoff/kokkola_klt_handoff.toml signoff/kokkola_klt_1200.toml \
                         signoff/kokkola_klt_spares.toml signoff/kokkola_klt_maxiter.toml \
-                        signoff/kokkola_klt_low_power.toml
+                        signoff/kokkola_klt_low_power.toml signoff/kokkola_klt_compact.toml
 
 signoff: $(FINAL_GDS) views
 	scripts/signoff_releases.sh $(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_RELEASE_RUNS) $(RELEASE_CONFIGS) ; status=$$? ; \
@@ -112,7 +114,8 @@ signoff: $(FINAL_GDS) views
 	    $(MAKE) --no-print-directory grade-checks || status=1 ; \
 	    $(MAKE) --no-print-directory spares-checks || status=1 ; \
 	    $(MAKE) --no-print-directory maxiter-checks || status=1 ; \
-	    $(MAKE) --no-print-directory lowpower-checks || status=1 ; exit $$status
+	    $(MAKE) --no-print-directory lowpower-checks || status=1 ; \
+	    $(MAKE) --no-print-directory compact-checks || status=1 ; exit $$status
 
 .PHONY: checks signoff $(OWN_CHECKS)
 
