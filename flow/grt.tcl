@@ -46,6 +46,30 @@ repair_design -max_utilization $max_utilization
 repair_timing -hold -hold_margin $grt_hold_margin -max_utilization $max_utilization \
     -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+
+# With spare_enable_driver set, each buffer that drives the spare flops'
+# scan enables takes that master. Repair leaves one small buffer on a row of
+# clusters, whose held flops it does not size.
+if {[info exists spare_enable_driver]} {
+    set sized 0
+    set master [[ord::get_db] findMaster $spare_enable_driver]
+    set drivers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ${spare_prefix}* [$inst getName]]} continue
+        set enable [$inst findITerm SE]
+        if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
+        foreach iterm [[$enable getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { dict set drivers [$iterm getInst] 1 }
+        }
+    }
+    foreach driver [dict keys $drivers] {
+        if {[string match BUF* [[$driver getMaster] getName]] && [$driver getMaster] ne $master} {
+            $driver swapMaster $master
+            incr sized
+        }
+    }
+    puts "8_grt: $sized drivers of spare scan enables sized to $spare_enable_driver"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement
