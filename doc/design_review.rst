@@ -26,7 +26,11 @@ review of the plan of release 1.4 (Kokkola-KLT Design Plan, section
 review of the power recovery plan of release 1.5 (section 14), made before
 its RTL patch, in which the grid read reuse was also run beside release
 1.4's grid unit in four states with grid loads, resets and samples outside
-the grid. Section numbers in the fix column refer to the Kokkola-KLT
+the grid. Rows V1 to V11 come from a review of the compact derivative's
+outline, budget and floorplan (release 1.6, Kokkola-KLT Design Plan,
+section 15) against the requirements and the specification, made on the
+floorplans of run R28 and the first layout R29c, before the release's
+sign-off layout. Section numbers in the fix column refer to the Kokkola-KLT
 Interface Specification unless the Kokkola-KLT Design Plan is named.
 
 The findings are listed below.
@@ -663,6 +667,100 @@ The findings are listed below.
        on the patched RTL and on release 1.4's, and fails the mutant with 8
        errors.
      - lowpower-regrid, lowpower-cases-check and lowpower-mutant-test (R26)
+   * - V1
+     - The placed design of the release fails the project's floorplan check
+       on utilization: 69.3% against a limit of 68% (R29c, 5_stitch).
+       Placement repair and the spares add 4.6 points to the floorplan's
+       64.7%, and plan sections 15.2 and 15.6 gave the range differently.
+     - high
+     - The placed limit is 72% (flow/settings_compact.tcl), the floorplan
+       target stays 65% with 2 points either way, and plan 15.2 gives both.
+     - compact-floorplan-check in CI, 69.5% (R29i)
+   * - V2
+     - The same check finds 96 scan flops whose scan enable it cannot trace
+       to scan_en: repair built scan_en trees 24 and 26 stages deep on the
+       compact die, and the trace stopped at 24.
+     - medium
+     - The trace follows up to 64 stages (scripts/check_floorplan.tcl).
+       The deep tree is static in func and runs at 5 ns in shift, where
+       sign-off times it.
+     - compact-floorplan-check (0 flops, R29i), sign-off slack in shift (R30)
+   * - V3
+     - The requirements ask for 52% starting utilization, and at 52% release
+       1.5's cells and macros need a core of about 32,600 um2, more than the
+       derivative's die of at most 27,600 um2. The floorplan starts at 65%.
+     - medium
+     - None in the layout: the two cannot both hold. The derivative follows
+       its locked die limit, and the deviation stands in plan 15.2 and the
+       README's known limits.
+     - none (open deviation)
+   * - V4
+     - 39 spare clusters, not 46: at a pitch of 23.064 um three columns of
+       grid points fall on the back-to-back macro pairs, and the nine points
+       in the band find no free place within half a pitch (R29c).
+     - medium
+     - Ten columns of six rows (18.4 x 23.49 um) give 48 full clusters with
+       twelve points dropped, 1.92% of the cells, every register within
+       16.5 um of a full cluster. Exactly 46 was not reached: nine columns
+       gave 45 and seven rows 44 or 53.
+     - compact-spares-check (R29i)
+   * - V5
+     - The second pixel bus stage's valid register stood below the band at
+       y = 47.8 um, 97 um from its north pin: the slot script placed the
+       data bits only.
+     - medium
+     - With pixel_valid_slots set the script places that register under its
+       pin in the north strip. The south valid input fans out to the first
+       stage's clock gates and has no single register.
+     - preplace log (1,025 registers under their pins, R29i)
+   * - V6
+     - The VSS rail at the row edge above window banks WB0 and WB2 had no via
+       for 21.6 um (PDN-0257 twice at the floorplan), because the band's
+       halo ended 8 nm short of the rail's centre, outside the macros' own
+       grid.
+     - medium
+     - The band rises one step of the macro grid (north strip 7.98 um), its
+       halo covers the rail as in release 1.5, and the warning is gone.
+       8.05 um, tried first, left the rail further out (R29f).
+     - floorplan log, sign-off ir (R30)
+   * - V7
+     - The pixel bus crosses the band mostly on M5 (343 of 512 bits), with
+       143 on M7 and 26 on M3, and 188 cells of the crossing stand in the
+       channels. Plan 15.2 counted M7 only.
+     - low
+     - Plan 15.2 gives the crossing as routed. Release 1.5 routes it the
+       same way, and timing into the second stage passes.
+     - none (document)
+   * - V8
+     - Plan 15.3 put the request and fill logic below the band, but 75% of
+       the fill ingress sits in the north strip beside the 59 fill_tdata
+       pins above the band, and the compact west margin holds 453 um2.
+     - low
+     - Plan 15.3 and the budget table corrected. The "flow" floorplan moves
+       that logic east and stays a trial.
+     - none (document)
+   * - V9
+     - The grid banks' 55 ps lead is argued from hold, but the aim is at SS
+       and the lead at FF, where hold is timed, is about two thirds of it
+       (30 to 47 ps in R29c).
+     - low
+     - The settings file and plan 15.5 state the corner, and hold repair
+       covers the rest of the 55 ps.
+     - none (document)
+   * - V10
+     - With release 1.5's 10 um offset the ninth VDD strap on M9 falls
+       beyond the smaller core: eight VDD shapes and none over the template
+       macro and the east logic.
+     - low
+     - m9_offset 5.0: nine straps of each net (flow/settings_compact.tcl).
+     - sign-off grid and ir (R30)
+   * - V11
+     - Slips: the pixel bus pitch was divided by 514 slots, not 513; the
+       next outline is 27,634.9 um2, not 27,641; the macro groups take
+       11,337 um2, not 11,310, so the budget did not sum to the core.
+     - low
+     - Plan 15.2, 15.4 and the settings file corrected.
+     - none (document)
 
 The last column names the runs that cover each row. Rows R1 to R12 and S1
 to S5 pass in run R08, with the twelve bench runs, the gate-level
@@ -670,8 +768,9 @@ simulation of the synthesized and final netlists, the placement and
 sign-off checks and the project checks. Rows G1 to G11 are covered by the
 grade's runs R13 to R15 and R17, rows P1 to P13 by the spare layouts R18,
 release 1.3's sign-off R19 and the trial ECO R20, and rows Q1 to Q10 by
-release 1.4's runs R22 and R23, and rows W1 to W5 by release 1.5's runs
-R26, where the last column names them. A row whose last column says none
+release 1.4's runs R22 and R23, rows W1 to W5 by release 1.5's runs
+R26 and rows V1 to V11 by release 1.6's runs R29 and R30, where the last
+column names them. A row whose last column says none
 is a document change or stays open. The
 mutation check leaves five survivors, which are listed with their reasons
 in the testbench notes (Kokkola-KLT Top-Level Testbench, section 9).
