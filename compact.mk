@@ -57,15 +57,21 @@ compact-hold-report: compact-gds
 compact-clock-report: compact-gds
 	$(COMPACT_MAKE) clock_report
 
-# Floorplan and final layout, at release 1.5's scale and pixel size
-compact-picture: compact-gds
+# Floorplan and final layout, at release 1.5's scale and pixel size, and
+# release 1.5's floorplan beside them at the same scale
+compact-picture: compact-gds $(LOWPOWER_INPUTS)
+	$(LOWPOWER_MAKE) floorplan
+	PICTURE_DEF=$(LOWPOWER_DIR)/1_floorplan.def PICTURE_PNG=$(COMPACT_DIR)/final/floorplan_release15.png \
+	    PICTURE_RESOLUTION=0.2 $(PICTURE) flow/picture.tcl > $(COMPACT_DIR)/final/floorplan15_picture.log 2>&1 \
+	    || { tail -20 $(COMPACT_DIR)/final/floorplan15_picture.log; exit 1; }
 	PICTURE_DEF=$(COMPACT_DIR)/1_floorplan.def PICTURE_PNG=$(COMPACT_DIR)/final/floorplan.png \
 	    PICTURE_RESOLUTION=0.2 $(PICTURE) flow/picture.tcl > $(COMPACT_DIR)/final/floorplan_picture.log 2>&1 \
 	    || { tail -20 $(COMPACT_DIR)/final/floorplan_picture.log; exit 1; }
 	PICTURE_DEF=$(COMPACT_FINAL) PICTURE_PNG=$(COMPACT_DIR)/final/kokkola_klt.png PICTURE_RESOLUTION=0.2 \
 	    $(PICTURE) flow/picture.tcl > $(COMPACT_DIR)/final/picture.log 2>&1 \
 	    || { tail -20 $(COMPACT_DIR)/final/picture.log; exit 1; }
-	@grep -h "^picture:" $(COMPACT_DIR)/final/floorplan_picture.log $(COMPACT_DIR)/final/picture.log
+	@ls -l $(COMPACT_DIR)/final/floorplan_release15.png $(COMPACT_DIR)/final/floorplan.png \
+	    $(COMPACT_DIR)/final/kokkola_klt.png
 
 .PHONY: compact-synth compact-place compact-gds compact-trial compact-classes compact-hold-report \
         compact-clock-report compact-picture

@@ -72,7 +72,7 @@ set pixel_valid_slots   1
 # The spare flops' scan enables hang on one BUFx2 from repair for a row of
 # five clusters, 18 pins over 75 um. Sign-off read 19 of them at up to
 # 0.359 ns at SS against the 0.32 ns limit, where the flow saw none over it
-# (run R30a), and a 30% slew margin in the repair after global route left
+# (run R30b), and a 30% slew margin in the repair after global route left
 # 10 (run R29j), since the held flops are not sized. Every buffer that
 # drives spare scan enables is therefore a BUFx4f.
 set spare_enable_driver BUFx4f_ASAP7_75t_L
