@@ -1941,3 +1941,297 @@ tree buffer within reach near its aim and is clocked 26.1 ps after the
 mean. The read side of every grid bank still has over 300 ps of setup
 slack at SS, and the inputs' hold is repaired, so sign-off passes with
 these arrivals. A closer lead would need a leaf of its own for that bank.
+
+15 Release 1.6: compact derivative of release 1.5
+=================================================
+
+15.1 Purpose and outline
+------------------------
+
+Release 1.6 implements release 1.5's function, with the patches of
+releases 1.1, 1.4 and 1.5 and no RTL change, at 833 ps on a die of at most
+27,600 um2, about 17% less than release 1.0's 33,213 um2. The shape rule of
+section 6.1 stays: a rectangle 1.3 wide per unit of height, width and height
+whole sites and rows, with release 1.0's 2.16 um margin. Its build folder
+is build/kokkola_klt_compact, its settings flow/settings_compact.tcl and its
+sign-off configuration signoff/kokkola_klt_compact.toml, which adds a power
+goal of at most 52.0 mW at TT to the locked limits (release 1.5: 51.03 mW,
+run R26).
+
+The outline is derived below. A die of exactly 1.3:1 needs an even row
+count (section 6.1).
+
+==================================== =============================================
+Item                                 Value
+==================================== =============================================
+Largest die height at 1.3:1          sqrt(27,600 / 1.3) = 145.71 um
+Core rows                            (145.71 - 4.32) / 0.27 = 523.7, even: 522
+Core height                          522 x 0.27 = 140.94 um
+Die                                  1.3 x (140.94 + 4.32) = 188.838 um wide,
+                                     145.26 um tall, 27,430.6 um2
+Core width                           188.838 - 4.32 = 184.518 um (3,417 sites)
+Core                                 184.518 x 140.94 = 26,006 um2
+Next even row count                  524 rows, 27,634.9 um2, over the limit
+==================================== =============================================
+
+15.2 Area budget
+----------------
+
+The budget below splits the core of the "moved" floorplan of section 15.3,
+which keeps release 1.5's band, channels and strips. The macro groups are
+counted with their 1 um halos and the 2 um gaps between backs, which hold
+no cells. Heights are die coordinates and run from the band's lower halo
+(y = 49.64 um) to its upper one (y = 136.12 um).
+
+============================== ====================== =========== ============================
+Region                         Size (um)              Area (um2)  Content
+============================== ====================== =========== ============================
+Macros, halos and back gaps    four groups, 131.1     11,337      9,831 um2 of macros and
+                               wide in all, 86.5 tall             1,506 um2 kept free
+Channels 1 to 3                3 x 8.0 x 86.5         2,078       Bank muxes, address logic,
+                                                                  macro input hold cells
+West margin                    13.0 x 86.5            1,123       Request and fill logic
+                                                                  beside the west pins
+East logic                     16.4 x 86.5            1,419       Translation update, result
+                                                                  records, template reads
+North strip                    184.5 x 7.0            1,288       Second pixel bus stage,
+                                                                  fill ingress
+Below the band                 184.5 x 47.5           8,761       Datapath columns, south
+                                                                  logic, first pixel bus stage
+Core                           184.5 x 140.9          26,006
+============================== ====================== =========== ============================
+
+The cells may use the 14,669 um2 outside the macro groups. Release 1.5's
+cells and taps take 7,130 um2 at the floorplan (48.6% of that area) and
+8,845 um2 after routing (60.3%, run R26). Counted as in section 6.1, with
+the macros, that is 65% of the core at the floorplan and 72% after
+routing. The requirements ask for 52% at the floorplan, which would need a
+core of about 32,600 um2, more than the die limit allows, so the derivative
+starts at 65% (review row V3). The utilization check aims at 65%, 63 to
+67% at the floorplan, and the floorplan check allows the placed design,
+with placement repair and the spares, up to 72%.
+
+The spare clusters of section 12.2 (19 cells and two ties each) stand on a
+grid of ten columns and six rows at 18.4 x 23.49 um. Release 1.5's eight
+columns, shrunk to the smaller core, put three columns onto the back-to-back
+macro pairs, where the nine points in the band found no free place within
+half a pitch and only 39 clusters remained (review row V4). Ten columns
+drop twelve points in the band and keep 48 clusters, every register within
+25 um of a full one.
+
+The tracks are budgeted as before (section 7.2). M7 has 184.518 / 0.064 =
+2,883 tracks over the core. The nine strap pairs at 21.6 um take about
+7.5% of them. The 513 pixel bus bits would take 17.8% if they crossed on
+M7, but the router takes most of them over the band on M5 (343 of 512 in
+run R29c, 143 on M7 and 26 on M3), as in release 1.5, with some repeaters
+in the channels (review row V7). The power grid keeps every width and
+pitch of section 7. Its M9 straps start 5 um in, not 10, so that each net
+keeps nine straps over the narrower core (review row V10).
+
+A smaller die is limited first by the band. Its macros, channels and west
+margin span 167 um of the core's 184.5, so the east logic is 16.4 um wide.
+Without a new band arrangement the core cannot fall much below about 177
+um (a die of about 25,300 um2), and at that size the cells would fill over
+70% of the free area after routing, with the channels no wider. Placement
+repair, the clock tree and hold repair add 1,700 um2 to the floorplan's
+cells in release 1.5, and that room is the next limit.
+
+15.3 Floorplans of run R28
+--------------------------
+
+Two floorplans on the new outline were taken through global placement, the
+clock trees and global route (make compact-trial), with release 1.5's
+settings otherwise and the grade's period, uncertainties and SRAM check
+derates. The "moved" floorplan is release 1.5's band, channels and strips
+moved onto the new core: the band from 14 um east of the core's west
+edge, hanging below the 8 um north strip. The "flow" floorplan was drawn
+for the smaller die from the sample-path data flow. In release 1.5 the west
+margin held 71 um2 of cells, since the request logic is placed beside the
+scheduler below the band and the fill logic beside the fill pins above it.
+Only 53 west pins lie beside the band (45 bits of req_tdata, core_clk and
+seven fill pins), and 5 um of margin give them over 100 vertical tracks.
+The band therefore moves 8 um west, and the east logic, where the translation
+update, the result records, the template reads and the east ports meet,
+grows from 16.4 to 24.4 um. The column order, channel widths, strips and
+slot columns follow the band as before.
+
+Run R28 took both through global route twice: first with release 1.5's
+clock settings (R28a, before the first layout R29a), then with the
+release's final settings (R28b). The figures are listed below, at SS with
+the grade's uncertainties and the SRAM check derates, hold at FF, after the
+repair that follows global route.
+
+================================= ==================== ====================
+Figure                            Moved                Flow
+================================= ==================== ====================
+Band, x in the die                16.16 to 169.27 um   8.16 to 161.28 um
+East logic beside the band        16.4 um              24.4 um
+Global route overflow (R28a, b)   0, 0                 0, 0
+Fullest tile outside the macros   79%                  77%
+Setup WNS after repair (R28a)     +15.0 ps             +7.7 ps
+Setup WNS after repair (R28b)     +18.3 ps             +21.3 ps
+Hold WNS at FF (R28a, R28b)       +5.9, +7.4 ps        +7.3, +7.9 ps
+Cells, SLVT share (R28b)          52,487, 12.1%        52,624, 11.1%
+Spare clusters (R28b)             48                   51
+SRAM taps over 25 ps off (R28b)   none                 template 55.6 ps,
+                                                       grid 1 and 3
+Slot registers within two rows    97.1%                97.4%
+Cells west of the band, east      513, 804 um2         176, 1,137 um2
+================================= ==================== ====================
+
+The worst path of each class at 833 ps (R28b, make compact-trial with the
+class script) is listed below. Both floorplans leave every class positive,
+and at 793 ps both fail the same classes: window bank addresses, the
+multipliers of the template and translation units, and a few clock gates.
+
+================= ========================================== ==========================================
+Class             Moved                                      Flow
+================= ========================================== ==========================================
+SRAM read         +533.6 ps, window held word                +498.8 ps, template word
+SRAM input        +22.6 ps, window bank 2 addr_in            +25.7 ps, window bank 3 addr_in
+Datapath          +18.2 ps, template multiplier              +19.6 ps, template multiplier
+Clock gate        +27.3 ps, grid bank 3 gate enable          +43.6 ps, template inverse gate
+Ports             +49.6 ps, res_tdata                        +74.2 ps, res_tdata
+Other             +28.0 ps, scheduler                        +40.5 ps, request ingress
+================= ========================================== ==========================================
+
+The "moved" floorplan is the release's. The flow floorplan gives the east
+logic and the result ports more room, but its timing gain does not hold:
+it was 7 ps worse than the moved one in R28a and 3 ps better in R28b, and
+every class has at least 18 ps either way. Its tree could not meet the SRAM
+aims (the template macro 55.6 ps off), and it would need the slot columns
+and spare grid checked anew. The moved floorplan keeps release 1.5's
+channels and band, which the review of section 15 and the first layouts
+were judged on. The choice was taken from R28a, ahead of R29a, and this
+section was written after R29a. Neither floorplan overflows, and the
+congestion maps (runs/r28_congestion_moved.png, runs/r28_congestion_flow.png)
+show no tile outside the macros above 80%. The placement pictures are
+runs/r28_placement_moved.png and runs/r28_placement_flow.png.
+
+15.4 Pins
+---------
+
+Every port keeps release 1.0's edge, layer, shape and order. Each pin is
+spread from release 1.0's floorplan onto the new edge (flow/pins_spread.tcl):
+its place along the edge between the 4 um corner keep-outs is scaled by the
+ratio of the two edges' lengths and put on the nearest track of its layer.
+The rules of section 6.5 are linear in the edge's length, so the pixel bus
+slots and the scan chain stretches come out as those rules place them on
+the new die, and the ports that the pin placer set in release 1.0 keep
+their order. Each pin keeps as many tracks to its neighbour as in release
+1.0, up to two, so the 128-bit request and result buses stay at 0.096 um,
+and a pin that would run into the corner keep-out stops the floorplan. The
+pixel bus pitch becomes 180.838 / 513 = 0.3525 um, five or six M7 tracks. The make target compact-views-check
+compares the abstract's pins with release 1.0's by name, direction, layer,
+edge and order, and its outline with the new die.
+
+15.5 SRAM clock leads
+---------------------
+
+Release 1.5's leaves took the tap whose tree buffer output came nearest the
+aim. The wire from the tap to the leaf buffer and the clock gate's delay
+were left out, and the routed grid banks led by 39.1, -26.1, 72.8 and 54.4
+ps against 100 ps (run R26). In release 1.6 up to 16 taps are tried for
+each SRAM and timed at the SRAM's own clock pin on the placed tree: eight
+nearest the aim by their buffer's output, then eight nearest it once that
+output is shifted by the delay measured in the first round. The best is
+kept. The reach grows from 60 to 95 um, since the early taps stand higher
+in the tree.
+
+Even so a 100 ps lead was out of reach for most grid banks (38 to 88 ps
+short, run R29b), since the taps that early are a few nets near the root,
+each of which feeds one SRAM leaf at most. The aims are therefore set to
+the lead that each SRAM's paths need. The reach is counted to the nearest
+pin of a tap's net, so that the upper nets of the tree can serve.
+
+================ ========= =====================================================
+SRAM             Aim (SS)  Reason
+================ ========= =====================================================
+Grid banks       55 ps     The lead serves the inputs' 50 ps hold time, 55 ps
+                           with the check derate. Any more is taken from the
+                           setup slack of addr_in and ce_in, while the read data
+                           has over 300 ps to spare at any lead.
+Template macro   55 ps     Its paths leave any lead from 55 ps to over 200 ps
+                           open (inputs +234.9 ps, reads +583.6 ps at 88.6 ps of
+                           lead, run R29c). An aim of 85 ps was met on one tree
+                           and missed by 53 ps on the next (runs R29c, R29g).
+Window banks     20 ps     Unchanged. Their address inputs hold the worst setup
+                           path.
+================ ========= =====================================================
+
+The aims and leads are at SS. At FF, where hold is timed, the tree's
+delays and the leads are about two thirds as long, and hold repair covers
+the rest of the 55 ps (review row V9).
+
+The routed leads of the release's layout (run R29k, flow extraction at SS)
+are within 25 ps of every aim: the grid banks 58.6, 62.7, 50.4 and 44.2 ps
+(aim 55), the template macro 38.1 ps (aim 55), and the window banks 29.0,
+25.9, 25.3 and 38.5 ps (aim 20). Release 1.5's were 39.1, -26.1, 72.8 and
+54.4 ps against 100, 57.6 ps against 100, and -19.0, 2.5, 5.4 and 35.5 ps
+against 20 (run R26). At FF the leads are 30.7 to 42.6 ps for the grid
+banks, 27.1 ps for the template macro and 16.3 to 25.8 ps for the window
+banks. The class script on the same layout gives the SRAM inputs +28.9 ps
+of setup (window bank 1's addr_in[4]) and the SRAM reads +538.4 ps at SS,
+and the SRAM inputs +22.6 ps of hold at FF (the template macro's
+addr_in[2]). The table beside release 1.5's is in Runs R29 and R30:
+Release 1.6 Layouts and Sign-off, section 2.
+
+15.6 Settings
+-------------
+
+The settings that differ from release 1.5's are listed below, each with its
+reason in flow/settings_compact.tcl.
+
+============================ ================ ================ ==============================
+Setting                      Release 1.5      Release 1.6      Section
+============================ ================ ================ ==============================
+Core                         203.472 x 155.52 184.518 x 140.94 15.1
+Pins                         copied           spread, in order 15.4
+Utilization target           52% (50 to 54)   65% (63 to 67)   15.2
+Placed utilization limit     65%              72%              15.2
+North strip                  8.0 um           7.98 um          15.2 (review row V6)
+Second stage valid register  placed freely    under its pin    15.2 (review row V5)
+M9 strap offset              10 um            5 um             15.2
+Spare cluster pitch          25.4 x 25.92 um  18.4 x 23.49 um  15.2
+SRAM clock leaf choice       by buffer output timed at the pin 15.5
+SRAM clock reach             60 um            95 um            15.5
+SRAM clock leads             100, 100, 20 ps  55, 55, 20 ps    15.5
+Spare scan enable drivers    as repair leaves BUFx4f           15.7
+============================ ================ ================ ==============================
+
+The macro band's columns and channels, the placement density, the grid's
+widths and pitches below M9 and every other stage setting are release
+1.5's.
+
+15.7 Results
+------------
+
+The release's layout is run R29k and its whole sign-off run R30, which
+ends in SIGNOFF PASS (Runs R29 and R30: Release 1.6 Layouts and Sign-off).
+The die is 27,430.6 um2 against the limit of 27,600 um2, and the power
+51.01 mW at TT on the workload against the goal of 52.0 mW (release 1.5:
+51.03 mW), so neither needed a further attempt. The figures of R30 beside
+release 1.5's are listed below.
+
+============================== ==================== ====================
+Figure                         Release 1.5 (R26)    Release 1.6 (R30)
+============================== ==================== ====================
+Die and core area              33,213.5, 31,644 um2 27,430.6, 26,006 um2
+Utilization, floorplan/routed  53.6%, 59.5%         65.2%, 72.2%
+Wire length                    484,462 um           499,636 um
+Power at TT                    51.03 mW             51.01 mW
+core_clk setup at SS           +31.3 ps             +32.5 ps
+Hold at FF                     +2.0 ps              +7.7 ps
+SLVT share                     11.1%                12.2%
+Static IR drop, worst rail     1.32%                1.13%
+Hold cells                     3,579                3,057
+Spare clusters, reach          46, 18.99 um         48, 16.50 um
+============================== ==================== ====================
+
+The smaller die costs 3.1% more wire and 1.1 points more of the cells in
+SLVT, and leaves the power within 0.02 mW of release 1.5's, with 5,638 um2
+taken off the core. What bounds a smaller die is given in section 15.2: the
+macros and their halos stay, and the routed design already stands at
+72.2%. The DRC check draws 57 of the die's 285 windows a run; its coverage
+over runs with other seeds is given in the README.
+

@@ -75,6 +75,23 @@ R26a  Release 1.5 sign-off          +31.3    0      +2.0     0        0     8,84
 R26   Release 1.5 sign-off,         +31.3    0      +2.0     0        0     8,845
       recorded
 R27   Releases 1.0 to 1.5, clone    +31.3    0      +2.0     0        0     8,845
+R28a  Release 1.6 floorplan moved,  +15.0    0      +5.9     0        n/a   n/a
+      global route
+R28a  Release 1.6 floorplan flow,   +7.7     0      +7.3     0        n/a   n/a
+      global route
+R28b  R28a moved, final settings    +18.3    0      +7.4     0        n/a   n/a
+R28b  R28a flow, final settings     +21.3    0      +7.9     0        n/a   n/a
+R29a  Release 1.6 first layout      +26.1    0      +8.4     0        n/a   n/a
+R29c  SRAM aims 55, 55 and 20 ps    +25.9    0      +6.2     0        n/a   n/a
+R29e  Template aim 85 ps            +25.9    0      +6.2     0        n/a   n/a
+R29f  Review fixes                  +26.6    0      +7.1     0        n/a   n/a
+R29h  Reach to a net's pins         +23.3    0      +7.6     0        n/a   n/a
+R29k  Spare scan enable drivers     +23.9    0      +6.9     0        0     8,826
+R30a  Sign-off of R29e              +31.6    0      +6.0     0        0     n/a
+R30b  Sign-off of R29i, electrical  +32.3    0      +7.3     0        0     n/a
+      failed
+R30   Release 1.6 sign-off,         +32.5    0      +7.7     0        0     8,826
+      recorded
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -246,3 +263,13 @@ each, in this checkout, whose layout equals R27's) passed, and with R27's
 default draw covered 184 of the 336 windows (scripts/drc_windows.py);
 seeds 6 and 7 added 11 and 8 windows.
 
+R28a and R28b took release 1.6's two floorplans on its outline through
+global route (Run R28: Floorplans of Release 1.6 on Its Outline); their
+timing is the flow's after the repair that follows global route. R29a to
+R29k are release 1.6's layouts, each from the RTL, and R30a, R30b and R30
+whole sign-offs of three of them (Runs R29 and R30: Release 1.6 Layouts and
+Sign-off). Rows R29b, R29d, R29g, R29i and R29j, whose flow figures were
+not kept or equal a neighbour's, are described there. R30 is the whole
+sign-off of R29k's layout with --record, which ended in SIGNOFF PASS with
+28 checks passed at 51.01 mW; R30b had failed only the electrical check,
+on 19 spare scan enables at up to 0.359 ns at SS.

@@ -29,6 +29,21 @@ kokkola_klt_1200,setup_slack_ns,0.021463
 kokkola_klt_1200,synth_cells,43261
 kokkola_klt_1200,timed_endpoints,52638
 kokkola_klt_1200,wire_length_um,474575
+kokkola_klt_compact,bench_cycles_per_feature,512
+kokkola_klt_compact,bench_cycles_per_iteration,64
+kokkola_klt_compact,cell_area_um2,8826.22
+kokkola_klt_compact,core_area_um2,26006
+kokkola_klt_compact,die_area_um2,27430.6
+kokkola_klt_compact,excepted_endpoints,1636
+kokkola_klt_compact,exceptions,6
+kokkola_klt_compact,hold_slack_ns,0.007686
+kokkola_klt_compact,max_delays_ns,7.083
+kokkola_klt_compact,period_ns,0.833
+kokkola_klt_compact,power_mw,51.0103
+kokkola_klt_compact,setup_slack_ns,0.032523
+kokkola_klt_compact,synth_cells,43328
+kokkola_klt_compact,timed_endpoints,53009
+kokkola_klt_compact,wire_length_um,499636
 kokkola_klt_handoff,bench_cycles_per_feature,512
 kokkola_klt_handoff,bench_cycles_per_iteration,64
 kokkola_klt_handoff,cell_area_um2,8696.52
