@@ -186,11 +186,13 @@ on the pixel bus inputs.
 4 DRC
 =====
 
-The drc check alone ran on R29k's GDS with seeds 2 to 7 (signoff run
+The drc check alone ran on R29k's GDS with seeds 2 to 12 (signoff run
 signoff/kokkola_klt_compact.toml -j 1 --only drc --seed N, each in its own
-folder, side by side with R30), and each passed with no violation on its
-57 windows. With R30's default draw they cover 160 of the die's 285
-windows (scripts/drc_windows.py --grid 19x15):
+folder: seeds 2 to 7 side by side with R30, seeds 8 to 12 beside the
+release run R31), and each passed with no violation on its 57 windows.
+With R30's default draw the twelve runs cover 182 of the die's 285 windows
+(scripts/drc_windows.py --grid 19x15); 103 were never drawn, and the last
+four seeds added two to five windows each:
 
 .. code-block:: text
 
@@ -201,6 +203,14 @@ windows (scripts/drc_windows.py --grid 19x15):
    build/signoff/drc16/kokkola_klt_compact_s5/drc: 57 windows, 57 distinct, 14 not in an earlier folder
    build/signoff/drc16/kokkola_klt_compact_s6/drc: 57 windows, 57 distinct, 11 not in an earlier folder
    build/signoff/drc16/kokkola_klt_compact_s7/drc: 57 windows, 56 distinct, 6 not in an earlier folder
-   drc_windows: 160 distinct windows of 285 in 7 runs
+   build/signoff/drc16/kokkola_klt_compact_s8/drc: 57 windows, 57 distinct, 8 not in an earlier folder
+   build/signoff/drc16/kokkola_klt_compact_s9/drc: 57 windows, 57 distinct, 3 not in an earlier folder
+   build/signoff/drc16/kokkola_klt_compact_s10/drc: 57 windows, 57 distinct, 4 not in an earlier folder
+   build/signoff/drc16/kokkola_klt_compact_s11/drc: 57 windows, 57 distinct, 2 not in an earlier folder
+   build/signoff/drc16/kokkola_klt_compact_s12/drc: 57 windows, 57 distinct, 5 not in an earlier folder
+   drc_windows: 182 distinct windows of 285 in 12 runs
 
-Each seed took 53 to 61 minutes on one core with seven runs side by side.
+Each seed took 53 to 62 minutes on one core with five to seven runs side
+by side. The script names a window by the median centre of its shapes,
+and gave seeds 4 and 7 56 distinct windows for 57 drawn, so the count may
+fall short by a few.
