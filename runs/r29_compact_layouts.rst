@@ -128,8 +128,8 @@ check passed on the 57 of 285 windows drawn.
 R30 is the whole sign-off of R29k's layout with --record (signoff run
 signoff/kokkola_klt_compact.toml -j 4 --record), in this checkout with the
 locked limits beside it. It ended in SIGNOFF PASS with 28 checks passed in
-about 50 minutes, the lock check applying (3 of 3 items) and the goals 4 of
-4, and wrote the release's 15 figures to runs/signoff.csv. The excerpt is
+under an hour, the lock check applying (3 of 3 items) and the goals 3 of
+3, and wrote the release's 15 figures to runs/signoff.csv. The excerpt is
 runs/r30_compact_signoff.txt.
 
 .. code-block:: text

@@ -92,6 +92,7 @@ R30b  Sign-off of R29i, electrical  +32.3    0      +7.3     0        0     n/a
       failed
 R30   Release 1.6 sign-off,         +32.5    0      +7.7     0        0     8,826
       recorded
+R31   Releases 1.0 to 1.6, clone    +32.5    0      +7.7     0        0     8,826
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -273,3 +274,23 @@ not kept or equal a neighbour's, are described there. R30 is the whole
 sign-off of R29k's layout with --record, which ended in SIGNOFF PASS with
 28 checks passed at 51.01 mW; R30b had failed only the electrical check,
 on 19 spare scan enables at up to 0.359 ns at SS.
+
+R31 is the release run of release 1.6: make signoff in a clean clone of
+commit 382dc49 beside the locked RTL, testbench and limits, with make -j 2,
+in 14,498 s (4 h 1 min): the seven layouts and their views took 17 minutes, with
+DRC runs of this checkout beside them, and the sign-offs ran three at once
+in three rounds, release 1.6's alone in the last. Each sign-off took 4,296
+to 4,621 s (72 to 77 minutes) against R27's 2,722 to 3,014 s; five
+single-core DRC runs of this checkout ran beside the first round for its
+first 20 minutes, and release 1.6's took 4,296 s alone. The run therefore
+took an hour longer than the three hours that release 1.6 aims at. It
+rebuilt the seven layouts with final DEF and GDS bit for bit equal to
+those of this checkout (release 1.0 a94373b5, release 1.1 a4298da6,
+release 1.2 1718cc17, release 1.3 f4603072, release 1.4 573cb572, release
+1.5 73767789, release 1.6 c04360be, the first digits of the DEF's SHA-256).
+All seven configurations ended in SIGNOFF PASS with the lock and record
+checks applying: release 1.0 29 passed, release 1.1 30, release 1.2 29,
+release 1.3 29, release 1.4 30, release 1.5 29 and release 1.6 29. The five
+project checks passed on every layout, the spare check on releases 1.3,
+1.5 and 1.6, and on release 1.4's the final-database check and the spare
+check after an ECO. The excerpt is runs/r31_release_run.txt.
