@@ -227,3 +227,4 @@ include eco/trial/trial.mk
 include eco/max_iter/max_iter.mk
 include low_power.mk
 include compact.mk
+include slot7.mk

@@ -1,0 +1,1 @@
+# placeholder until the bench targets land
