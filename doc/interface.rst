@@ -643,3 +643,140 @@ Template memory, read and write              Writes take cycles with no read; a 
 Grid memory, read and write                  Written only by a grid load, after every feature drained
 Result with handoff                          Handoff record follows its result record directly
 ============================================ =======================================================
+
+13 Release 1.7: seven window slots
+==================================
+
+Release 1.7 holds seven feature slots in place of fourteen, because each
+window bank is a 128-word memory. FEATURES_IN_FLIGHT stays 6, so six
+features iterate at once and the seventh slot takes a fill. Ports, packets,
+records, formats, results and throughput are those of release 1.5. This
+section lists what differs, and every other section holds for release 1.7
+with the slot count read as seven.
+
+13.1 Slots
+----------
+
+A feature request is accepted when one of the seven slots is free, and it
+takes the lowest-numbered free slot (0 to 6). A slot is held from acceptance
+to retirement, while the feature waits for its fill, while its template is
+prepared, and while it iterates. Slot numbers keep their four bits, and a
+value of 7 or more is never used.
+
+When all seven slots are held, a feature request at the head of the request
+port's three-beat buffer waits there. req_tready falls once that buffer is
+full, and the stream stays in order: a configuration packet or a request for
+an unconfigured camera behind the waiting request waits too. The waiting
+request takes the first slot that a retirement frees, at most 4 cycles after
+that retirement's record has entered the result queue. A configuration
+packet still waits until every feature accepted before it has retired
+(section 4.3), so it never holds a slot.
+
+Fills are matched as in section 5.2, against the requests that hold a slot
+and wait for a fill. A request that waits in the port buffer for a slot is
+not waiting in that sense. The cases below differ from release 1.5 only in
+how often they occur.
+
+============================================ ==================================================
+Case at the fill header                      Outcome
+============================================ ==================================================
+Every slot held, none waiting for a fill     The header is held, and fill_tready falls once
+                                             the port's buffer is full, until a slot frees and
+                                             the next request takes it
+Tag of a request still without a slot, other The packet is dropped through its tlast, and that
+requests waiting for fills                   request later waits for a fill that does not come
+============================================ ==================================================
+
+A source that leaves out fills, so that older requests retire with
+FILL_MISSING, must therefore keep the request whose fill retires them within
+the seven slots: at most seven requests may be outstanding between two fills
+that the block matches. With fills in request order and none left out, no
+fill is dropped.
+
+13.2 Window memory map
+----------------------
+
+Each window bank holds 128 words of 64 bits. Slot s (0 to 6) holds its
+bank's 12 x 12 pixels as 18 tiles of 4 x 2 pixels, one tile a word, at
+
+::
+
+    address = 18 s + 3 (by >> 1) + (bx >> 2)        (0 to 125)
+    byte    = 4 (by & 1) + (bx & 3)
+
+with the bank and the bank coordinates (bx, by) as in release 1.5
+(Kokkola-KLT Design Plan, section 4). Words 126 and 127 are never written
+or read. A fill writes only the words of its own slot, and a write to a bank
+clears that bank's held read word, so a refilled slot's first sample never
+reuses a word of the slot's previous window.
+
+13.3 Fill latency and throughput
+--------------------------------
+
+With n features iterating (n of at least 2), iteration starts stay 64 cycles
+apart and each feature gets one iteration every 64 n cycles, so an
+eight-iteration feature iterates for about 512 n cycles. A slot is held for
+its fill latency F, the time from the request's acceptance until the
+feature is ready to iterate (its fill's last beat, the last window writes
+and the template's Hessian), plus those 512 n cycles. One feature retires
+every 512 cycles while the seven slots cover that time:
+
+::
+
+    F + 512 n <= 7 x 512,   n >= 2   so   F <= 5 x 512 = 2,560 cycles
+
+This is the fill latency bound of release 1.7. With fourteen slots it is
+about 12 x 512 cycles. Within the bound, fills that arrive late only lower n
+and cost no throughput: one eight-iteration feature retires every 512
+cycles, and iteration starts stay 64 cycles apart.
+
+Past the bound, fewer than two features are ready on average, and the
+datapath idles while every slot waits for a fill or iterates. Each slot then
+serves one feature every F + I cycles, where I is the feature's own
+iterating time, so
+
+::
+
+    cycles per feature = (F + I) / 7
+
+with I at most 8 x 128 = 1,024 cycles when two features alternate, and
+about 8 x 89 = 712 cycles when one feature iterates alone (64 samples and
+about 25 cycles of update a round). At F = 3,584 cycles (7 x 512), for
+example, a feature retires every 612 to 658 cycles. Results stay exact at
+any fill latency: only throughput is lost, and no request retires with
+FILL_MISSING or FILL_ERROR for being late.
+
+13.4 Resets with every slot held
+--------------------------------
+
+A core reset acts as in section 9.1 whatever the slots hold. With all seven
+slots held and requests waiting in the port buffer, every feature in flight,
+every waiting request and every queued record is discarded at edge A0 + 3,
+and all seven slots are free at edge R0 + 3. The first feature request after
+the reset takes slot 0. Window contents are kept but unused, and each
+bank's held read word is invalid after the reset, so no word of a slot's
+earlier window is reused.
+
+13.5 What the SoC sees
+----------------------
+
+The differences that a source or sink of the streams can see are listed
+below.
+
+=================================== ====================== ======================
+Property                            Release 1.5 and 1.6    Release 1.7
+=================================== ====================== ======================
+Feature slots                       14                     7
+Features iterating at once          6                      6
+Fill latency bound (section 13.3)   about 12 x 512 cycles  5 x 512 = 2,560 cycles
+Requests outstanding without fills  at most 14             at most 7
+req_tready falls when fills lag     after 14 requests      after 7 requests
+Throughput within the bound         512 cycles a feature   512 cycles a feature
+Time in flight of a feature         about 6 x 512 cycles   about 6 x 512 cycles
+Ports, packets, records, results    release 1.5's          unchanged
+=================================== ====================== ======================
+
+A source that sends each fill within 2,560 cycles of its request's
+acceptance sees release 1.5's throughput, results and records. A source
+that sends fills later, or leaves fills out, sees req_tready fall after
+seven outstanding requests.
