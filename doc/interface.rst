@@ -667,8 +667,7 @@ When all seven slots are held, a feature request at the head of the request
 port's three-beat buffer waits there. req_tready falls once that buffer is
 full, and the stream stays in order: a configuration packet or a request for
 an unconfigured camera behind the waiting request waits too. The waiting
-request takes the first slot that a retirement frees, at most 4 cycles after
-that retirement's record has entered the result queue. A configuration
+request takes the first slot that a retirement frees. A configuration
 packet still waits until every feature accepted before it has retired
 (section 4.3), so it never holds a slot.
 
