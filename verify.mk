@@ -119,6 +119,21 @@ signoff: $(FINAL_GDS) views
 
 .PHONY: checks signoff $(OWN_CHECKS)
 
+# Releases 1.0 to 1.6 against the files of their signed-off layouts. The
+# table is written only from a build whose final DEFs are run R31's.
+RELEASE_HASHES := runs/release_hashes.tsv
+
+release-hashes:
+	python3 scripts/release_hashes.py --out $(RELEASE_HASHES)
+
+release-hashes-check:
+	python3 scripts/check_release_hashes.py --table $(RELEASE_HASHES)
+
+release-hashes-test:
+	tests/release_hashes/run.sh
+
+.PHONY: release-hashes release-hashes-check release-hashes-test
+
 # ---- Power by macro, cell group and unit ------------------------------------
 
 # From a sign-off run's power and activity checks, with the specification's
