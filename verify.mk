@@ -91,38 +91,43 @@ checks:
 
 # ---- Whole sign-off -------------------------------------------------------------
 
-# The sign-off command judges the routed block; the project checks then cover
-# what it does not measure. Release 1.0, its ECO release 1.1, the speed grade
-# release 1.2, the grade with spares release 1.3, its metal-only ECO release
-# 1.4, the power recovery release 1.5 and its compact derivative release 1.6
-# are built first, then signed off
-# side by side, at most SIGNOFF_RELEASE_RUNS at once with
+# make signoff builds every release, holds releases 1.0 to 1.6 to the files
+# of their signed-off layouts (runs/release_hashes.tsv, run R31) and signs
+# off the newest release whole, whose targets and configuration
+# NEWEST_RELEASE names (slot7-views, slot7-checks). make signoff-all signs
+# off every release whole, at most SIGNOFF_RELEASE_RUNS at once with
 # SIGNOFF_RELEASE_JOBS checks each (memory bounds the runs at once,
-# scripts/signoff_releases.sh), and their project checks follow one release
-# at a time, since they share work folders. Every part always runs, and any
-# failing fails the target.
+# scripts/signoff_releases.sh). The project checks of every release follow
+# one release at a time, since they share work folders. Every part always
+# runs, and any failing fails the target.
 SIGNOFF_RELEASE_JOBS ?= 3
 SIGNOFF_RELEASE_RUNS ?= 3
+NEWEST_RELEASE       ?= slot7
+NEWEST_CONFIG         = signoff/kokkola_klt_$(NEWEST_RELEASE).toml
 RELEASE_CONFIGS      := $(SIGNOFF_CONFIG) signoff/kokkola_klt_handoff.toml signoff/kokkola_klt_1200.toml \
                         signoff/kokkola_klt_spares.toml signoff/kokkola_klt_maxiter.toml \
                         signoff/kokkola_klt_low_power.toml signoff/kokkola_klt_compact.toml
+RELEASE_CHECKS        = checks eco-checks grade-checks spares-checks maxiter-checks lowpower-checks \
+                        compact-checks $(NEWEST_RELEASE)-checks
+RELEASE_HASHES       := runs/release_hashes.tsv
 
-signoff: $(FINAL_GDS) views
-	scripts/signoff_releases.sh $(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_RELEASE_RUNS) $(RELEASE_CONFIGS) ; status=$$? ; \
-	    $(MAKE) --no-print-directory checks || status=1 ; \
-	    $(MAKE) --no-print-directory eco-checks || status=1 ; \
-	    $(MAKE) --no-print-directory grade-checks || status=1 ; \
-	    $(MAKE) --no-print-directory spares-checks || status=1 ; \
-	    $(MAKE) --no-print-directory maxiter-checks || status=1 ; \
-	    $(MAKE) --no-print-directory lowpower-checks || status=1 ; \
-	    $(MAKE) --no-print-directory compact-checks || status=1 ; exit $$status
+# The project checks run through a variable, since make -n runs every recipe
+# line that names $(MAKE) itself, and would start the sign-off runs.
+RELEASE_MAKE = $(MAKE) --no-print-directory
 
-.PHONY: checks signoff $(OWN_CHECKS)
+signoff: $(FINAL_GDS) views $(NEWEST_RELEASE)-views
+	python3 scripts/check_release_hashes.py --table $(RELEASE_HASHES) ; status=$$? ; \
+	    scripts/signoff_releases.sh $(SIGNOFF_JOBS) 1 $(NEWEST_CONFIG) || status=1 ; \
+	    for target in $(RELEASE_CHECKS); do $(RELEASE_MAKE) $$target || status=1 ; done ; \
+	    exit $$status
 
-# Releases 1.0 to 1.6 against the files of their signed-off layouts. The
-# table is written only from a build whose final DEFs are run R31's.
-RELEASE_HASHES := runs/release_hashes.tsv
+signoff-all: $(FINAL_GDS) views $(NEWEST_RELEASE)-views
+	scripts/signoff_releases.sh $(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_RELEASE_RUNS) $(RELEASE_CONFIGS) $(NEWEST_CONFIG) ; \
+	    status=$$? ; \
+	    for target in $(RELEASE_CHECKS); do $(RELEASE_MAKE) $$target || status=1 ; done ; \
+	    exit $$status
 
+# The table is written only from a build whose final DEFs are run R31's
 release-hashes:
 	python3 scripts/release_hashes.py --out $(RELEASE_HASHES)
 
@@ -132,7 +137,7 @@ release-hashes-check:
 release-hashes-test:
 	tests/release_hashes/run.sh
 
-.PHONY: release-hashes release-hashes-check release-hashes-test
+.PHONY: checks signoff signoff-all release-hashes release-hashes-check release-hashes-test $(OWN_CHECKS)
 
 # ---- Power by macro, cell group and unit ------------------------------------
 
