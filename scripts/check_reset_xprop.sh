@@ -54,7 +54,14 @@ for vt in R L SL; do
         mv "$models/${group}_$vt.v.$$" "$models/${group}_$vt.v"
     done
 done
-sram_models=(sim/models/fakeram_256x128.v sim/models/fakeram_256x64.v)
+# Models of the SRAM masters that the layout settings name (FLOW_GRADE)
+mapfile -t sram_masters < <(printf 'source flow/settings.tcl\nputs [join $sram_masters \\n]\n' | tclsh)
+[ ${#sram_masters[@]} -gt 0 ] || fail "no SRAM masters from flow/settings.tcl"
+sram_models=()
+for master in "${sram_masters[@]}"; do
+    [ -f "sim/models/$master.v" ] || fail "no SRAM model sim/models/$master.v"
+    sram_models+=("sim/models/$master.v")
+done
 cell_models=()
 for file in "$models"/*.v; do
     cell_models+=(-v "$file")

@@ -26,7 +26,6 @@ MAP_COLUMNS = ("chain", "clock", "length", "first", "last", "parity", "scan_in",
 EXTRA_CYCLES = 64
 WORK = "build/checks/scan_flush"
 MODELS = "build/checks/models"
-SRAM_MODELS = ["sim/models/fakeram_256x128.v", "sim/models/fakeram_256x64.v"]
 
 
 def fail(text):
@@ -41,6 +40,19 @@ def tool_variable(name):
     result = subprocess.run(["make", "--no-print-directory", "-s", "-f", "tools/tools.mk", "-f", "-", "show"],
                             input=rule, capture_output=True, text=True)
     return result.stdout.strip()
+
+
+# Models of the SRAM masters that the layout settings name (FLOW_GRADE)
+def sram_models():
+    result = subprocess.run(["tclsh"], input="source flow/settings.tcl\nputs [join $sram_masters]\n",
+                            capture_output=True, text=True)
+    models = [f"sim/models/{name}.v" for name in result.stdout.split()]
+    if result.returncode or not models:
+        fail(f"no SRAM masters from flow/settings.tcl: {result.stderr.strip()}")
+    missing = [model for model in models if not os.path.isfile(model)]
+    if missing:
+        fail(f"no SRAM model {' '.join(missing)}")
+    return models
 
 
 # ---- Chain map --------------------------------------------------------------
@@ -162,7 +174,7 @@ def simulate(netlist, chains):
         fail("no simulator command (CHECK_SIMULATE)")
     cycles = {clock: max(chain["length"] for chain in chains if chain["clock"] == clock) + EXTRA_CYCLES
               for clock in CHAINS}
-    command += [netlist, *SRAM_MODELS, *cell_models(), "scripts/check_scan_flush.sv",
+    command += [netlist, *sram_models(), *cell_models(), "scripts/check_scan_flush.sv",
                 "--top", "check_scan_flush",
                 f"+core_cycles={cycles['core_clk']}", f"+fab_cycles={cycles['fab_clk']}"]
     log_path = os.path.join(WORK, "simulation.log")

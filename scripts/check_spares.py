@@ -21,8 +21,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-NOT_PLACED_CELLS = ("fakeram_", "FILLER", "DECAP", "TAPCELL")
-MACRO_PREFIX = "fakeram_"
+NOT_PLACED_CELLS = ("fakeram_", "fakeram7_", "FILLER", "DECAP", "TAPCELL")
+MACRO_PREFIX = ("fakeram_", "fakeram7_")
 REGISTER_PREFIXES = ("SDFH", "DFF", "DHL", "DLL", "ASYNC_DFF")
 FLOP_PREFIX = "SDFH"
 FLOP_TIED_PIN = "D"

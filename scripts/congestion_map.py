@@ -66,9 +66,10 @@ def main():
     dbu = int(units.group(1))
     width, height = int(die.group(1)) / dbu, int(die.group(2)) / dbu
     sizes = {}
-    for lef_size in re.finditer(r"- (\S+) (fakeram_\S+) \+ (?:FIXED|PLACED|FIRM) \( (\d+) (\d+) \) (\S+)", deftext):
+    for lef_size in re.finditer(r"- (\S+) (fakeram7?_\S+) \+ (?:FIXED|PLACED|FIRM) \( (\d+) (\d+) \) (\S+)", deftext):
         sizes[lef_size.group(1)] = (lef_size.group(2), int(lef_size.group(3)) / dbu, int(lef_size.group(4)) / dbu)
-    macro_dims = {"fakeram_256x128": (16.72, 84.0), "fakeram_256x64": (16.72, 42.0)}
+    macro_dims = {"fakeram_256x128": (16.72, 84.0), "fakeram_256x64": (16.72, 42.0),
+                  "fakeram7_128x64": (16.72, 21.6)}
     macros = [(x, y, x + macro_dims[m][0], y + macro_dims[m][1]) for m, x, y in sizes.values()
               if m in macro_dims]
 
