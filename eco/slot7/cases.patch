@@ -1,0 +1,479 @@
+--- a/model/gen_cases.c
++++ b/model/gen_cases.c
+@@ -787,18 +787,19 @@
+ 
+ #define WORKLOAD_FEATURES 160
+ 
+-static void case_workload(void)
+-{
+-    struct scene  scene;
+-    struct stream st;
+-    int           count = 0, tries = 0;
++/* Features of eight iterations within the spacing bound, on all cameras */
++static void eight_iteration_features(struct stream *st, uint64_t seed,
++                                     uint32_t image, int features)
++{
++    struct scene scene;
++    int          count = 0, tries = 0;
++
++    rng_seed(seed);
++    scene_ring(&scene, 0, image);
++    start(st);
++    configure(st, &scene, 0xf);
+ 
+-    rng_seed(0x5701);
+-    scene_ring(&scene, 0, 0x1000);
+-    start(&st);
+-    configure(&st, &scene, 0xf);
+-
+-    while (count < WORKLOAD_FEATURES) {
++    while (count < features) {
+         int               c = count % 4;
+         int32_t           true_u, true_v, u, v;
+         struct plan       plan;
+@@ -806,7 +807,7 @@
+         struct klt_track  t;
+ 
+         if (++tries > 100000)
+-            fail("workload: no scene found");
++            fail("no feature of eight iterations found");
+         true_u = absolute_u(&scene, c, rng_int(3 * UNIT, 28 * UNIT));
+         true_v = absolute_v(&scene, c, rng_int(3 * UNIT, 28 * UNIT));
+         u = (int32_t)klt_wrap(true_u + rng_int(-20, 20), scene.settings.turn);
+@@ -817,9 +818,16 @@
+         track(&scene, c, &window, u, v, &t);
+         if (!tracked(&t) || t.iterations != 8 || t.row_dx > 64 || t.row_dy > 64)
+             continue;
+-        feature(&st, c, random_track(), u, v, &window, &t);
++        feature(st, c, random_track(), u, v, &window, &t);
+         count++;
+     }
++}
++
++static void case_workload(void)
++{
++    struct stream st;
++
++    eight_iteration_features(&st, 0x5701, 0x1000, WORKLOAD_FEATURES);
+     write_case("workload", &st, 0, 0);
+ }
+ 
+@@ -1503,25 +1511,29 @@
+     fill_packet(st, tag, 0, &window, beats, extra);
+ }
+ 
+-static void case_missing(void)
++/* The depths of the first four groups and of the 16 groups after them */
++static void write_slot_case(const char *name, struct stream *st, int wait_flag,
++                            int sequential, int slots);
++
++static void write_missing(const char *name, const int first_depths[4], int depth,
++                          int slots)
+ {
+-    static const int first_depths[] = { 3, 5, 8, 2 };
+-    struct scene     scene;
+-    struct stream    st;
+-    size_t           n;
++    struct scene  scene;
++    struct stream st;
++    size_t        n;
+ 
+     rng_seed(0x3155);
+     scene_ring(&scene, 24, 0xb000);
+     start(&st);
+     configure(&st, &scene, 0xf);
+ 
+-    for (n = 0; n < sizeof(first_depths) / sizeof(first_depths[0]); n++)
++    for (n = 0; n < 4; n++)
+         missing_group(&st, &scene, first_depths[n]);
+ 
+-    /* groups of eleven, a count prime to 16, so that the requests taken
+-     * before a group run through every remainder modulo 16 */
++    /* groups of depth + 1 requests, a count prime to 16, so that the
++     * requests taken before a group run through every remainder modulo 16 */
+     for (n = 0; n < 16; n++)
+-        missing_group(&st, &scene, 10);
++        missing_group(&st, &scene, depth);
+ 
+     /* broken fills in slot 0, which last retired with another status */
+     slot_zero_error(&st, &scene, 40, 0);
+@@ -1532,7 +1544,15 @@
+     slot_zero_error(&st, &scene, 2, 0);
+     missing_group(&st, &scene, 2);
+ 
+-    write_case("missing", &st, 1, 0);
++    write_slot_case(name, &st, 1, 0, slots);
++}
++
++static void case_missing(void)
++{
++    static const int first_depths[4] = { 3, 5, 8, 2 };
++
++    /* written for the fourteen slots of releases 1.0 to 1.6 */
++    write_missing("missing", first_depths, 10, 14);
+ }
+ 
+ /* --------------------------------------------------------------------------
+@@ -1916,6 +1936,46 @@
+     return *origin_x >= 0 && *origin_y >= 0;
+ }
+ 
++/* one node a sample, a 1 pixel zigzag and a drift of 1/16 pixel a node */
++static void lastword_scene(struct scene *scene)
++{
++    memset(scene, 0, sizeof(*scene));
++    scene->settings.threshold = 0;
++    scene->settings.turn = 0;
++    build_affine(&scene->grid[0], 6000, 6000, 2, 0, 0, 2, 32);
++    scene->camera[0].step = 256;
++    scene->camera[0].origin_u = 5 * UNIT;
++    scene->camera[0].origin_v = -2 * UNIT;
++    scene->camera[0].band_low = 0;
++    scene->camera[0].band_high = 0xffff;
++    scene->camera[0].grid = &scene->grid[0];
++    scene->image[0].seed = 0x7400;
++}
++
++/* One draw of a feature of eight iterations whose samples follow the
++ * pattern. The pattern is checked at the first and the last iteration. A
++ * closest spacing of neighbours of 3/4 pixel or more in every iteration
++ * keeps the zigzag from flattening in between. */
++static int lastword_draw(const struct scene *scene, int32_t *u, int32_t *v,
++                         struct klt_window *window, struct klt_track *t)
++{
++    struct plan plan;
++
++    *u = absolute_u(scene, 0, rng_int(5, 25) * UNIT);
++    *v = absolute_v(scene, 0, rng_int(5, 25) * UNIT);
++    plan_at(&plan, scene, 0, *u, *v, *u, *v, 1);
++    plan.fixed_origin = 1;
++    if (!lastword_origin(scene, *u, *v, rng_int(0, 1), &plan.origin_x,
++                         &plan.origin_y))
++        return 0;
++    if (!make_window(scene, 0, &plan, window) ||
++        !lastword_pattern(scene, window, *u, *v))
++        return 0;
++    track(scene, 0, window, *u, *v, t);
++    return tracked(t) && t->iterations == 8 && t->row_min >= 24 &&
++           lastword_pattern(scene, window, t->last_u, t->last_v);
++}
++
+ static void case_lastword(void)
+ {
+     struct scene      scene;
+@@ -1926,43 +1986,12 @@
+     int               count = 0, tries = 0, n;
+ 
+     rng_seed(0x1a57);
+-    memset(&scene, 0, sizeof(scene));
+-    scene.settings.threshold = 0;
+-    scene.settings.turn = 0;
+-
+-    /* one node a sample, a 1 pixel zigzag and a drift of 1/16 pixel a node */
+-    build_affine(&scene.grid[0], 6000, 6000, 2, 0, 0, 2, 32);
+-    scene.camera[0].step = 256;
+-    scene.camera[0].origin_u = 5 * UNIT;
+-    scene.camera[0].origin_v = -2 * UNIT;
+-    scene.camera[0].band_low = 0;
+-    scene.camera[0].band_high = 0xffff;
+-    scene.camera[0].grid = &scene.grid[0];
+-    scene.image[0].seed = 0x7400;
+-
+-    /* The pattern is checked at the first and the last iteration. A closest
+-     * spacing of neighbours of 3/4 pixel or more in every iteration keeps the
+-     * zigzag from flattening in between. */
++    lastword_scene(&scene);
+     while (count < LASTWORD_FEATURES) {
+-        struct plan plan;
+-
+         if (++tries > 200000)
+             fail("lastword: no scene found");
+-        u[count] = absolute_u(&scene, 0, rng_int(5, 25) * UNIT);
+-        v[count] = absolute_v(&scene, 0, rng_int(5, 25) * UNIT);
+-        plan_at(&plan, &scene, 0, u[count], v[count], u[count], v[count], 1);
+-        plan.fixed_origin = 1;
+-        if (!lastword_origin(&scene, u[count], v[count], rng_int(0, 1),
+-                             &plan.origin_x, &plan.origin_y))
+-            continue;
+-        if (!make_window(&scene, 0, &plan, &window[count]) ||
+-            !lastword_pattern(&scene, &window[count], u[count], v[count]))
+-            continue;
+-        track(&scene, 0, &window[count], u[count], v[count], &t[count]);
+-        if (!tracked(&t[count]) || t[count].iterations != 8 || t[count].row_min < 24 ||
+-            !lastword_pattern(&scene, &window[count], t[count].last_u, t[count].last_v))
+-            continue;
+-        count++;
++        if (lastword_draw(&scene, &u[count], &v[count], &window[count], &t[count]))
++            count++;
+     }
+ 
+     start(&st);
+@@ -2591,6 +2620,258 @@
+ }
+ 
+ /* --------------------------------------------------------------------------
++ * Release 1.7: seven window slots
++ * -------------------------------------------------------------------------- */
++
++#define SEVEN_SLOTS       7
++#define LATENCY_FEATURES  96
++
++/* Slots that a case needs at its worst fill header that passes over older
++ * waiting requests. Such a header drops its fill when the request that it
++ * serves has no slot yet, so the records would depend on timing. A feature
++ * that got a whole fill is taken to hold its slot until the next
++ * configuration packet. Fills are matched to requests as the bench does. */
++static int slots_needed(const struct stream *st, const struct klt_run *run)
++{
++    int    *epoch = calloc(st->req_count + 1, sizeof(*epoch));
++    char   *retired = calloc(run->count + 1, 1);
++    long    served = -1;
++    int     count = 0, worst = 0;
++    size_t  b, k;
++
++    if (!epoch || !retired)
++        fail("out of memory");
++    for (b = 0; b < st->req_count; b++) {
++        if (b == 0 || st->req[b - 1].last) {
++            uint64_t type = klt_bits(&st->req[b], 127, 124);
++
++            if (type >= KLT_PACKET_CAMERA && type <= KLT_PACKET_GRID)
++                count++;
++        }
++        epoch[b] = count;
++    }
++
++    for (b = 0; b < st->fill_count; b++) {
++        unsigned tag = (unsigned)((st->fill[b].data >> 40) & 0xff);
++        long     target = served + 1;
++        int      passed = 0, held = 0;
++
++        if ((b > 0 && !st->fill[b - 1].last) || st->fill[b].last)
++            continue;
++        while (target < (long)run->count && run->outcome[target].tag != tag)
++            target++;
++        if (target == (long)run->count)
++            continue;
++
++        for (k = 0; k <= (size_t)target; k++) {
++            const struct klt_outcome *o = &run->outcome[k];
++
++            if (o->detail.status == KLT_UNCONFIGURED || retired[k] ||
++                epoch[o->request_beat] != epoch[run->outcome[target].request_beat])
++                continue;
++            held++;
++            if ((long)k > served && (long)k < target)
++                passed = 1;
++        }
++        if (passed && held > worst)
++            worst = held;
++
++        for (k = (size_t)(served + 1); k < (size_t)target; k++)
++            if (run->outcome[k].detail.status == KLT_FILL_MISSING)
++                retired[k] = 1;
++        if (run->outcome[target].detail.status == KLT_FILL_ERROR)
++            retired[target] = 1;
++        served = target;
++    }
++    free(epoch);
++    free(retired);
++    return worst;
++}
++
++/* The case is written only when its records hold with the given number of
++ * slots. */
++static void write_slot_case(const char *name, struct stream *st, int wait_flag,
++                            int sequential, int slots)
++{
++    struct klt_run run;
++    int            needed;
++
++    if (klt_run_streams(st->req, st->req_count, st->fill, st->fill_count, &run))
++        fail("the stream model reports a hazard");
++    needed = slots_needed(st, &run);
++    klt_run_free(&run);
++    if (needed > slots) {
++        fprintf(stderr, "gen_cases: %s needs %d slots, %d given\n", name, needed, slots);
++        exit(1);
++    }
++    write_case(name, st, wait_flag, sequential);
++}
++
++/* Case missing at seven slots: groups of at most seven requests, and the
++ * later groups of seven, also prime to 16 */
++static void case_seven_missing(void)
++{
++    static const int first_depths[4] = { 3, 5, 6, 2 };
++
++    write_missing("seven/missing", first_depths, 6, SEVEN_SLOTS);
++}
++
++/* Two phases, which the bench plays with the fill stream held at the
++ * phase's first fill header. In the first, the fills then follow in
++ * request order. In the second, behind a global configuration, the first
++ * fill serves the seventh request, so the six before it retire with
++ * FILL_MISSING. Each phase has more requests than slots and buffer. */
++static void case_slots(void)
++{
++    struct scene      scene;
++    struct stream     st;
++    struct klt_window window;
++    unsigned          tag;
++    int               n;
++
++    rng_seed(0x5707);
++    scene_ring(&scene, 24, 0x11000);
++    start(&st);
++    configure(&st, &scene, 0xf);
++
++    for (n = 0; n < 2 * SEVEN_SLOTS; n++)
++        plain(&st, &scene, n % KLT_CAMERAS, random_track());
++
++    req_global(&st, scene.settings.threshold, scene.settings.turn);
++    for (n = 0; n < SEVEN_SLOTS - 1; n++)
++        held(&st, &scene, n % KLT_CAMERAS, random_track(), &window, KLT_FILL_MISSING);
++    tag = held(&st, &scene, SEVEN_SLOTS % KLT_CAMERAS, random_track(), &window, -1);
++    fill_packet(&st, tag, 0, &window, KLT_FILL_BEATS, 0);
++    for (n = 0; n < SEVEN_SLOTS - 1; n++)
++        plain(&st, &scene, n % KLT_CAMERAS, random_track());
++
++    write_slot_case("slots", &st, 1, 0, SEVEN_SLOTS);
++}
++
++/* Features of eight iterations within the spacing bound, each fill after
++ * its request, for the fill latency runs */
++static void case_latency(void)
++{
++    struct stream st;
++
++    eight_iteration_features(&st, 0x1a7e, 0x12000, LATENCY_FEATURES);
++    write_slot_case("latency", &st, 1, 0, SEVEN_SLOTS);
++}
++
++/* Copies into a window the bank word that holds window pixel (x, y): rows
++ * 4q + p and 4q + p + 2 and every other column of the eight from 8r, as
++ * the fill ingress packs them. */
++static void copy_window_word(struct klt_window *to, const struct klt_window *from,
++                             int x, int y)
++{
++    int row = 4 * (y >> 2) + (y & 1), column = 8 * (x >> 3) + (x & 1), k, m;
++
++    for (m = 0; m < 2; m++)
++        for (k = 0; k < 4; k++)
++            to->pixel[row + 2 * m][column + 2 * k] =
++                from->pixel[row + 2 * m][column + 2 * k];
++}
++
++/* Whether each of the four words that the first sample reads holds another
++ * value in the window before, and the feature's result changes when that
++ * word alone is read from it */
++static int stale_word_shows(const struct scene *scene, const struct klt_window *window,
++                            const struct klt_window *before, int32_t u, int32_t v,
++                            const struct klt_track *t)
++{
++    struct klt_point points[KLT_SAMPLES];
++    int              luma[KLT_SAMPLES], x, y, corner;
++
++    if (klt_patch(&scene->camera[0], scene->settings.turn, window, u, v, luma,
++                  points, NULL) >= 0)
++        return 0;
++    x = points[0].x / 32 - window->origin_x;
++    y = points[0].y / 32 - window->origin_y;
++    for (corner = 0; corner < 4; corner++) {
++        struct klt_window stale = *window;
++        struct klt_track  on_stale;
++
++        copy_window_word(&stale, before, x + (corner & 1), y + (corner >> 1));
++        if (!memcmp(stale.pixel, window->pixel, sizeof(stale.pixel)))
++            return 0;
++        track(scene, 0, &stale, u, v, &on_stale);
++        if (same_result(&on_stale, t))
++            return 0;
++    }
++    return 1;
++}
++
++/* Six features of eight iterations on the pattern of case lastword, which
++ * keep window banks 1 and 3 reading, then a feature whose template is flat,
++ * so its slot frees after its fill, then a feature that takes that slot,
++ * the lowest free one, while the six iterate. The flat feature's window is
++ * the complement of the refill's. The refill's first sample reads words of
++ * the last tile row, which its fill writes last, and each of those words
++ * read from the complement would change its result. */
++static void refill_round(struct stream *st, const struct scene *scene)
++{
++    struct klt_window window, before;
++    struct klt_track  t, ill;
++    int32_t           u, v;
++    int               n, x, y, tries = 0;
++
++    for (n = 0; n < SEVEN_SLOTS - 1; n++) {
++        while (!lastword_draw(scene, &u, &v, &window, &t))
++            if (++tries > 200000)
++                fail("refill: no feature found");
++        feature(st, 0, random_track(), u, v, &window, &t);
++    }
++
++    for (;;) {
++        if (++tries > 200000)
++            fail("refill: no refill feature found");
++        if (!lastword_draw(scene, &u, &v, &window, &t))
++            continue;
++        before = window;
++        for (y = 0; y < KLT_WINDOW; y++)
++            for (x = 0; x < KLT_WINDOW; x++)
++                before.pixel[y][x] = (uint8_t)(255 - window.pixel[y][x]);
++        memset(before.tmpl, 128, sizeof(before.tmpl));
++        if (stale_word_shows(scene, &window, &before, u, v, &t))
++            break;
++    }
++
++    track(scene, 0, &before, u, v, &ill);
++    if (ill.status != KLT_ILL_CONDITIONED)
++        fail("refill: the flat template is not ill-conditioned");
++    feature(st, 0, random_track(), u, v, &before, &ill);
++    feature(st, 0, random_track(), u, v, &window, &t);
++}
++
++/* Two rounds. A broken fill between them ends after one word of window
++ * bank 3, so the second round's last bank 3 word waits in the other entry
++ * of that bank's write queue. */
++static void case_refill(void)
++{
++    struct scene      scene;
++    struct stream     st;
++    struct klt_window broken;
++    unsigned          tag;
++
++    rng_seed(0x7ef1);
++    lastword_scene(&scene);
++    start(&st);
++    configure(&st, &scene, 0x1);
++
++    refill_round(&st, &scene);
++
++    req_global(&st, scene.settings.threshold, scene.settings.turn);
++    tag = req_feature(&st, 0, random_track(), absolute_u(&scene, 0, 15 * UNIT),
++                      absolute_v(&scene, 0, 15 * UNIT), NULL);
++    intend(&st, tag, KLT_FILL_ERROR);
++    memset(&broken, 0x5a, sizeof(broken));
++    fill_packet(&st, tag, 0, &broken, 12, 0);
++
++    refill_round(&st, &scene);
++    write_slot_case("refill", &st, 0, 0, SEVEN_SLOTS);
++}
++
++/* --------------------------------------------------------------------------
+  * Main
+  * -------------------------------------------------------------------------- */
+ 
+@@ -2621,5 +2902,9 @@
+     case_cap_set();
+     case_cap_reset();
+     case_regrid();
++    case_seven_missing();
++    case_slots();
++    case_latency();
++    case_refill();
+     return 0;
+ }
