@@ -1,1 +1,131 @@
-# placeholder until the bench targets land
+# =============================================================================
+# bench.mk
+# Release 1.7 model, cases, bench runs and mutants
+# =============================================================================
+# Included from slot7.mk inside its release block. The bench is the patched
+# copy in $(SLOT7_COPY)/tb, whose file list takes klt_sram_128x64.sv and
+# sim/models/fakeram7_128x64.v in place of the 256-word window memory.
+
+SLOT7_MODEL      := $(SLOT7_DIR)/model
+SLOT7_REGEN      := $(SLOT7_DIR)/cases_regen
+SLOT7_CASE_ROOTS := $(SLOT7_CASES) $(LOWPOWER_CASES) $(MAXITER_CASES) tests/cases
+SLOT7_MUTANTS    := $(wildcard $(SLOT7_SOURCE)/mutants/*.patch)
+
+# ---- Model and cases ------------------------------------------------------------
+
+slot7-model-check: $(SLOT7_COPY)/patched
+	$(MAKE) -C $(SLOT7_COPY)/model check BUILD=$(CURDIR)/$(SLOT7_MODEL)
+
+# Every case that the patched generator writes must be committed in exactly
+# one of the case roots and equal it, and every case of $(SLOT7_CASES) must
+# be written.
+slot7-cases-check: $(SLOT7_COPY)/patched
+	$(MAKE) -C $(SLOT7_COPY)/model $(CURDIR)/$(SLOT7_MODEL)/gen_cases BUILD=$(CURDIR)/$(SLOT7_MODEL)
+	rm -rf $(SLOT7_REGEN)
+	mkdir -p $(SLOT7_REGEN)
+	$(SLOT7_MODEL)/gen_cases $(SLOT7_REGEN) > $(SLOT7_DIR)/cases_regen.log
+	@names=$$(cd $(SLOT7_REGEN) && find . -name meta.hex | sed -e 's|^\./||' -e 's|/meta\.hex$$||' | sort); \
+	test -n "$$names" || { echo "FAIL slot7 cases: the generator wrote no case"; exit 1; }; \
+	new=0; old=0; \
+	for name in $$names; do \
+	    found=""; \
+	    for root in $(SLOT7_CASE_ROOTS); do \
+	        test -d $$root/$$name || continue; \
+	        test -z "$$found" || { echo "FAIL slot7 cases: $$name is in $$found and in $$root"; exit 1; }; \
+	        found=$$root; \
+	    done; \
+	    test -n "$$found" || { echo "FAIL slot7 cases: $$name is committed in none of $(SLOT7_CASE_ROOTS)"; exit 1; }; \
+	    diff -r $$found/$$name $(SLOT7_REGEN)/$$name || { echo "FAIL slot7 cases: $$found/$$name differs"; exit 1; }; \
+	    if [ $$found = $(SLOT7_CASES) ]; then new=$$((new + 1)); else old=$$((old + 1)); fi; \
+	done; \
+	for name in $$(cd $(SLOT7_CASES) && find . -name meta.hex | sed -e 's|^\./||' -e 's|/meta\.hex$$||'); do \
+	    test -d $(SLOT7_REGEN)/$$name || { echo "FAIL slot7 cases: $(SLOT7_CASES)/$$name is not written"; exit 1; }; \
+	done; \
+	test $$new -gt 0 || { echo "FAIL slot7 cases: no case of $(SLOT7_CASES) written"; exit 1; }; \
+	echo "PASS slot7 cases: $$new in $(SLOT7_CASES) and $$old earlier cases as generated"
+
+.PHONY: slot7-model-check slot7-cases-check
+
+# ---- Bench runs ---------------------------------------------------------------
+
+# The release's sign-off runs come from the design file, and the runs below
+# join them here: the cap and regrid runs of releases 1.4 and 1.5, then the
+# seven-slot runs. The latency runs hold fills to 2,270 and 3,580 cycles
+# after their requests, just inside the bound of 2,560 cycles with the
+# template allowance and past it.
+SLOT7_EXTRA_RUNS := "+test=max_iter +seed=13" \
+                    "+test=short +seed=14 +cases=$(LOWPOWER_CASES)/regrid" \
+                    "+test=slots +seed=16 +slots=7 +cases=$(SLOT7_CASES)" \
+                    "+test=refill +seed=15 +cases=$(SLOT7_CASES)" \
+                    "+test=latency +seed=17 +slots=7 +fill_delay=2150 +cases=$(SLOT7_CASES)" \
+                    "+test=latency +seed=18 +slots=7 +fill_delay=3460 +cases=$(SLOT7_CASES)"
+
+SLOT7_RUNS = scripts/run_release_bench.sh $(SLOT7_DESIGN)
+
+slot7-bench-assertions: $(SLOT7_COPY)/patched
+	BENCH_SIMULATE="$(BENCH_SIMULATE)" $(SLOT7_RUNS) $(SLOT7_COPY)/rtl $(SLOT7_COPY)/tb $(SLOT7_DIR)/bench_sim \
+	    $(SLOT7_EXTRA_RUNS)
+
+# SLOT7_PLANT_WEAKEN=1 lets every check of a copy of the bench pass the
+# first value past the end, to see the plants of 3, 7 and 126 go uncaught.
+SLOT7_PLANT_DIR := $(SLOT7_DIR)/index_plant
+
+slot7-index-plant: $(SLOT7_COPY)/patched
+	@rm -rf $(SLOT7_PLANT_DIR)
+	@mkdir -p $(SLOT7_PLANT_DIR)
+	cp -r $(SLOT7_COPY)/tb $(SLOT7_PLANT_DIR)/tb
+	@if [ -n "$(SLOT7_PLANT_WEAKEN)" ]; then \
+	    sed -i "s/(index(check) < 8'(entries(check)))/(index(check) <= 8'(entries(check)))/" \
+	        $(SLOT7_PLANT_DIR)/tb/klt_tb_index_checks.sv; \
+	    grep -q "index(check) <= 8'(entries(check))" $(SLOT7_PLANT_DIR)/tb/klt_tb_index_checks.sv \
+	        || { echo "FAIL slot7 index plant: the range check could not be weakened"; exit 1; }; \
+	    echo "range checks weakened to pass the first value past the end"; \
+	fi
+	BENCH_SIMULATE="$(BENCH_SIMULATE)" $(SLOT7_SOURCE)/index_plant.sh $(SLOT7_DESIGN) $(SLOT7_COPY)/rtl \
+	    $(SLOT7_PLANT_DIR)/tb $(SLOT7_PLANT_DIR)/logs
+
+.PHONY: slot7-bench-assertions slot7-index-plant
+
+# ---- Mutants ------------------------------------------------------------------
+
+# Each mutant goes on a copy of the patched RTL and must fail a run that the
+# unmutated copy passes. The runs leave the RTL's assertions out, so only the
+# bench, its index checks and the cases catch a mutant. A run that fails
+# without a mutant is listed and cannot catch one.
+slot7-mutant-test: $(SLOT7_COPY)/patched
+	@test -n "$(SLOT7_MUTANTS)" || { echo "FAIL slot7 mutants: none in $(SLOT7_SOURCE)/mutants"; exit 1; }
+	@rm -rf $(SLOT7_DIR)/mutants
+	@mkdir -p $(SLOT7_DIR)/mutants
+	@BENCH_SIMULATE="$(CHECK_SIMULATE)" $(SLOT7_RUNS) $(SLOT7_COPY)/rtl $(SLOT7_COPY)/tb $(SLOT7_DIR)/mutants/none \
+	    $(SLOT7_EXTRA_RUNS) > $(SLOT7_DIR)/mutants/none.txt; \
+	grep -q '^PASS ' $(SLOT7_DIR)/mutants/none/results.txt || { echo "FAIL slot7 mutants: no run passes without a mutant"; exit 1; }; \
+	echo "without a mutant: $$(tail -1 $(SLOT7_DIR)/mutants/none.txt)"; \
+	grep '^FAIL ' $(SLOT7_DIR)/mutants/none/results.txt | cut -d' ' -f2 | sed 's/^/    fails without a mutant: /'
+	@survived=0; \
+	for mutant in $(SLOT7_MUTANTS); do \
+	    name=$$(basename $$mutant .patch); folder=$(SLOT7_DIR)/mutants/$$name; \
+	    mkdir -p $$folder; cp -r $(SLOT7_COPY)/rtl $$folder/; \
+	    patch -p1 --no-backup-if-mismatch -s -d $$folder < $$mutant || { echo "FAIL: mutant $$name does not apply"; exit 1; }; \
+	    if diff -rq $(SLOT7_COPY)/rtl $$folder/rtl > /dev/null; then echo "FAIL: mutant $$name changes nothing"; exit 1; fi; \
+	    BENCH_SIMULATE="$(CHECK_SIMULATE)" $(SLOT7_RUNS) $$folder/rtl $(SLOT7_COPY)/tb $$folder/logs \
+	        $(SLOT7_EXTRA_RUNS) > $$folder/summary.txt; \
+	    caught=$$(grep '^PASS ' $(SLOT7_DIR)/mutants/none/results.txt | cut -d' ' -f2 | while read -r run; do \
+	        grep -qF "FAIL $$run (" $$folder/logs/results.txt && echo "$$run"; done); \
+	    if [ -z "$$caught" ]; then \
+	        echo "mutant $$name SURVIVED"; survived=$$((survived + 1)); \
+	    else \
+	        echo "mutant $$name caught by $$(echo "$$caught" | wc -l) runs: $$(echo $$caught)"; \
+	    fi; \
+	done; \
+	total=$$(echo $(SLOT7_MUTANTS) | wc -w); \
+	if [ $$survived -eq 0 ]; then echo "PASS slot7 mutants: $$total of $$total caught"; \
+	else echo "FAIL slot7 mutants: $$survived of $$total survived"; exit 1; fi
+
+.PHONY: slot7-mutant-test
+
+# ---- Sign-off bench -----------------------------------------------------------
+
+slot7-bench: $(SLOT7_COPY)/patched
+	signoff run $(SLOT7_CONFIG) -j 4 --only lock,design,bench,coverage --out build/signoff/slot7_bench
+
+.PHONY: slot7-bench
