@@ -110,6 +110,13 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reach [expr {$sram_clock_reach * $dbu}]
 set means [dict create]
 set tapped [dict create]
+
+# A tree net feeds one SRAM leaf at most, or sram_clock_net_leaves where
+# that is set, since each tap's wire slows the registers below that net
+set net_leaves [expr {[info exists sram_clock_net_leaves] ? $sram_clock_net_leaves : 1}]
+proc tap_full {net} {
+    return [expr {[dict exists $::tapped $net] && [dict get $::tapped $net] >= $::net_leaves}]
+}
 foreach entry $sram_clocks {
     lassign $entry iterm root clock macro
     if {![dict exists $means $clock]} {
@@ -127,13 +134,11 @@ foreach entry $sram_clocks {
     }
     set target [expr {[dict get $means $clock] - $advance}]
 
-    # A tree net feeds one SRAM leaf at most, since each tap's wire slows
-    # the registers below that net
     set pin [$iterm getBBox]
     set best ""
     set candidates {}
     foreach driver [tree_buffers $root] {
-        if {[dict exists $tapped [[$driver findITerm A] getNet]]} continue
+        if {[tap_full [[$driver findITerm A] getNet]]} continue
         if {[string match clkbuf_sram_* [$driver getName]]} continue
         set box [$driver getBBox]
         set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
@@ -157,7 +162,7 @@ foreach entry $sram_clocks {
         # A tree buffer's own output net is a tap one stage later, whose
         # arrival is taken as the output's plus the buffer's own delay
         set leaf_net [[$driver findITerm Y] getNet]
-        if {[info exists sram_clock_tries] && ![dict exists $tapped $leaf_net]} {
+        if {[info exists sram_clock_tries] && ![tap_full $leaf_net]} {
             set input [pin_latency [sta::db_to_sta_pin [$driver findITerm A]] $clock $setup_corner]
             if {$input ne ""} {
                 set later [expr {2 * $latency - $input}]
@@ -180,7 +185,7 @@ foreach entry $sram_clocks {
     $leaf setSigType CLOCK
     if {![info exists sram_clock_tries]} {
         [$buffer findITerm A] connect [[$best findITerm A] getNet]
-        dict set tapped [[$best findITerm A] getNet] 1
+        dict incr tapped [[$best findITerm A] getNet]
     }
     [$buffer findITerm Y] connect $leaf
     $iterm connect $leaf
@@ -243,7 +248,7 @@ foreach entry $sram_clocks {
             error "no tap of [$macro getName] could be timed at its clock pin"
         }
         [$buffer findITerm A] connect $best_tap
-        dict set tapped $best_tap 1
+        dict incr tapped $best_tap
         set side [expr {$best_tap eq [[$best findITerm A] getNet] ? "beside" : "below"}]
         puts [format "cts: %s clocked $side %s, %.1f um away, %.1f ps at its pin, aim %.1f ps (%g ps ahead), %.1f ps off, %d taps tried%s" \
             [$macro getName] [$best getName] [expr {double($best_distance) / $dbu}] $best_arrival $pin_target \
