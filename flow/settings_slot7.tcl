@@ -48,15 +48,23 @@ set corner_libs_by_name [dict create slow $slow_libs fast $fast_libs typical $ty
 # ---- Outline ----------------------------------------------------------------
 
 # 504 rows of 0.27 um and 3,300 sites of 0.054 um with release 1.0's 2.16 um
-# margin give a die of 182.52 x 140.40 um, exactly 1.3:1, and 25,626.8 um2
+# margin give a die of 182.52 x 140.40 um, exactly 1.3:1, and 25,625.8 um2
 # against the limit of 25,800 (plan 16.1).
 set core_width          178.2
 set core_height         136.08
 
 # ---- Floorplan --------------------------------------------------------------
 
-# Floorplan variants of run R33 (plan 16.3). SLOT7_FLOORPLAN selects one for
-# a trial build folder.
+# The half-depth window banks take 1,364 um2 less than release 1.6's, and
+# the seven slots 1,544 flops less (run R32), so the macros and cells fill
+# 61.2% of the core at the floorplan (plan 16.2). The placed design adds 3.8
+# points of repair and spare cells (65.0%, run R33).
+set utilization_target  61
+set utilization_margin  2
+set utilization_limit   68
+
+# Floorplan variants of run R33, of which the column is the release's (plan
+# 16.3). SLOT7_FLOORPLAN selects one for a trial build folder.
 set slot7_floorplan     column
 if {[info exists ::env(SLOT7_FLOORPLAN)] && $::env(SLOT7_FLOORPLAN) ne ""} {
     set slot7_floorplan $::env(SLOT7_FLOORPLAN)
@@ -101,7 +109,17 @@ if {$slot7_floorplan eq "pairs"} {
 
 # ---- Spare cells ------------------------------------------------------------
 
-# Release 1.6's pitch gives ten columns and six rows on the narrower core,
-# and 51 or 55 clusters once the points in the band are dropped. Nine
-# columns of six rows, 19.8 x 22.68 um, keep about 46 (plan 16.2).
+# Release 1.6's pitch gives ten columns of six rows on the narrower core.
+# Nine columns of 19.8 um keep 45 clusters on the column floorplan (run
+# R33), whose 945 cells stay under 2% of the routed design's cells (plan
+# 16.2).
 set spare_pitch         {19.8 22.68}
+
+# ---- Clock trees ------------------------------------------------------------
+
+# The registers' mean clock latency is 238 ps (release 1.6: 270 ps), so a
+# 55 ps lead needs a tap on one of the five nets of the tree's second
+# level. The four grid banks, timed first, took those near the template
+# macro, which was clocked 49.7 ps late (run R33). Each net may therefore
+# feed two SRAM leaves (plan 16.6).
+set sram_clock_net_leaves 2
