@@ -208,7 +208,7 @@
      }
  
      start(&st);
-@@ -2591,6 +2620,258 @@
+@@ -2591,6 +2620,255 @@
  }
  
  /* --------------------------------------------------------------------------
@@ -393,46 +393,42 @@
 +    return 1;
 +}
 +
-+/* Six features of eight iterations on the pattern of case lastword, which
-+ * keep window banks 1 and 3 reading, then a feature whose template is flat,
-+ * so its slot frees after its fill, then a feature that takes that slot,
-+ * the lowest free one, while the six iterate. The flat feature's window is
-+ * the complement of the refill's. The refill's first sample reads words of
-+ * the last tile row, which its fill writes last, and each of those words
-+ * read from the complement would change its result. */
-+static void refill_round(struct stream *st, const struct scene *scene)
++/* Seven features of eight iterations on the pattern of case lastword, which
++ * keep window banks 1 and 3 reading, then a feature drawn from another image
++ * that takes the slot of the first one to retire while the other six
++ * iterate. Its first sample reads words of the last tile row, which its fill
++ * writes last. Each of those words differs in every earlier window of the
++ * case, and its result changes when that word alone is read from one. */
++static void refill_round(struct stream *st, const struct scene *scene,
++                         struct klt_window *history, int *kept)
 +{
-+    struct klt_window window, before;
-+    struct klt_track  t, ill;
++    struct scene      other = *scene;
++    struct klt_window window;
++    struct klt_track  t;
 +    int32_t           u, v;
-+    int               n, x, y, tries = 0;
++    int               n, earlier, shows = 0, tries = 0;
 +
-+    for (n = 0; n < SEVEN_SLOTS - 1; n++) {
++    for (n = 0; n < SEVEN_SLOTS; n++) {
 +        while (!lastword_draw(scene, &u, &v, &window, &t))
 +            if (++tries > 200000)
 +                fail("refill: no feature found");
 +        feature(st, 0, random_track(), u, v, &window, &t);
++        history[(*kept)++] = window;
 +    }
 +
-+    for (;;) {
++    other.camera[0].grid = &other.grid[0];
++    other.image[0].seed ^= 0x3c3c;
++    while (!shows) {
 +        if (++tries > 200000)
 +            fail("refill: no refill feature found");
-+        if (!lastword_draw(scene, &u, &v, &window, &t))
++        if (!lastword_draw(&other, &u, &v, &window, &t))
 +            continue;
-+        before = window;
-+        for (y = 0; y < KLT_WINDOW; y++)
-+            for (x = 0; x < KLT_WINDOW; x++)
-+                before.pixel[y][x] = (uint8_t)(255 - window.pixel[y][x]);
-+        memset(before.tmpl, 128, sizeof(before.tmpl));
-+        if (stale_word_shows(scene, &window, &before, u, v, &t))
-+            break;
++        shows = 1;
++        for (earlier = 0; earlier < *kept && shows; earlier++)
++            shows = stale_word_shows(scene, &window, &history[earlier], u, v, &t);
 +    }
-+
-+    track(scene, 0, &before, u, v, &ill);
-+    if (ill.status != KLT_ILL_CONDITIONED)
-+        fail("refill: the flat template is not ill-conditioned");
-+    feature(st, 0, random_track(), u, v, &before, &ill);
 +    feature(st, 0, random_track(), u, v, &window, &t);
++    history[(*kept)++] = window;
 +}
 +
 +/* Two rounds. A broken fill between them ends after one word of window
@@ -442,7 +438,8 @@
 +{
 +    struct scene      scene;
 +    struct stream     st;
-+    struct klt_window broken;
++    struct klt_window broken, history[2 * (SEVEN_SLOTS + 1)];
++    int               kept = 0;
 +    unsigned          tag;
 +
 +    rng_seed(0x7ef1);
@@ -450,7 +447,7 @@
 +    start(&st);
 +    configure(&st, &scene, 0x1);
 +
-+    refill_round(&st, &scene);
++    refill_round(&st, &scene, history, &kept);
 +
 +    req_global(&st, scene.settings.threshold, scene.settings.turn);
 +    tag = req_feature(&st, 0, random_track(), absolute_u(&scene, 0, 15 * UNIT),
@@ -459,7 +456,7 @@
 +    memset(&broken, 0x5a, sizeof(broken));
 +    fill_packet(&st, tag, 0, &broken, 12, 0);
 +
-+    refill_round(&st, &scene);
++    refill_round(&st, &scene, history, &kept);
 +    write_slot_case("refill", &st, 0, 0, SEVEN_SLOTS);
 +}
 +
@@ -467,7 +464,7 @@
   * Main
   * -------------------------------------------------------------------------- */
  
-@@ -2621,5 +2902,9 @@
+@@ -2621,5 +2899,9 @@
      case_cap_set();
      case_cap_reset();
      case_regrid();
