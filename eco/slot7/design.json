@@ -66,7 +66,7 @@
       "+test=weights +seed=3",
       "+test=bounds +seed=4",
       "+test=hessian +seed=5",
-      "+test=errors +seed=6",
+      "+test=errors +seed=6 +case_override=eco/slot7/cases/seven",
       "+test=spacing +seed=7",
       "+test=reuse +seed=8",
       "+test=order +seed=9",
