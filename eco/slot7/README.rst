@@ -103,7 +103,8 @@ Plusarg               Meaning
                       first fill header until the request stream stops
 +test=latency         Case latency with at most +slots features open, and
                       the throughput measured as in run workload
-+test=refill          Case refill
++test=refill          Case refill, then case refill cut by a core reset with
+                      every slot held, then case short
 +slots=N              Slot count of the design (14 if absent)
 +fill_delay=N         Cycles from a request's transfer to the offer of its
                       fill header in a timed case (16 if absent)
@@ -112,6 +113,11 @@ Plusarg               Meaning
 +plant_value=N        Value of a planted index (the first past the end if
                       absent)
 ===================== ===================================================
+
+Run refill plays the case once, then again with its fills held until the
+request stream stops, so that every slot waits for a fill and requests wait
+in the port buffer when a core reset comes (section 13.4). Case short must
+then be exact.
 
 Run slots expects exactly slots + 3 feature requests to transfer while
 every slot waits for its fill, and the next one to stay offered with
@@ -141,16 +147,16 @@ eco/slot7/cases/seven. make slot7-bench-assertions repeats them in four
 states with the RTL's assertions and the index checks on, together with
 the runs below.
 
-======================================================================= ==========================
-Plusargs                                                                Content
-======================================================================= ==========================
-+test=max_iter +seed=13                                                 Release 1.4's cap cases
-+test=short +seed=14 +cases=eco/low_power/cases/regrid                  Release 1.5's regrid case
-+test=slots +seed=16 +slots=7 +cases=eco/slot7/cases                    Every slot held
-+test=refill +seed=15 +cases=eco/slot7/cases                            A slot refilled under load
-+test=latency +seed=17 +slots=7 +fill_delay=2150 +cases=eco/slot7/cases Fills within the bound
-+test=latency +seed=18 +slots=7 +fill_delay=3460 +cases=eco/slot7/cases Fills past the bound
-======================================================================= ==========================
+=============================================================================== ==========================
+Plusargs                                                                        Content
+=============================================================================== ==========================
++test=max_iter +seed=13                                                         Release 1.4's cap cases
++test=short +seed=14 +cases=eco/low_power/cases/regrid                          Release 1.5's regrid case
++test=slots +seed=16 +slots=7 +case_override=eco/slot7/cases                    Every slot held
++test=refill +seed=15 +case_override=eco/slot7/cases                            A slot refilled under load
++test=latency +seed=17 +slots=7 +fill_delay=2150 +case_override=eco/slot7/cases Fills within the bound
++test=latency +seed=18 +slots=7 +fill_delay=3460 +case_override=eco/slot7/cases Fills past the bound
+=============================================================================== ==========================
 
 The results on the patched RTL are listed below. In Verilator the twelve
 sign-off runs take 8.8 s together (make slot7-bench), with

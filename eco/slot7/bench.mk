@@ -55,10 +55,10 @@ slot7-cases-check: $(SLOT7_COPY)/patched
 # template allowance and past it.
 SLOT7_EXTRA_RUNS := "+test=max_iter +seed=13" \
                     "+test=short +seed=14 +cases=$(LOWPOWER_CASES)/regrid" \
-                    "+test=slots +seed=16 +slots=7 +cases=$(SLOT7_CASES)" \
-                    "+test=refill +seed=15 +cases=$(SLOT7_CASES)" \
-                    "+test=latency +seed=17 +slots=7 +fill_delay=2150 +cases=$(SLOT7_CASES)" \
-                    "+test=latency +seed=18 +slots=7 +fill_delay=3460 +cases=$(SLOT7_CASES)"
+                    "+test=slots +seed=16 +slots=7 +case_override=$(SLOT7_CASES)" \
+                    "+test=refill +seed=15 +case_override=$(SLOT7_CASES)" \
+                    "+test=latency +seed=17 +slots=7 +fill_delay=2150 +case_override=$(SLOT7_CASES)" \
+                    "+test=latency +seed=18 +slots=7 +fill_delay=3460 +case_override=$(SLOT7_CASES)"
 
 SLOT7_RUNS = scripts/run_release_bench.sh $(SLOT7_DESIGN)
 

@@ -279,7 +279,7 @@
    endfunction
  
    always @(negedge core_clk) begin
-@@ -1599,6 +1612,200 @@
+@@ -1599,6 +1612,234 @@
    endtask
  
    // ==========================================================================
@@ -476,17 +476,51 @@
 +    end
 +  endtask
 +
++  // Case refill, then the case again with its fills held, so that every
++  // slot waits for a fill and requests wait in the port buffer when a core
++  // reset comes. Case short must then be exact, its first feature starting
++  // in the first slot with no word of the slot's earlier window reused.
++  task automatic test_refill();
++    int     fill_base;
++    longint still;
++    run_case("refill", 100000);
++
++    load_case("refill");
++    fill_base  = play_fill_count;
++    fill_limit = fill_base;
++    append_case();
++    fill_limit = fill_base + case_feature_fill[0];
++    still      = 0;
++    while (still < 400) begin
++      int seen;
++      seen = req_pos;
++      wait_cycles(50);
++      still = req_pos == seen ? still + 50 : 0;
++      if (core_cycle > 300000) begin
++        fail("refill: the request stream never stops with the fills held");
++        finish_run();
++      end
++    end
++    $display("INFO refill: fills held at beat %0d, request stream stopped at beat %0d with req_tready %b",
++             fill_pos, req_pos, req_tready);
++    if (!(req_tvalid && !req_ready_seen))
++      fail("refill: the request stream stopped with no request held off by req_tready");
++    fill_limit = PLAY_FILL_BEATS;
++    core_reset_in_traffic("reset with every slot held", 4 + random_below(8));
++    wait_done("short after a reset with every slot held", 200000);
++  endtask
++
 +  // ==========================================================================
    // Main sequence
    // ==========================================================================
  
-@@ -1631,6 +1838,9 @@
+@@ -1631,6 +1872,9 @@
        "reset_fabric" : test_reset_fabric();
        "stress"       : test_stress();
        "max_iter"     : test_max_iter();
 +      "slots"        : test_slots();
 +      "latency"      : test_latency();
-+      "refill"       : test_directed("refill");
++      "refill"       : test_refill();
        default        : fail($sformatf("unknown test %s", test_name));
      endcase
  
