@@ -30,7 +30,11 @@ the grid. Rows V1 to V11 come from a review of the compact derivative's
 outline, budget and floorplan (release 1.6, Kokkola-KLT Design Plan,
 section 15) against the requirements and the specification, made on the
 floorplans of run R28 and the first layout R29c, before the release's
-sign-off layout. Section numbers in the fix column refer to the Kokkola-KLT
+sign-off layout. Rows D1 to D10 come from a review of the seven-slot
+derivative, release 1.7 (Kokkola-KLT Design Plan, section 16, and
+Kokkola-KLT Interface Specification, section 13), against the requirements,
+made on the trial synthesis R32 and the floorplans of run R33, before the
+release's first detailed routing. Section numbers in the fix column refer to the Kokkola-KLT
 Interface Specification unless the Kokkola-KLT Design Plan is named.
 
 The findings are listed below.
@@ -761,6 +765,155 @@ The findings are listed below.
      - low
      - Plan 15.2, 15.4 and the settings file corrected.
      - none (document)
+   * - D1
+     - Sections 13.3 and 13.5 promise one feature every 512 cycles at any
+       fill latency F up to 5 x 512 = 2,560 cycles. Run latency with each
+       fill offered 2,150 cycles after its request (2,273 cycles on average
+       to the fill's last beat, about 2,530 with the last writes and the
+       Hessian) gives 544.56 cycles a feature, and the loss starts between
+       1,128 and 1,326 cycles at the ports (Kokkola-KLT Release 1.7: Seven
+       Window Slots, section 5). The bound takes the mean number of
+       iterating features, 7 - F / 512, but 512 cycles needs two ready at
+       every moment. Features that take their slots together, as after a
+       configuration packet or a reset, iterate round-robin, retire close
+       together and are refilled together, so the bunch persists. A cycle
+       count of the schedule (64-cycle iterations, 25 cycles of update, six
+       iterating) started with all seven slots taken at once loses
+       throughput from F of about 800 cycles (530 cycles a feature at
+       900), and started 512 cycles apart holds 512 to 2,200. The
+       fourteen-slot figure of 13.5 (about 12 x 512) fails the same way,
+       515.43 cycles a feature at 4,132.
+     - high
+     - Sections 13.3 and 13.5 take the bound from the bunched start, which
+       every configuration packet creates, and drop the claim that late
+       fills within it cost no throughput. Until a derivation holds, the
+       bound is the figure that run latency keeps at 512 cycles, 1,128
+       cycles from a request's transfer to its fill's last beat, and the
+       release 1.5 column gives 3,640. Spreading the admissions in the
+       scheduler would be an RTL change with its own review.
+     - run latency within the bound at the corrected figure
+       (slot7-bench-assertions), and a new latency phase in the bench copy
+       that starts behind a global configuration with every slot taken at
+       once
+   * - D2
+     - Past the bound, section 13.3 gives (F + I) / 7 with I at most 1,024
+       cycles. A bunch of up to six features iterates together, so I
+       reaches 8 x 6 x 64 = 3,072 cycles and the formula is no upper limit:
+       at 2,523 cycles at the ports (about 2,779 with the template time)
+       run latency measures 577.18 cycles a feature against at most
+       (2,779 + 1,024) / 7 = 543.3.
+     - medium
+     - Section 13.3 keeps (F + 712) / 7 as the lower limit only and lists
+       the measured figures past the bound. Run latency past the bound is
+       then judged against that table, not against 98% of the lower limit.
+     - run latency past the bound (slot7-bench-assertions)
+   * - D3
+     - Section 13.5 tells the source that a fill sent within 2,560 cycles
+       of its request's acceptance keeps release 1.5's throughput. F of
+       13.3 ends when the Hessian is ready, which comes 80 beats and about
+       256 cycles of window writes and template work after the header, so
+       a header sent at 2,500 cycles gives F of about 2,840, past the bound.
+       Acceptance is also not seen at the ports, since a request transfers
+       and may then wait for a slot.
+     - medium
+     - With D1's bound, section 13.5 gives the figure at the ports, from
+       the request's transfer to its fill's last beat, with the template
+       time (256 cycles) taken off.
+     - none (document); run latency already adds the 256 cycles
+   * - D4
+     - With every slot waiting for its fill, section 13.1 lets seven
+       requests take slots and three more fill the port buffer (10
+       transfers), and 13.5 says req_tready falls after 7. Run slots counts
+       11: the request ingress holds one more request in its feature stage,
+       as in every release since 1.0, so the fourteen-slot figure of 13.5
+       is 18, not 14.
+     - medium
+     - Sections 4.3, 13.1 and 13.5 give 11 transfers (seven slots, the
+       feature stage and three buffer beats) and 18 for fourteen slots, and
+       the bench copy expects slots + 4.
+     - run slots (slot7-bench-assertions), which now fails with 11 against
+       10
+   * - D5
+     - The rule of section 13.1 (at most seven requests outstanding between
+       two matched fills) ignores the slots that iterating features hold.
+       Six features iterate in slots 0 to 5, request A takes slot 6 and
+       request B waits in the ingress. The source leaves out A's fill and
+       sends B's, two outstanding requests. The header finds A waiting and
+       B without a slot, so B's fill is dropped. B later takes a freed slot
+       and waits as well, and without further fills A and B are held for
+       good, with any configuration packet stuck behind them (section 4.3).
+     - high
+     - Section 13.1 counts held slots as the case generator does: a fill
+       that passes over waiting requests must serve one of the first seven
+       feature requests for configured cameras after the last
+       configuration packet or reset, leaving out only those that already
+       retired with FILL_MISSING or FILL_ERROR.
+     - slot7-cases-check (the generator refuses such a case), and a new
+       phase of run slots with this case, which must show the drop
+   * - D6
+     - Resets with every slot held: in run converge a core reset cuts case
+       cap_set while all seven slots are held and the request of tag 15 is
+       still offered with req_tready low. The block drops it as the first
+       packet after the reset (section 4.4), and the bench books a cap for
+       it, which it then matches to case cap_reset's tag 15 (one error,
+       Run R32: Trial Synthesis of Release 1.7, section 4). The run is in
+       the sign-off bench group, so release 1.7 cannot reach SIGNOFF PASS.
+       Section 13.4 covers only requests that transferred.
+     - high
+     - Section 13.4 states that a beat still offered when the reset comes
+       starts the first packet after it and is dropped with that packet.
+       The bench copy (eco/slot7/tb.patch) books a cap only for a request
+       that transferred after the reset's null packet, so the locked bench
+       stays unchanged.
+     - run converge and run max_iter (slot7-bench-assertions and the
+       sign-off bench group)
+   * - D7
+     - The requirements ask for 52% starting utilization. At 52% release
+       1.7's cells, taps and macros (6,376 + 8,467 um2) need a core of
+       28,544 um2 and a die of about 197.6 x 152.0 um (30,036 um2), more
+       than the locked limit of 25,800 um2. The floorplan starts at 61.2%,
+       and plan 16.2 says so only against release 1.6's 65.2%, while 16.4
+       calls the die "nearer the 52% of the requirements".
+     - medium
+     - None in the layout: both cannot hold. Plan 16.2 states the
+       deviation with these figures, as row V3 did for release 1.6, and
+       the README's known limits list it.
+     - none (open deviation)
+   * - D8
+     - The requirements name four 256x64 window macros with 14 window slots,
+       and give IR power for 256x128 and 256x64 macros only. Plan 16.1
+       replaces them by fakeram7_128x64 with seven slots, and the IR budget
+       takes 2 mW for each from the locked limits, but neither the plan nor
+       the README says that the release departs from the requirements
+       there.
+     - low
+     - Plan 16.1 states the departure and that the 2 mW figure of the new
+       macro is the locked limits' own. The README's known limits list it.
+     - none (document)
+   * - D9
+     - Plan 16.6 rests on run R34a, which has no run record and no line in
+       the runs table, and gives routed leads before the release's first
+       detailed routing. Its text puts every SRAM leaf within 14.3 ps of
+       its aim, and its table has grid bank 2 at -17.7 ps and window bank
+       0 at +15.0 ps. A 35 ps lead on window bank 0 takes 15 ps from the
+       window addresses, the worst SRAM input class (+30.5 ps in R33).
+     - low
+     - A record of run R34 in runs/ with the clock report's lines, and plan
+       16.6 says at which stage 14.3 ps holds.
+     - slot7-clock-report on the release's layout
+   * - D10
+     - Slips: plan 16.2 gives 6,035.8 um2 of synthesized cells against
+       release 1.6's 6,785.9, where run R32 and the floorplan log give
+       6,247.1 (14,714.1 - 8,467.0) and 6,985.7. Section 13.3's example at
+       F = 3,584 gives 613.7 cycles at its lower end, not 612. The 1,544
+       flops of 16.2 also include two of the fill ingress. The spare
+       shares of 16.2 and 16.3 (45 clusters at 1.98%, the pairs' 47 at
+       2.04%) are taken on the global route's 47,837 and 48,478 cells, but
+       the spare check judges the routed layout's count.
+     - low
+     - Plan 16.2 and 16.3 and section 13.3 corrected, with the share read
+       as a global-route figure.
+     - none (document); slot7-spares-check on the routed layout
 
 The last column names the runs that cover each row. Rows R1 to R12 and S1
 to S5 pass in run R08, with the twelve bench runs, the gate-level
@@ -769,8 +922,17 @@ sign-off checks and the project checks. Rows G1 to G11 are covered by the
 grade's runs R13 to R15 and R17, rows P1 to P13 by the spare layouts R18,
 release 1.3's sign-off R19 and the trial ECO R20, and rows Q1 to Q10 by
 release 1.4's runs R22 and R23, rows W1 to W5 by release 1.5's runs
-R26 and rows V1 to V11 by release 1.6's runs R29 and R30, where the last
-column names them. A row whose last column says none
-is a document change or stays open. The
+R26, rows V1 to V11 by release 1.6's runs R29 and R30, and rows D1 to D10
+by release 1.7's bench runs and layouts, where the last column names them.
+A row whose last column says none is a document change or stays open. The
+release 1.7 review found no fault in the window address map (words 0 to
+125, slot bases 18 s, 7-bit write queue and bank addresses), the slot index
+widths, the outline arithmetic, the sums of the area budget, the pins (200
+west and 165 east on M4, 513 bus pins a side at 0.340 um, all spread in
+their order), the scan chains (16 core chains of 614 to 615 flops with the 90 spare
+flops, 4 fabric chains of 257 to 258), the room in channel 3 for the window
+inputs' hold cells (66% full at global route) or the M9 straps (eight VDD,
+one of them over the window column and one over the east logic). The static
+IR drop over the window column was not computed before routing. The
 mutation check leaves five survivors, which are listed with their reasons
 in the testbench notes (Kokkola-KLT Top-Level Testbench, section 9).
