@@ -159,8 +159,10 @@ Plusargs                                                                        
 =============================================================================== ==========================
 
 The results on the patched RTL are listed below. In Verilator the twelve
-sign-off runs take 8.8 s together (make slot7-bench), with
-bench_cycles_per_feature 512 and bench_cycles_per_iteration 64.
+sign-off runs take 9 to 11 s together (make slot7-bench), with
+bench_cycles_per_feature 512 and bench_cycles_per_iteration 64. The bench
+group passes 15 of its 16 items, and the coverage group cannot run while
+run converge fails.
 
 =============================== ========== ====================================
 Run                             Result     Reason
@@ -282,3 +284,20 @@ each of the nine slot numbers, and 126 and 127 for window_word. All 88
 plants are caught, each reported first by its own check. With
 SLOT7_PLANT_WEAKEN=1 the copy's range test passes the first value past the
 end, and the 15 plants of 3, 7 and 126 go uncaught, so the target fails.
+
+8 Open items
+============
+
+The open items are listed below.
+
+* Runs slots and latency within the bound fail until section 13.1 or 13.3
+  of the specification, or the RTL, changes (section 5).
+* Runs converge and max_iter fail on the cap bookkeeping of the locked
+  bench (section 4). The bench would have to book no cap for a request
+  that completes a packet cut by a reset.
+* The choice of the lowest free slot is not visible at the ports, and no
+  run checks it.
+* A window bank's held read flag kept through a core reset was tried by
+  hand in four states and is caught by none of runs refill, reuse and
+  reset_core. The four-state reset check of the release holds those flags
+  (reset_registers.txt).
