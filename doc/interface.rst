@@ -650,9 +650,9 @@ Result with handoff                          Handoff record follows its result r
 Release 1.7 holds seven feature slots in place of fourteen, because each
 window bank is a 128-word memory. FEATURES_IN_FLIGHT stays 6, so six
 features iterate at once and the seventh slot takes a fill. Ports, packets,
-records, formats, results and throughput are those of release 1.5. This
-section lists what differs, and every other section holds for release 1.7
-with the slot count read as seven.
+records, formats, results and throughput with prompt fills are those of
+release 1.5. This section lists what differs, and every other section holds
+for release 1.7 with the slot count read as seven.
 
 13.1 Slots
 ----------
@@ -663,18 +663,20 @@ to retirement, while the feature waits for its fill, while its template is
 prepared, and while it iterates. Slot numbers keep their four bits, and a
 value of 7 or more is never used.
 
-When all seven slots are held, a feature request at the head of the request
-port's three-beat buffer waits there. req_tready falls once that buffer is
-full, and the stream stays in order: a configuration packet or a request for
-an unconfigured camera behind the waiting request waits too. The waiting
-request takes the first slot that a retirement frees. A configuration
-packet still waits until every feature accepted before it has retired
-(section 4.3), so it never holds a slot.
+When all seven slots are held, the next feature request waits in the
+request ingress's output stage, and the requests behind it wait in the
+port's three-beat buffer. req_tready falls once that buffer is full, so with
+every slot held and no fill arriving, 11 feature requests transfer before
+req_tready falls (seven in slots, one in the output stage, three in the
+buffer). The stream stays in order: a configuration packet or a request for
+an unconfigured camera behind a waiting request waits too. The waiting
+request takes the first slot that a retirement frees. A configuration packet
+still waits until every feature accepted before it has retired (section
+4.3), so it never holds a slot.
 
 Fills are matched as in section 5.2, against the requests that hold a slot
-and wait for a fill. A request that waits in the port buffer for a slot is
-not waiting in that sense. The cases below differ from release 1.5 only in
-how often they occur.
+and wait for a fill. A request that waits for a slot is not waiting in that
+sense. The cases below differ from release 1.5 only in how often they occur.
 
 ============================================ ==================================================
 Case at the fill header                      Outcome
@@ -688,9 +690,10 @@ requests waiting for fills                   request later waits for a fill that
 
 A source that leaves out fills, so that older requests retire with
 FILL_MISSING, must therefore keep the request whose fill retires them within
-the seven slots: at most seven requests may be outstanding between two fills
-that the block matches. With fills in request order and none left out, no
-fill is dropped.
+the slots that are free of iterating features: the features that iterate or
+wait to iterate, the requests whose fills are left out, and the request whose
+fill retires them must together number at most seven. With fills in request
+order and none left out, no fill is dropped.
 
 13.2 Window memory map
 ----------------------
@@ -712,38 +715,61 @@ reuses a word of the slot's previous window.
 13.3 Fill latency and throughput
 --------------------------------
 
-With n features iterating (n of at least 2), iteration starts stay 64 cycles
-apart and each feature gets one iteration every 64 n cycles, so an
-eight-iteration feature iterates for about 512 n cycles. A slot is held for
-its fill latency F, the time from the request's acceptance until the
-feature is ready to iterate (its fill's last beat, the last window writes
-and the template's Hessian), plus those 512 n cycles. One feature retires
-every 512 cycles while the seven slots cover that time:
+The fill latency L of a feature is counted at the ports, from the edge at
+which its request transfers to the edge at which its fill's last beat
+transfers. With eight-iteration features within the spacing bound, one
+feature retires every 512 cycles, and iteration starts stay 64 cycles
+apart, when every fill meets
 
 ::
 
-    F + 512 n <= 7 x 512,   n >= 2   so   F <= 5 x 512 = 2,560 cycles
+    L <= 1,100 cycles
 
-This is the fill latency bound of release 1.7. With fourteen slots it is
-about 12 x 512 cycles. Within the bound, fills that arrive late only lower n
-and cost no throughput: one eight-iteration feature retires every 512
-cycles, and iteration starts stay 64 cycles apart.
+This is the fill latency bound of release 1.7. Past it, slots wait for
+fills, fewer than two features are ready to iterate for part of the time,
+and the datapath idles. Results stay exact at any fill latency: only
+throughput is lost, and no request retires with FILL_MISSING or FILL_ERROR
+for being late.
 
-Past the bound, fewer than two features are ready on average, and the
-datapath idles while every slot waits for a fill or iterates. Each slot then
-serves one feature every F + I cycles, where I is the feature's own
-iterating time, so
+The bound is far below the 5 x 512 cycles that the average slot count
+gives. With n features iterating, a feature iterates for about 512 n
+cycles, and its slot is also held for L plus about 256 cycles of window
+writes and template preparation, so seven slots would cover L up to about
+(7 - 2) x 512 - 256 cycles on average. The features do not stay spread,
+however. Features that take their slots together, as after every
+configuration packet and reset, iterate in the same rounds and retire
+within a few hundred cycles of each other, so the slots free in groups, and
+a group's successors must have their fills while the features that remain
+keep the datapath busy. Run R35 measured where throughput is lost, with
+fills offered a fixed time after their requests (table below). The same
+run gives the bound of fourteen slots as about 3,600 cycles, not 12 x 512.
 
-::
+The loss past the bound is listed below (run R35, run latency of the
+derivative's bench with +fill_delay, cycles per eight-iteration feature
+over the steady state, read to about 1%).
 
-    cycles per feature = (F + I) / 7
+================== ======================= ===========================
+Fill latency L     Cycles per feature      (L + 1,024) / 7
+================== ======================= ===========================
+623                512.0                   -
+1,128              506.3                   -
+1,326              518.7                   -
+1,623              518.3                   -
+2,123              551.2                   -
+2,523              577.2                   -
+3,123              638.3                   592.4
+4,122              762.6                   735.2
+6,124              1,024.1                 1,021.1
+8,124              1,297.1                 1,306.9
+10,122             1,582.8                 1,592.3
+================== ======================= ===========================
 
-with I at most 8 x 128 = 1,024 cycles when two features alternate, and
-about 8 x 89 = 712 cycles when one feature iterates alone (64 samples and
-about 25 cycles of update a round). At F = 3,584 cycles (7 x 512), for
-example, a feature retires every 612 to 658 cycles. Results stay exact at
-any fill latency: only throughput is lost, and no request retires with
-FILL_MISSING or FILL_ERROR for being late.
+Far past the bound each slot serves one feature every L + I cycles, where I
+is the feature's own iterating time, about 1,024 cycles with two features
+alternating, so a feature retires about every (L + 1,024) / 7 cycles,
+within 1% from L = 6,000 cycles on. Nearer the bound the loss is up to 10%
+larger than that formula, because the groups of the paragraph above leave
+the datapath idle for longer.
 
 13.4 Resets with every slot held
 --------------------------------
@@ -751,10 +777,14 @@ FILL_MISSING or FILL_ERROR for being late.
 A core reset acts as in section 9.1 whatever the slots hold. With all seven
 slots held and requests waiting in the port buffer, every feature in flight,
 every waiting request and every queued record is discarded at edge A0 + 3,
-and all seven slots are free at edge R0 + 3. The first feature request after
-the reset takes slot 0. Window contents are kept but unused, and each
-bank's held read word is invalid after the reset, so no word of a slot's
-earlier window is reused.
+and all seven slots are free at edge R0 + 3. A request beat that the source
+offers while req_tready is low, because every slot is held, has not
+transferred and is not part of the block's state: the reset neither accepts
+nor discards it, and a source that still needs it offers it again after the
+reset as the first beat of a new packet (section 4.4). The first feature
+request after the reset takes slot 0. Window contents are kept but unused,
+and each bank's held read word is invalid after the reset, so no word of a
+slot's earlier window is reused.
 
 13.5 What the SoC sees
 ----------------------
@@ -767,15 +797,16 @@ Property                            Release 1.5 and 1.6    Release 1.7
 =================================== ====================== ======================
 Feature slots                       14                     7
 Features iterating at once          6                      6
-Fill latency bound (section 13.3)   about 12 x 512 cycles  5 x 512 = 2,560 cycles
+Fill latency bound L (section 13.3) about 3,600 cycles     1,100 cycles
 Requests outstanding without fills  at most 14             at most 7
-req_tready falls when fills lag     after 14 requests      after 7 requests
+Requests taken before req_tready    18                     11
+falls, every slot held
 Throughput within the bound         512 cycles a feature   512 cycles a feature
 Time in flight of a feature         about 6 x 512 cycles   about 6 x 512 cycles
 Ports, packets, records, results    release 1.5's          unchanged
 =================================== ====================== ======================
 
-A source that sends each fill within 2,560 cycles of its request's
-acceptance sees release 1.5's throughput, results and records. A source
-that sends fills later, or leaves fills out, sees req_tready fall after
-seven outstanding requests.
+A source that delivers each fill's last beat within 1,100 cycles of its
+request's transfer sees release 1.5's throughput, results and records. A
+source that sends fills later loses throughput as in section 13.3, and one
+that leaves fills out sees req_tready fall after 11 requests.
