@@ -200,7 +200,7 @@
        #0.001;
 --- a/tb/kokkola_klt_tb.sv
 +++ b/tb/kokkola_klt_tb.sv
-@@ -16,18 +16,24 @@
+@@ -16,18 +16,26 @@
    string test_name     = "workload";
    string case_root     = "tests/cases";
    string cap_case_root = "eco/max_iter/cases";
@@ -210,6 +210,7 @@
    real   fab_period    = 1.25;
 +  int    slots         = 14;
 +  int    fill_delay    = 16;
++  int    fill_bound    = 1100;
    bit    settings_read = 1'b0;
  
    initial begin
@@ -222,10 +223,11 @@
      void'($value$plusargs("fab_period_ns=%f", fab_period));
 +    void'($value$plusargs("slots=%d", slots));
 +    void'($value$plusargs("fill_delay=%d", fill_delay));
++    void'($value$plusargs("fill_bound=%d", fill_bound));
      settings_read = 1'b1;
    end
  
-@@ -304,6 +310,8 @@
+@@ -304,6 +312,8 @@
      int    features;
      int    eight;
      folder = {case_root, "/", name};
@@ -234,7 +236,7 @@
      case_name = name;
      if (!file_exists({folder, "/meta.hex"}) || !file_exists({folder, "/req.hex"}) ||
          !file_exists({folder, "/fill.hex"}) || !file_exists({folder, "/res.hex"})) begin
-@@ -340,6 +348,8 @@
+@@ -340,6 +350,8 @@
      $display("INFO case %s: %0d request beats, %0d fill beats, %0d records, %0d features, fill rule %0d, sequential %0d",
               name, case_req_beats, case_fill_beats, case_records, features,
               case_fill_after_request, case_sequential);
@@ -243,7 +245,7 @@
    endtask
  
    // ==========================================================================
-@@ -349,7 +359,9 @@
+@@ -349,7 +361,9 @@
    // The drivers play these lists. A segment is appended per case or replay.
    // request_need_results holds the result count that must have arrived
    // before a beat is offered, fill_need_request the request beat that must
@@ -254,7 +256,7 @@
    logic [128:0] play_req [PLAY_REQ_BEATS];
    int           request_need_results [PLAY_REQ_BEATS];
    longint       request_transfer_cycle [PLAY_REQ_BEATS];
-@@ -362,6 +374,7 @@
+@@ -362,6 +376,7 @@
    longint       fill_transfer_cycle [PLAY_FILL_BEATS];
    int           play_fill_count = 0;
    int           fill_pos        = 0;
@@ -262,7 +264,7 @@
  
    logic [127:0] expect_result  [PLAY_ENTRIES];
    logic [127:0] expect_handoff [PLAY_ENTRIES];
-@@ -549,14 +562,14 @@
+@@ -549,14 +564,14 @@
  
    function automatic bit fill_gate_open(input int index);
      int request;
@@ -279,7 +281,7 @@
    endfunction
  
    always @(negedge core_clk) begin
-@@ -1599,6 +1612,234 @@
+@@ -1599,6 +1614,241 @@
    endtask
  
    // ==========================================================================
@@ -324,9 +326,10 @@
 +
 +  // Case slots. In each phase the fill stream is held at the phase's first
 +  // fill header, so every request that gets a slot waits for its fill. With
-+  // all slots held and the port's three-beat buffer full, the next feature
-+  // request must stay offered with req_tready low. The fills are then
-+  // released and every record must arrive.
++  // all slots held, one request in the ingress's output stage and the port's
++  // three-beat buffer full, the next feature request must stay offered with
++  // req_tready low. The fills are then released and every record must
++  // arrive.
 +  task automatic test_slots();
 +    int request_base;
 +    int fill_base;
@@ -349,23 +352,23 @@
 +      for (int feature = first; feature < phase_first[phase + 1]; feature++)
 +        if (case_feature_fill[feature] >= 0 && case_feature_fill[feature] < header)
 +          header = case_feature_fill[feature];
-+      if (phase_first[phase + 1] - first <= slots + 3 || header == case_fill_beats) begin
++      if (phase_first[phase + 1] - first <= slots + 4 || header == case_fill_beats) begin
 +        fail($sformatf("slots: phase %0d has %0d feature requests, more than %0d with fills are needed",
-+                       phase, phase_first[phase + 1] - first, slots + 3));
++                       phase, phase_first[phase + 1] - first, slots + 4));
 +        finish_run();
 +      end
 +      fill_limit = fill_base + header;
 +
 +      wait_until_results(results_base + first, 200000);
-+      expected = request_base + case_feature_beat[first + slots + 3];
++      expected = request_base + case_feature_beat[first + slots + 4];
 +      wait_until_request(expected, 100000);
 +      wait_cycles(400);
 +      taken = feature_beats(request_base + case_feature_beat[first], req_pos);
 +      $display("INFO slots: phase %0d: fill stream held at beat %0d, %0d feature requests transferred, request stream stopped at beat %0d",
 +               phase, fill_pos, taken, req_pos);
 +      if (req_pos != expected)
-+        fail($sformatf("slots: phase %0d: %0d feature requests transferred with every slot waiting for its fill, expected %0d (%0d slots and 3 in the buffer)",
-+                       phase, taken, slots + 3, slots));
++        fail($sformatf("slots: phase %0d: %0d feature requests transferred with every slot waiting for its fill, expected %0d (%0d slots, the output stage and 3 in the buffer)",
++                       phase, taken, slots + 4, slots));
 +      else if (!(req_tvalid && !req_ready_seen))
 +        fail($sformatf("slots: phase %0d: the request after the full buffer is not held off by req_tready", phase));
 +      if (fill_pos != fill_limit)
@@ -380,20 +383,24 @@
 +  // its request transferred, and a feature request offered only while
 +  // fewer than slots features are open, so that it is accepted as it
 +  // transfers. A slot is then held for the fill latency and the iterations.
-+  // The throughput is measured as in run workload, and the fill latency as
++  // The throughput is measured as in run workload, and the fill latency L as
 +  // the cycles from the request's transfer to that of the fill's last beat,
 +  // leaving out the first slots + 16 features and the last 16, whose fills
 +  // wait behind each other at start-up or meet the drain.
 +  //
-+  // The specification's fill latency also covers the last window writes and
-+  // the template's Hessian, which the ports do not show. A run counts as
-+  // within the bound only when its longest fill plus TEMPLATE_ALLOWANCE
-+  // stays within it. Within the bound, iteration starts must stay 64 cycles
-+  // apart. Past it, throughput must fall, but no lower than the slot count
-+  // allows with the shortest iterating time, eight rounds of 89 cycles.
-+  localparam int  TEMPLATE_ALLOWANCE = 256;
-+  localparam real ALONE_ITERATING    = 712.0;
-+  localparam real PAIR_ITERATING     = 1024.0;
++  // Within the bound (every L at most fill_bound) a feature must retire
++  // every 512 cycles. Past it, the figure must stay at or above 512 and the
++  // slot limit (L + 1,024) / slots, and far past it must meet that limit.
++  localparam real FEATURE_CYCLES  = 512.0;
++  localparam real PAIR_ITERATING  = 1024.0;
++  localparam real FAR_PAST_BOUND  = 6000.0;
++
++  // The throughput window is a whole number of retirement periods, but a
++  // period of seven or eight results read near the bound still misses by
++  // about 1% (506.3 cycles a feature at L = 1,128), so the limits of 512
++  // cycles take 1% within the bound. Far past it the figure is judged to 2%.
++  localparam real READING_ERROR   = 0.01;
++  localparam real FAR_TOLERANCE   = 0.02;
 +
 +  real measured_fill_latency;
 +  int  measured_fill_latency_max;
@@ -407,9 +414,8 @@
 +    longint total;
 +    int     count;
 +    int     latency;
-+    real    bound;
-+    real    fastest;
-+    real    slowest;
++    real    slot_limit;
++    real    lowest;
 +    result_ready_percent = 100;
 +    request_gap_percent  = 10;
 +    fill_gap_percent     = 10;
@@ -451,29 +457,32 @@
 +
 +    if (!measure_throughput("latency", 16))
 +      return;
-+    bound   = real'((slots - 2) * 512);
-+    fastest = (measured_fill_latency + ALONE_ITERATING) / real'(slots);
-+    slowest = (measured_fill_latency + PAIR_ITERATING) / real'(slots);
-+    $display("INFO latency: fill delay %0d cycles, fill complete %0.1f cycles after its request (at most %0d), bound %0.0f for %0d slots",
-+             fill_delay, measured_fill_latency, measured_fill_latency_max, bound, slots);
-+    $display("INFO latency: %0.2f cycles per iteration, %0.2f per eight-iteration feature, %0.2f to %0.2f from the slot count",
-+             measured_cycles_per_iteration, measured_cycles_per_feature,
-+             fastest > 512.0 ? fastest : 512.0, slowest > 512.0 ? slowest : 512.0);
-+    if (measured_fill_latency_max + TEMPLATE_ALLOWANCE <= bound) begin
-+      if (measured_cycles_per_iteration > 64.0)
-+        fail($sformatf("latency: every fill within %0.0f cycles, but iteration starts %0.2f cycles apart",
-+                       bound, measured_cycles_per_iteration));
-+    end else if (measured_fill_latency > bound) begin
-+      if (measured_cycles_per_feature <= 512.0)
-+        fail($sformatf("latency: fills %0.1f cycles after their requests, past the bound, and still %0.2f cycles per feature",
-+                       measured_fill_latency, measured_cycles_per_feature));
-+      if (measured_cycles_per_feature < 0.98 * fastest)
-+        fail($sformatf("latency: %0.2f cycles per feature, faster than %0d slots allow (%0.2f)",
-+                       measured_cycles_per_feature, slots, fastest));
-+      if (measured_cycles_per_feature > slowest)
-+        $display("NOTE latency: %0.2f cycles per feature, %0.1f%% above the slot count with two features alternating",
-+                 measured_cycles_per_feature, 100.0 * (measured_cycles_per_feature / slowest - 1.0));
++    slot_limit = (measured_fill_latency + PAIR_ITERATING) / real'(slots);
++    $display("INFO latency: fill delay %0d cycles, fill complete %0.1f cycles after its request (at most %0d), bound %0d for %0d slots",
++             fill_delay, measured_fill_latency, measured_fill_latency_max, fill_bound, slots);
++    $display("INFO latency: %0.2f cycles per iteration, %0.2f per eight-iteration feature, %0.2f from (L + 1024) / %0d",
++             measured_cycles_per_iteration, measured_cycles_per_feature, slot_limit, slots);
++
++    // Within the bound
++    if (measured_fill_latency_max <= fill_bound) begin
++      if (measured_cycles_per_feature > FEATURE_CYCLES * (1.0 + READING_ERROR))
++        fail($sformatf("latency: every fill within %0d cycles, but %0.2f cycles per feature",
++                       fill_bound, measured_cycles_per_feature));
++      if (measured_cycles_per_iteration > 64.0 * (1.0 + READING_ERROR))
++        fail($sformatf("latency: every fill within %0d cycles, but iteration starts %0.2f cycles apart",
++                       fill_bound, measured_cycles_per_iteration));
++      return;
 +    end
++
++    // Past the bound
++    lowest = slot_limit > FEATURE_CYCLES ? slot_limit : FEATURE_CYCLES;
++    if (measured_cycles_per_feature < (1.0 - FAR_TOLERANCE) * lowest)
++      fail($sformatf("latency: %0.2f cycles per feature, faster than %0d slots allow at L = %0.1f (%0.2f)",
++                     measured_cycles_per_feature, slots, measured_fill_latency, lowest));
++    if (measured_fill_latency >= FAR_PAST_BOUND &&
++        measured_cycles_per_feature > (1.0 + FAR_TOLERANCE) * slot_limit)
++      fail($sformatf("latency: %0.2f cycles per feature at L = %0.1f, more than 2%% above (L + 1024) / %0d = %0.2f",
++                     measured_cycles_per_feature, measured_fill_latency, slots, slot_limit));
 +  endtask
 +
 +  // Case refill, then the case again with its fills held, so that every
@@ -514,7 +523,7 @@
    // Main sequence
    // ==========================================================================
  
-@@ -1631,6 +1872,9 @@
+@@ -1631,6 +1881,9 @@
        "reset_fabric" : test_reset_fabric();
        "stress"       : test_stress();
        "max_iter"     : test_max_iter();
