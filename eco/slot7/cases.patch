@@ -208,7 +208,34 @@
      }
  
      start(&st);
-@@ -2591,6 +2620,255 @@
+@@ -2405,7 +2434,7 @@
+ }
+ 
+ /* A cap of 2. A core reset cuts this case in the bench. */
+-static void case_cap_set(void)
++static void write_cap_set(const char *name, int features)
+ {
+     struct scene  scene;
+     struct stream st;
+@@ -2416,10 +2445,15 @@
+     scene.settings.max_iter = 2;
+     start(&st);
+     configure(&st, &scene, 0xf);
+-    for (n = 0; n < 16; n++)
++    for (n = 0; n < features; n++)
+         capped_feature(&st, &scene, n % 4, KLT_MAX_ITERATIONS, 2, PICK_NONE,
+                        8 * UNIT, 23 * UNIT);
+-    write_case("cap_set", &st, 0, 0);
++    write_case(name, &st, 0, 0);
++}
++
++static void case_cap_set(void)
++{
++    write_cap_set("cap_set", 16);
+ }
+ 
+ /* The case after that reset loads the cameras with no global
+@@ -2591,6 +2625,266 @@
  }
  
  /* --------------------------------------------------------------------------
@@ -306,6 +333,17 @@
 +    static const int first_depths[4] = { 3, 5, 6, 2 };
 +
 +    write_missing("seven/missing", first_depths, 6, SEVEN_SLOTS);
++}
++
++/* Case cap_set at seven slots. The bench resets the block after four
++ * results, and with 16 features the request of tag 15 is then still offered
++ * behind seven held slots, the output stage and the full buffer. The bench
++ * books a cap for that request, which the block never takes (Kokkola-KLT
++ * Interface Specification, section 13.4). With ten features at most six
++ * are open at the reset, and every request has transferred. */
++static void case_seven_cap_set(void)
++{
++    write_cap_set("seven/cap_set", 10);
 +}
 +
 +/* Two phases, which the bench plays with the fill stream held at the
@@ -464,11 +502,12 @@
   * Main
   * -------------------------------------------------------------------------- */
  
-@@ -2621,5 +2899,9 @@
+@@ -2621,5 +2915,10 @@
      case_cap_set();
      case_cap_reset();
      case_regrid();
 +    case_seven_missing();
++    case_seven_cap_set();
 +    case_slots();
 +    case_latency();
 +    case_refill();

@@ -56,13 +56,14 @@
     "inc": [],
     "data": [
       "tests/cases",
-      "eco/max_iter/cases"
+      "eco/max_iter/cases",
+      "eco/slot7/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=converge +seed=2",
+      "+test=converge +seed=2 +case_override=eco/slot7/cases/seven",
       "+test=weights +seed=3",
       "+test=bounds +seed=4",
       "+test=hessian +seed=5",
