@@ -49,22 +49,53 @@ slot7-cases-check: $(SLOT7_COPY)/patched
 # ---- Bench runs ---------------------------------------------------------------
 
 # The release's sign-off runs come from the design file, and the runs below
-# join them here: the cap and regrid runs of releases 1.4 and 1.5, then the
-# seven-slot runs. The latency runs hold fills to 2,270 and 3,580 cycles
-# after their requests, just inside the bound of 2,560 cycles with the
-# template allowance and past it.
-SLOT7_EXTRA_RUNS := "+test=max_iter +seed=13" \
+# join them here: the locked converge and cap runs, the cap runs on the
+# seven-slot cases, release 1.5's regrid run, then the seven-slot runs.
+# Run latency takes one fill delay inside the bound of 1,100 cycles and one
+# far past it.
+SLOT7_EXTRA_RUNS := "+test=converge +seed=2" \
+                    "+test=max_iter +seed=13" \
+                    "+test=max_iter +seed=13 +case_override=$(SLOT7_CASES)/seven" \
                     "+test=short +seed=14 +cases=$(LOWPOWER_CASES)/regrid" \
                     "+test=slots +seed=16 +slots=7 +case_override=$(SLOT7_CASES)" \
                     "+test=refill +seed=15 +case_override=$(SLOT7_CASES)" \
-                    "+test=latency +seed=17 +slots=7 +fill_delay=2150 +case_override=$(SLOT7_CASES)" \
-                    "+test=latency +seed=18 +slots=7 +fill_delay=3460 +case_override=$(SLOT7_CASES)"
+                    "+test=latency +seed=17 +slots=7 +fill_delay=800 +fill_bound=1100 +case_override=$(SLOT7_CASES)" \
+                    "+test=latency +seed=18 +slots=7 +fill_delay=6000 +fill_bound=1100 +case_override=$(SLOT7_CASES)"
+
+# Known misses, one a line: the run's log name, then the reason. Each must
+# fail, and every other run must pass.
+define SLOT7_KNOWN_MISSES
+test=converge,seed=2   Locked case cap_set: the bench books a cap for the request still offered at the reset
+test=max_iter,seed=13  The same cut of locked case cap_set as in run converge
+endef
+export SLOT7_KNOWN_MISSES
+
+# Judges the results.txt of a log folder $(1) against the known misses
+define slot7_judge
+	@test -s $(1)/results.txt || { echo "FAIL slot7 runs: no results in $(1)"; exit 1; }
+	@status=0; \
+	test $$(grep -c . $(1)/runs.txt) -eq $$(grep -c '^\(PASS\|FAIL\) ' $(1)/results.txt) \
+	    || { echo "FAIL slot7 runs: $(1)/results.txt does not hold every run"; status=1; }; \
+	while read -r verdict run rest; do \
+	    reason=$$(echo "$$SLOT7_KNOWN_MISSES" | awk -v run="$$run" '$$1 == run { $$1 = ""; sub(/^ +/, ""); print }'); \
+	    if [ "$$verdict" = FAIL ] && [ -n "$$reason" ]; then echo "known miss $$run: $$reason"; \
+	    elif [ "$$verdict" = FAIL ]; then echo "FAIL $$run $$rest"; status=1; \
+	    elif [ -n "$$reason" ]; then echo "FAIL slot7 runs: known miss $$run passes"; status=1; fi; \
+	done < $(1)/results.txt; \
+	for run in $$(echo "$$SLOT7_KNOWN_MISSES" | awk '{ print $$1 }'); do \
+	    grep -q "^\(PASS\|FAIL\) $$run\( \|$$\)" $(1)/results.txt || { echo "FAIL slot7 runs: known miss $$run was not run"; status=1; }; \
+	done; \
+	passed=$$(grep -c '^PASS ' $(1)/results.txt); \
+	if [ $$status -eq 0 ]; then echo "PASS slot7 runs: $$passed passed and $$(echo "$$SLOT7_KNOWN_MISSES" | grep -c .) known misses failed in $(1)"; fi; \
+	exit $$status
+endef
 
 SLOT7_RUNS = scripts/run_release_bench.sh $(SLOT7_DESIGN)
 
 slot7-bench-assertions: $(SLOT7_COPY)/patched
-	BENCH_SIMULATE="$(BENCH_SIMULATE)" $(SLOT7_RUNS) $(SLOT7_COPY)/rtl $(SLOT7_COPY)/tb $(SLOT7_DIR)/bench_sim \
+	-BENCH_SIMULATE="$(BENCH_SIMULATE)" $(SLOT7_RUNS) $(SLOT7_COPY)/rtl $(SLOT7_COPY)/tb $(SLOT7_DIR)/bench_sim \
 	    $(SLOT7_EXTRA_RUNS)
+	$(call slot7_judge,$(SLOT7_DIR)/bench_sim)
 
 # SLOT7_PLANT_WEAKEN=1 lets every check of a copy of the bench pass the
 # first value past the end, to see the plants of 3, 7 and 126 go uncaught.
@@ -98,9 +129,8 @@ slot7-mutant-test: $(SLOT7_COPY)/patched
 	@mkdir -p $(SLOT7_DIR)/mutants
 	@BENCH_SIMULATE="$(CHECK_SIMULATE)" $(SLOT7_RUNS) $(SLOT7_COPY)/rtl $(SLOT7_COPY)/tb $(SLOT7_DIR)/mutants/none \
 	    $(SLOT7_EXTRA_RUNS) > $(SLOT7_DIR)/mutants/none.txt; \
-	grep -q '^PASS ' $(SLOT7_DIR)/mutants/none/results.txt || { echo "FAIL slot7 mutants: no run passes without a mutant"; exit 1; }; \
-	echo "without a mutant: $$(tail -1 $(SLOT7_DIR)/mutants/none.txt)"; \
-	grep '^FAIL ' $(SLOT7_DIR)/mutants/none/results.txt | cut -d' ' -f2 | sed 's/^/    fails without a mutant: /'
+	echo "without a mutant: $$(tail -1 $(SLOT7_DIR)/mutants/none.txt)"
+	$(call slot7_judge,$(SLOT7_DIR)/mutants/none)
 	@survived=0; \
 	for mutant in $(SLOT7_MUTANTS); do \
 	    name=$$(basename $$mutant .patch); folder=$(SLOT7_DIR)/mutants/$$name; \
@@ -122,6 +152,28 @@ slot7-mutant-test: $(SLOT7_COPY)/patched
 	else echo "FAIL slot7 mutants: $$survived of $$total survived"; exit 1; fi
 
 .PHONY: slot7-mutant-test
+
+# ---- Fill latency sweep ---------------------------------------------------------
+
+SLOT7_SWEEP_DELAYS    := 500 1000 1200 1500 2000 2400 3000 4000 6000 8000 10000
+SLOT7_SWEEP_DIR       := $(SLOT7_DIR)/latency_sweep
+
+slot7-latency-sweep: $(SLOT7_COPY)/patched
+	sed -e "s|^rtl/|$(SLOT7_COPY)/rtl/|" -e "s|^tb/|$(SLOT7_COPY)/tb/|" $(SLOT7_COPY)/tb/files.f > $(SLOT7_DIR)/latency_sweep.f
+	BENCH_SIMULATE="$(BENCH_SIMULATE)" BENCH_PARALLEL=4 $(SLOT7_SOURCE)/latency_sweep.sh $(SLOT7_DESIGN) \
+	    $(SLOT7_DIR)/latency_sweep.f $(SLOT7_SWEEP_DIR) 7 1100 $(SLOT7_SWEEP_DELAYS)
+
+# Fourteen slots: release 1.5's RTL, file list and index checks with the
+# release 1.7 bench, around the bound of about 3,600 cycles
+SLOT7_SWEEP14_DELAYS  := 2000 3000 3400 3500 3600 4000 5000
+
+slot7-latency-sweep-fourteen: $(SLOT7_COPY)/patched
+	sed -e "s|^rtl/|$(LOWPOWER_COPY)/rtl/|" -e "s|^tb/klt_tb_index_checks|$(LOWPOWER_COPY)/tb/klt_tb_index_checks|" \
+	    -e "s|^tb/|$(SLOT7_COPY)/tb/|" $(LOWPOWER_COPY)/tb/files.f > $(SLOT7_DIR)/latency_sweep14.f
+	BENCH_SIMULATE="$(BENCH_SIMULATE)" BENCH_PARALLEL=4 $(SLOT7_SOURCE)/latency_sweep.sh $(LOWPOWER_DESIGN) \
+	    $(SLOT7_DIR)/latency_sweep14.f $(SLOT7_DIR)/latency_sweep14 14 3600 $(SLOT7_SWEEP14_DELAYS)
+
+.PHONY: slot7-latency-sweep slot7-latency-sweep-fourteen
 
 # ---- Sign-off bench -----------------------------------------------------------
 
