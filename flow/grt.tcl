@@ -70,6 +70,20 @@ if {[info exists spare_enable_driver]} {
     }
     puts "8_grt: $sized drivers of spare scan enables sized to $spare_enable_driver"
 }
+
+# With scan_enable_slew_margin set, the scan enable tree is repaired once
+# more with the case analysis taken off its port in every mode. Each mode
+# holds scan_en constant, so the repairs above leave its tree untimed,
+# where sign-off reads its slews (run R34a).
+if {[info exists scan_enable_slew_margin]} {
+    foreach mode [dict keys $flow_modes] {
+        set_mode $mode
+        unset_case_analysis [get_ports $scan_enable_port]
+    }
+    set_mode $flow_main_mode
+    repair_design -max_utilization $max_utilization -slew_margin $scan_enable_slew_margin
+    source flow/constraints.tcl
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement
