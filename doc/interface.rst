@@ -767,7 +767,7 @@ Fill latency L     Cycles per feature      (L + 1,024) / 7
 Far past the bound each slot serves one feature every L + I cycles, where I
 is the feature's own iterating time, about 1,024 cycles with two features
 alternating, so a feature retires about every (L + 1,024) / 7 cycles,
-within 1% from L = 6,000 cycles on. Nearer the bound the loss is up to 10%
+within 1% from L = 6,000 cycles on. Nearer the bound the loss is up to 14%
 larger than that formula, because the groups of the paragraph above leave
 the datapath idle for longer.
 
