@@ -48,16 +48,19 @@ floorplan-check: $(CI_DATABASE).odb
 # with the checks on that database. Release 1.3's flow goes as far, with
 # the spare check on its stitched placement. Release 1.4's mapping needs
 # release 1.3's routed layout, so CI checks its model, cases, gates, cap
-# runs and mutants only. Release 1.5's RTL checks and locked bench run here,
-# and its flow, which make signoff rebuilds, gives way to release 1.6's: the
-# same RTL on the smaller outline, as far as release 1.3's flow goes.
+# runs and mutants only. Release 1.5's RTL checks and locked bench run here.
+# Release 1.6's flow, which make signoff rebuilds and holds to the release
+# hash table, gives way to release 1.7's, which goes as far as release 1.3's
+# flow, with release 1.7's cases, bench runs, index plants and mutants.
 CI_STEPS := model-check cases-check bench-assertions index-plant stitch floorplan-check equivalence early bench \
             eco-model-check eco-cases-check \
             grade-place grade-floorplan-check grade-equivalence grade-early \
             spares-check-test spares-place-check \
             maxiter-model-check maxiter-cases-check maxiter-cone-check maxiter-bench-assertions maxiter-mutant-test \
             lowpower-unchanged-check lowpower-cases-check lowpower-bench-assertions lowpower-mutant-test lowpower-bench \
-            compact-place compact-floorplan-check compact-equivalence compact-early compact-place-spares
+            release-hashes-test \
+            slot7-model-check slot7-cases-check slot7-bench-assertions slot7-index-plant slot7-mutant-test slot7-bench \
+            slot7-place slot7-floorplan-check slot7-equivalence slot7-early slot7-place-spares
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
