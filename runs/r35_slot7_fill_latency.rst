@@ -95,11 +95,10 @@ of the same average argument.
 
 Every seven-slot figure equals the table of the Kokkola-KLT Interface
 Specification, section 13.3, to the digits printed there (L and the
-formula to 1 cycle, cycles per feature to 0.1 cycle). One sentence of
-that section disagrees with them. It gives the loss nearer the bound as up
-to 10% larger than (L + 1,024) / 7, but at L = 2,523 the figure is 13.9%
-above it, or 12.7% above 512 cycles. At L = 3,123 it is 7.8% above, and at
-4,122 3.7%.
+formula to 1 cycle, cycles per feature to 0.1 cycle). The loss nearer the
+bound reaches 13.9% above (L + 1,024) / 7 at L = 2,523, or 12.7% above 512
+cycles, and 7.8% at L = 3,123. The section first gave it as up to 10%, and
+now gives 14%.
 
 Run latency now checks within the bound (every L at most +fill_bound) for
 512 cycles a feature and 64 cycles an iteration, each with 1% for reading

@@ -236,9 +236,9 @@ RTL at fourteen slots. Run R35 records both.
 Runs slots and latency follow the Kokkola-KLT Interface Specification,
 sections 13.1 and 13.3, as corrected by the design review's rows D1 to D4.
 Run R35 gives every figure of the table of section 13.3 to its printed
-digits. One sentence there gives the loss near the bound as up to 10%
-above (L + 1,024) / 7, where run R35 reads 13.9% at L = 2,523 (577.18
-against 506.7). Run latency does not check that sentence.
+digits, and the loss near the bound of up to 14% above (L + 1,024) / 7
+(13.9% at L = 2,523, 577.18 against 506.7). Run latency checks that loss
+only from below.
 
 6 Mutants
 =========
