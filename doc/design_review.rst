@@ -784,17 +784,15 @@ The findings are listed below.
        fourteen-slot figure of 13.5 (about 12 x 512) fails the same way,
        515.43 cycles a feature at 4,132.
      - high
-     - Sections 13.3 and 13.5 take the bound from the bunched start, which
-       every configuration packet creates, and drop the claim that late
-       fills within it cost no throughput. Until a derivation holds, the
-       bound is the figure that run latency keeps at 512 cycles, 1,128
-       cycles from a request's transfer to its fill's last beat, and the
-       release 1.5 column gives 3,640. Spreading the admissions in the
-       scheduler would be an RTL change with its own review.
-     - run latency within the bound at the corrected figure
-       (slot7-bench-assertions), and a new latency phase in the bench copy
-       that starts behind a global configuration with every slot taken at
-       once
+     - Fixed in the specification: sections 13.3 and 13.5 give the bound
+       that run R35 measured at the ports, 1,100 cycles from a request's
+       transfer to its fill's last beat (512 cycles a feature at 1,128,
+       518.7 at 1,326), explain the groups, and give release 1.5's about
+       3,600 (R35: 512 to 3,723). No derivation of the bunched bound was
+       written, and the RTL keeps its admission order. Open: no latency
+       phase starts with every slot taken at once behind a configuration.
+     - run latency at fill delay 800 (slot7-bench-assertions), run R35
+       (make slot7-latency-sweep and slot7-latency-sweep-fourteen)
    * - D2
      - Past the bound, section 13.3 gives (F + I) / 7 with I at most 1,024
        cycles. A bunch of up to six features iterates together, so I
@@ -803,10 +801,13 @@ The findings are listed below.
        run latency measures 577.18 cycles a feature against at most
        (2,779 + 1,024) / 7 = 543.3.
      - medium
-     - Section 13.3 keeps (F + 712) / 7 as the lower limit only and lists
-       the measured figures past the bound. Run latency past the bound is
-       then judged against that table, not against 98% of the lower limit.
-     - run latency past the bound (slot7-bench-assertions)
+     - Fixed in the specification: section 13.3 tabulates run R35's
+       figures and gives (L + 1,024) / 7 only as the limit far past the
+       bound (within 1% from L = 6,000, up to 14% more nearer the bound).
+       Run latency checks no faster than that limit less 2% past the bound
+       and within 2% of it far past the bound. Open: the lower check was
+       never seen to fail on its own.
+     - run latency at fill delay 6000 (slot7-bench-assertions)
    * - D3
      - Section 13.5 tells the source that a fill sent within 2,560 cycles
        of its request's acceptance keeps release 1.5's throughput. F of
@@ -816,10 +817,10 @@ The findings are listed below.
        Acceptance is also not seen at the ports, since a request transfers
        and may then wait for a slot.
      - medium
-     - With D1's bound, section 13.5 gives the figure at the ports, from
-       the request's transfer to its fill's last beat, with the template
-       time (256 cycles) taken off.
-     - none (document); run latency already adds the 256 cycles
+     - Fixed in the specification: L is defined at the ports, from the
+       request's transfer to the fill's last beat, and the bound and the
+       table of section 13.3 and the row of 13.5 use it.
+     - run latency (slot7-bench-assertions), which measures L at the ports
    * - D4
      - With every slot waiting for its fill, section 13.1 lets seven
        requests take slots and three more fill the port buffer (10
@@ -828,11 +829,11 @@ The findings are listed below.
        as in every release since 1.0, so the fourteen-slot figure of 13.5
        is 18, not 14.
      - medium
-     - Sections 4.3, 13.1 and 13.5 give 11 transfers (seven slots, the
-       feature stage and three buffer beats) and 18 for fourteen slots, and
-       the bench copy expects slots + 4.
-     - run slots (slot7-bench-assertions), which now fails with 11 against
-       10
+     - Fixed: sections 13.1 and 13.5 give 11 transfers (seven slots, the
+       ingress output stage and three buffer beats) and 18 for fourteen
+       slots, and the bench copy expects slots + 4. Section 4.3 is left as
+       release 1.5 has it.
+     - run slots (slot7-bench-assertions), 11 transfers in both phases
    * - D5
      - The rule of section 13.1 (at most seven requests outstanding between
        two matched fills) ignores the slots that iterating features hold.
@@ -843,13 +844,12 @@ The findings are listed below.
        and waits as well, and without further fills A and B are held for
        good, with any configuration packet stuck behind them (section 4.3).
      - high
-     - Section 13.1 counts held slots as the case generator does: a fill
-       that passes over waiting requests must serve one of the first seven
-       feature requests for configured cameras after the last
-       configuration packet or reset, leaving out only those that already
-       retired with FILL_MISSING or FILL_ERROR.
-     - slot7-cases-check (the generator refuses such a case), and a new
-       phase of run slots with this case, which must show the drop
+     - Fixed in the specification: section 13.1 counts the features that
+       iterate or wait to iterate, the requests whose fills are left out
+       and the request whose fill retires them, at most seven together.
+       Open: no run shows the drop of this case.
+     - slot7-cases-check (the generator refuses a case that breaks the
+       rule)
    * - D6
      - Resets with every slot held: in run converge a core reset cuts case
        cap_set while all seven slots are held and the request of tag 15 is
@@ -860,13 +860,14 @@ The findings are listed below.
        the sign-off bench group, so release 1.7 cannot reach SIGNOFF PASS.
        Section 13.4 covers only requests that transferred.
      - high
-     - Section 13.4 states that a beat still offered when the reset comes
-       starts the first packet after it and is dropped with that packet.
-       The bench copy (eco/slot7/tb.patch) books a cap only for a request
-       that transferred after the reset's null packet, so the locked bench
-       stays unchanged.
-     - run converge and run max_iter (slot7-bench-assertions and the
-       sign-off bench group)
+     - Fixed: section 13.4 states that a beat offered while req_tready is
+       low is not touched by the reset and is offered again as a new
+       packet. The bench keeps its bookkeeping, the locked runs converge
+       and max_iter stay listed misses (signoff/pending), and the sign-off
+       converge run plays case seven/cap_set, cut where no request is
+       still offered.
+     - sign-off bench group (converge on seven/cap_set), run max_iter on
+       seven/cap_set (slot7-bench-assertions)
    * - D7
      - The requirements ask for 52% starting utilization. At 52% release
        1.7's cells, taps and macros (6,376 + 8,467 um2) need a core of
