@@ -107,6 +107,17 @@ if {$slot7_floorplan eq "pairs"} {
     set macro_band_west 6.0
 }
 
+# ---- Routing ----------------------------------------------------------------
+
+# Sign-off read 15 scan enable pins of the request ingress at 0.365 ns at SS
+# against the 0.32 ns limit, on one INVx1 of the scan enable tree that
+# drives 14 flops and clock gates over 50 um (run R34a). Both modes hold
+# scan_en constant, so the flow saw no slew on that tree. After global
+# route the tree is repaired with the case analysis off, 10% inside the
+# limit for the difference between the flow's estimates and sign-off's
+# extraction.
+set scan_enable_slew_margin 10
+
 # ---- Spare cells ------------------------------------------------------------
 
 # Release 1.6's pitch gives ten columns of six rows on the narrower core.

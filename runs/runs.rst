@@ -93,6 +93,12 @@ R30b  Sign-off of R29i, electrical  +32.3    0      +7.3     0        0     n/a
 R30   Release 1.6 sign-off,         +32.5    0      +7.7     0        0     8,826
       recorded
 R31   Releases 1.0 to 1.6, clone    +32.5    0      +7.7     0        0     8,826
+R33   Release 1.7 floorplan column, +26.8    0      +7.9     0        n/a   n/a
+      global route
+R33   Release 1.7 floorplan pairs,  +23.7    0      +7.3     0        n/a   n/a
+      global route
+R34a  Release 1.7 first layout      +25.3    0      +7.8     0        n/a   n/a
+R34b  Scan enable tree repaired     +28.1    0      +7.7     0        n/a   n/a
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -294,3 +300,13 @@ release 1.3 29, release 1.4 30, release 1.5 29 and release 1.6 29. The five
 project checks passed on every layout, the spare check on releases 1.3,
 1.5 and 1.6, and on release 1.4's the final-database check and the spare
 check after an ECO. The excerpt is runs/r31_release_run.txt.
+
+R33 took release 1.7's two floorplans on its outline through global route
+(Run R33: Floorplans of Release 1.7 on Its Outline), and the column
+floorplan was chosen before any detailed routing. R34a and R34b are
+release 1.7's layouts on it (Runs R34: Release 1.7 Layouts). R34a's
+sign-off checks of slack, electrical and clocks failed electrical on one
+net of the scan enable tree, 0.365 ns of slew against 0.32 ns, which the
+flow's modes do not time. R34b repairs that tree after global route and
+passes the three checks with +35.4 ps of setup and +7.7 ps of hold, and the
+project and spare checks pass on it.
