@@ -2235,3 +2235,290 @@ macros and their halos stay, and the routed design already stands at
 72.2%. The DRC check draws 57 of the die's 285 windows a run; its coverage
 over runs with other seeds is given in the README.
 
+
+16 Release 1.7: seven window slots
+==================================
+
+16.1 Purpose and outline
+------------------------
+
+Release 1.7 holds seven feature slots in place of fourteen (Kokkola-KLT
+Interface Specification, section 13), so each window bank is the kit's
+fakeram7_128x64, 16.72 x 21.6 um, in place of a fakeram_256x64 of 16.72 x
+42.0 um. The new macro has the pins of the old one with a 7-bit address, a
+typical view only and no layout. The grid banks, the template macro, the
+pins and the function are otherwise release 1.6's, at 833 ps on a die of at
+most 25,800 um2. Its build folder is build/kokkola_klt_slot7, its settings
+flow/settings_slot7.tcl and its sign-off configuration
+signoff/kokkola_klt_slot7.toml, which adds a power goal of at most 51.5 mW
+at TT to the locked limits (release 1.6: 51.01 mW, run R30).
+
+The constraints of release 1.6 derate the SRAM arcs and checks by their
+cell name, */fakeram_*, which fakeram7_128x64 does not match.
+constraints/kokkola_klt_slot7.sdc gives it the same 10% on its arcs and its
+setup and hold times, and is read last in both modes.
+
+The shape rule of section 15.1 stays: a rectangle 1.3 wide per unit of
+height within one site or row, width and height whole sites and rows, with
+release 1.0's 2.16 um margin. The outline is derived below.
+
+==================================== =============================================
+Item                                 Value
+==================================== =============================================
+Largest die height at 1.3:1          sqrt(25,800 / 1.3) = 140.88 um
+Core rows                            (140.88 - 4.32) / 0.27 = 505.8, even: 504
+Core height                          504 x 0.27 = 136.08 um
+Die                                  1.3 x (136.08 + 4.32) = 182.52 um wide,
+                                     140.40 um tall, 25,625.8 um2
+Core width                           182.52 - 4.32 = 178.2 um (3,300 sites)
+Core                                 178.2 x 136.08 = 24,249.5 um2
+Next even row count                  506 rows, 25,823.3 um2, over the limit
+Odd row count                        505 rows of 3,307 sites, 182.898 x 140.67
+                                     um = 25,728.3 um2 at 1.3002:1
+==================================== =============================================
+
+An odd row count gives no exact 1.3:1 die, but 505 rows of 3,307 sites come
+within half a site of it and stay under the limit with 102.5 um2 more. The
+even count is kept, so that the die is exactly the specification's
+rectangle, as in every earlier release. The larger die would lower the
+utilization by a quarter of a point.
+
+16.2 Area budget
+----------------
+
+The budget below splits the core of the column floorplan of section 16.3.
+The macros come to 5 x 16.72 x 84.0 + 4 x 16.72 x 21.6 = 8,467.0 um2
+(release 1.6: 9,831.4 um2). The macro groups are counted with their 1 um
+halos and the 2 um gaps between backs, which hold no cells. Heights are
+die coordinates, and the band with its halos runs from y = 41.48 to 131.32
+um.
+
+=============================== ====================== =========== ============================
+Region                          Size (um)              Area (um2)  Content
+=============================== ====================== =========== ============================
+Macros, halos and back gaps     four groups, 112.3     9,731       8,467 um2 of macros and
+                                wide in all, 86.0 and              1,264 um2 kept free
+                                89.8 tall
+Channels 1 to 3                 3 x 8.0, 86.0 to       2,095       Bank muxes, address logic,
+                                89.8 tall                          macro input hold cells
+Above the grid banks and        109.6 x 3.84           421         Joins the north strip
+template macro                                                     and channels 1 and 2
+West margin                     13.0 x 89.8            1,168       Request and fill logic
+East logic                      28.8 x 89.8            2,590       Template reads, result
+                                                                   records, east ports
+North strip                     178.2 x 6.92           1,233       Second pixel bus stage
+Below the band                  178.2 x 39.32          7,007       Datapath columns, south
+                                                                   logic, first pixel bus stage
+Core                            178.2 x 136.08         24,249
+=============================== ====================== =========== ============================
+
+The seven slots take 1,544 flops out, nearly all of them in the
+scheduler, the template unit and the window gather, and the synthesis of
+run R32 gives 6,035.8 um2 of
+cells (39,514 cells) against release 1.6's 6,785.9 um2. The cells may use
+the 14,518 um2 outside the macro groups. With taps they take 6,376 um2 at
+the floorplan (43.9% of that area) and 8,009 um2 after global route (55.2%,
+run R33). Counted as in section 6.1, with the macros, that is 61.2% of the
+core at the floorplan, against release 1.6's 65.2%, and 67.9% after global
+route. The utilization check aims at 61%, 59 to 63% at the floorplan, and
+the floorplan check allows the placed design up to 68% (65.0% in run R33).
+
+The spare clusters of section 12.2 stand on a grid of nine columns and six
+rows at 19.8 x 22.68 um. Nine of the 54 points fall in the band and find no
+free place within half a pitch, which leaves 45 clusters of 21 cells, every
+register within 15.3 um of a full one (run R34b). Release 1.6's pitch would put ten
+columns on the narrower core, and with the smaller cell count the 945
+spare cells of 45 clusters already stand at about 2.0% of the routed
+cells, the top of the share that section 12.3 allows.
+
+The tracks are budgeted as in section 15.2. M7 has 178.2 / 0.064 = 2,784
+tracks over the core, of which the nine strap pairs take about 7.8% and
+the 513 pixel bus bits 18.4% if they all crossed on M7. The power grid
+keeps release 1.6's widths, pitches and offsets. The ninth VDD strap on M9
+falls beyond the 178.2 um core, so VDD keeps eight M9 straps and VSS nine.
+
+16.3 Band and floorplans of run R33
+-----------------------------------
+
+A stack of two window banks is 2 x 21.6 + 0.48 = 43.68 um tall, half the
+height of a grid bank, and four of them stacked are 4 x 21.6 + 3 x 0.48 =
+87.84 um. Two arrangements of the band were taken through global placement,
+the clock trees and global route (make slot7-trial), with the release's
+settings otherwise, and timed at SS with the grade's uncertainties, the
+SRAM check derates and the window memories' derates, and hold at FF:
+
+- "Column" stacks the four window banks in one column behind grid bank 3,
+  facing channel 3, and puts the template macro at the band's east end
+  with its pins toward the east logic, where the template reads, the
+  result records and the east ports meet. Six columns take 6 x 16.72 + 3 x
+  10 + 2 x 2 = 134.32 um from 14 um east of the core's west edge, which
+  leaves 29.8 um of east logic. The band is 87.84 um tall, and the grid
+  banks and template macro stand on its floor with 3.84 um above them.
+- "Pairs" keeps release 1.6's seven columns, 7 x 16.72 + 3 x 10 + 3 x 2 =
+  153.04 um, with the window banks in two facing stacks of two on the
+  band's floor. The band starts 6 um from the core's west edge, as run
+  R28's flow floorplan did, which leaves 19.1 um of east logic.
+
+The figures of run R33 are listed below, after the repair that follows
+global route.
+
+================================= ==================== ====================
+Figure                            Column               Pairs
+================================= ==================== ====================
+Band, x in the die                16.16 to 150.53 um   8.16 to 161.28 um
+Band, y in the die                42.48 to 130.32 um   46.22 to 130.22 um
+East logic beside the band        29.8 um              19.1 um
+Global route overflow             0                    0
+Fullest tile outside the macros   81%                  82%
+Setup WNS after repair            +26.8 ps             +23.7 ps
+Hold WNS at FF                    +7.9 ps              +7.3 ps
+Cells, SLVT share                 47,837, 11.7%        48,478, 11.2%
+Spare clusters                    45                   47
+SRAM taps over 25 ps off          template macro       six of nine
+Slot registers within two rows    98.7%                96.5%
+================================= ==================== ====================
+
+The worst path of each class at 833 ps is listed below. Both floorplans
+leave every class positive at SS and at FF.
+
+================= ========================================== ==========================================
+Class             Column                                     Pairs
+================= ========================================== ==========================================
+SRAM read         +508.8 ps, template word                   +458.6 ps, template word
+SRAM input        +30.5 ps, window bank 1 addr_in[2]         +24.2 ps, window bank 1 addr_in[5]
+Datapath          +26.8 ps, window gather pending head       +23.7 ps, grid multiplier
+Clock gate        +35.3 ps, grid bank 1 gate enable          +34.3 ps, grid bank 0 gate enable
+Ports             +51.4 ps, res_tdata                        +53.4 ps, fill port gate enable
+Other             +38.2 ps, scheduler                        +41.2 ps, scheduler
+================= ========================================== ==========================================
+
+The column floorplan is the release's. It is 3.1 ps better at global route
+and 6.3 ps better on the window bank addresses, release 1.6's worst class,
+although its four address groups stand 22 um apart up one column. It holds
+more slot registers in place, and its tree missed one SRAM aim where the
+pairs' tree missed six. Its 45 spare clusters stay within 2% of the cells, where
+the pairs' 47 would not. The wider east logic takes 1,248 of the template
+unit's 2,065 named cells beside the template macro's pins, against 714 in
+the pairs. The choice was taken from run R33, before any detailed
+routing (Run R33: Floorplans of Release 1.7 on Its Outline). The macro
+positions of the column floorplan are given below as lower-left corners
+in micrometres from the core's lower-left corner, after snapping to the
+placement grid.
+
+========== ========= ========= ============= =============================
+Instance   x (um)    y (um)    Orientation   Pins face
+========== ========= ========= ============= =============================
+GB0        13.986    40.32     MY            East, channel 1
+GB1        40.716    40.32     R0            West, channel 1
+GB2        59.454    40.32     MY            East, channel 2
+GB3        86.184    40.32     R0            West, channel 2
+WB0        104.922   106.56    MY            East, channel 3
+WB1        104.922   84.48     MY            East, channel 3
+WB2        104.922   62.40     MY            East, channel 3
+WB3        104.922   40.32     MY            East, channel 3
+TM         131.652   40.32     MY            East, east logic
+========== ========= ========= ============= =============================
+
+The band hangs 7.9 um below the core's top in place of release 1.6's 7.98
+um. With 7.98 um its lower halo ended 0.074 um above the VDD rail under the
+band, and the grid generator cut that rail's vias under every macro
+(PDN-0195, PDN-0257). At 7.9 um both halo edges clear the rails.
+
+16.4 What limits a smaller die
+------------------------------
+
+The die is the largest under the limit, and a smaller one would still fit.
+The routed design of release 1.6 stood at 72.2%, and at that figure release
+1.7's cells and macros would need a core of about 22,900 um2, a die of 490
+rows and about 24,300 um2. The column band with its west margin spans 148.4
+um of the core's width, so a core of 173.3 um would keep 24.9 um of east
+logic, and the band of 87.84 um would leave 36.6 um of rows below it for
+the datapath columns and the south strip. Below about 24,300 um2 the
+repair, the tree and the hold cells (1,633 um2 from the floorplan to global
+route in run R33) would have to fit in rows fuller than release 1.6's. The
+largest die is taken because it keeps the utilization 4 points below
+release 1.6's and nearer the 52% of the requirements, with the same pins,
+band and power grid.
+
+16.5 Pins
+---------
+
+Every port keeps release 1.0's edge, layer, shape and order, spread onto
+the new edges by release 1.6's rules (section 15.4, flow/pins_spread.tcl).
+The pixel bus pitch becomes (182.52 - 8.0) / 513 = 0.340 um, five or six M7
+tracks. To keep release 1.0's spacing of up to two tracks, 92 of the 200
+west pins and 55 of the 165 east pins moved on along their edge, and no pin
+reached a corner keep-out. The make target slot7-views-check compares the
+abstract's pins with release 1.0's by name, direction, layer, edge and
+order, and its outline with the new die. make slot7-pin-table writes the
+pin coordinates to doc/slot7_pins.csv.
+
+16.6 SRAM clock leads
+---------------------
+
+The aims of section 15.5 stay: 55 ps for the grid banks and the template
+macro and 20 ps for the window banks, at SS. The registers' mean latency
+is 238 ps in release 1.7 against 270 ps, and a 55 ps lead takes a tap on
+one of the five nets of the tree's second level. Each such net fed one
+SRAM leaf, and the four grid banks, timed first, took the nets near the
+template macro, which was clocked 49.7 ps late in run R33. Each tree net
+may now feed two SRAM leaves (sram_clock_net_leaves), and the tree of run
+R34a placed every SRAM leaf within 14.3 ps of its aim at its pin. The
+routed leads of the release's layout, run R34b, are listed below (make
+slot7-clock-report, flow extraction).
+
+=============== ======== ======== ======== ========
+SRAM            Aim (SS) Lead     Off aim  Lead
+                         (SS)     (SS)     (FF)
+=============== ======== ======== ======== ========
+Grid bank 0     55       49.3     -5.7     29.9
+Grid bank 1     55       49.2     -5.8     29.9
+Grid bank 2     55       37.1     -17.9    26.0
+Grid bank 3     55       67.5     +12.5    43.3
+Template        55       64.5     +9.5     40.2
+Window bank 0   20       34.7     +14.7    23.8
+Window bank 1   20       24.3     +4.3     15.3
+Window bank 2   20       24.9     +4.9     15.9
+Window bank 3   20       23.6     +3.6     20.6
+=============== ======== ======== ======== ========
+
+Leads are in ps, ahead of the core_clk registers' mean arrival. Grid banks
+0 and 1 share a tap, and so do window banks 1 and 2. The class script on
+the same layout gives the SRAM inputs +40.2 ps of setup at SS (window bank
+0's addr_in[6]) and +16.9 ps of hold at FF (grid bank 2's wd_in[68]), and
+the SRAM reads +535.0 ps at SS (Runs R34: Release 1.7 Layouts, section 3).
+
+16.7 Settings
+-------------
+
+The settings that differ from release 1.6's are listed below, each with its
+reason in flow/settings_slot7.tcl.
+
+============================ ================== ================== ==========
+Setting                      Release 1.6        Release 1.7        Section
+============================ ================== ================== ==========
+Core                         184.518 x 140.94   178.2 x 136.08     16.1
+SRAM masters                 fakeram_256x128,   fakeram_256x128,   16.1
+                             fakeram_256x64     fakeram7_128x64
+Mode constraints             release 1.5's      and the window     16.1
+                                                memories' derates
+Macro columns                seven, window      six, window        16.3
+                             banks in pairs     banks in a column
+North strip                  7.98 um            7.9 um             16.3
+Utilization target           65% (63 to 67)     61% (59 to 63)     16.2
+Placed utilization limit     72%                68%                16.2
+Spare cluster pitch          18.4 x 23.49 um    19.8 x 22.68 um    16.2
+SRAM leaves a tree net       one                two                16.6
+Scan enable tree             as repair leaves   repaired with      16.7
+                                                scan_en unheld
+============================ ================== ================== ==========
+
+Both modes hold scan_en constant, so the flow's repairs leave the scan
+enable tree untimed, where sign-off reads its slews. Run R34a failed the
+electrical check on one INVx1 of that tree, 0.365 ns at 14 loads against
+0.32 ns, which the flow had seen at 52.5 ps. After global route the tree is
+therefore repaired once more with the case analysis taken off scan_en, 10%
+inside the slew limit (run R34b).
+
+The channels, the placement density, the power grid and every other stage
+setting are release 1.6's.
