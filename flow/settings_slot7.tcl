@@ -78,7 +78,7 @@ if {$slot7_floorplan ni {column pairs}} {
 # "column": the four window banks stacked in one column behind grid bank 3,
 # 4 x 21.6 + 3 x 0.48 = 87.84 um tall, facing channel 3, and the template
 # macro at the band's east end with its pins toward the east logic, where
-# the translation update, the result records and the east ports meet. Six
+# the template reads, the result records and the east ports meet. Six
 # columns take 134.32 um, which leaves 29.88 um of east logic.
 if {$slot7_floorplan eq "column"} {
 
@@ -107,17 +107,6 @@ if {$slot7_floorplan eq "pairs"} {
     set macro_band_west 6.0
 }
 
-# ---- Routing ----------------------------------------------------------------
-
-# Sign-off read 15 scan enable pins of the request ingress at 0.365 ns at SS
-# against the 0.32 ns limit, on one INVx1 of the scan enable tree that
-# drives 14 flops and clock gates over 50 um (run R34a). Both modes hold
-# scan_en constant, so the flow saw no slew on that tree. After global
-# route the tree is repaired with the case analysis off, 10% inside the
-# limit for the difference between the flow's estimates and sign-off's
-# extraction.
-set scan_enable_slew_margin 10
-
 # ---- Spare cells ------------------------------------------------------------
 
 # Release 1.6's pitch gives ten columns of six rows on the narrower core.
@@ -134,3 +123,14 @@ set spare_pitch         {19.8 22.68}
 # macro, which was clocked 49.7 ps late (run R33). Each net may therefore
 # feed two SRAM leaves (plan 16.6).
 set sram_clock_net_leaves 2
+
+# ---- Routing ----------------------------------------------------------------
+
+# Sign-off read 15 scan enable pins of the request ingress at 0.365 ns at SS
+# against the 0.32 ns limit, on one INVx1 of the scan enable tree that
+# drives 14 flops and clock gates over 50 um (run R34a). Both modes hold
+# scan_en constant, so the flow saw no slew on that tree. After global
+# route the tree is repaired with the case analysis off, 10% inside the
+# limit for the difference between the flow's estimates and sign-off's
+# extraction.
+set scan_enable_slew_margin 10
