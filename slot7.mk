@@ -17,20 +17,6 @@ SLOT7_CONFIG   := signoff/kokkola_klt_slot7.toml
 SLOT7_FINAL    := $(SLOT7_DIR)/final/kokkola_klt.def
 SLOT7_CASES    := $(SLOT7_SOURCE)/cases
 SLOT7_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLOT7_DESIGN)"))["files"]))')
-SLOT7_SCRIPTS  := flow/pins_copy.tcl flow/pins_spread.tcl
-
-# SLOT7_THREADS carries the thread count of the command line into the
-# layout settings, so that trials can run on fewer threads
-SLOT7_MAKE      = $(MAKE) --no-print-directory BUILD_DIR=$(SLOT7_DIR) RTL_FILES="$(SLOT7_RTL)" \
-                      DESIGN_FILE=$(SLOT7_DESIGN) FLOW_GRADE=$(SLOT7_SETTINGS) \
-                      SIGNOFF_CONFIG=$(SLOT7_CONFIG) FLOW_PIN_DEF=$(GRADE_PINS) \
-                      FLOW_FLOORPLAN_SCRIPTS="$(SLOT7_SCRIPTS)" SLOT7_THREADS=$(TOOL_THREADS)
-
-# A floorplan variant's trial folder (run R33), or with SLOT7_FLOORPLAN
-# empty the release's own
-SLOT7_FLOORPLAN    ?=
-SLOT7_MAP_DIR       = $(if $(SLOT7_FLOORPLAN),$(SLOT7_DIR)_$(SLOT7_FLOORPLAN),$(SLOT7_DIR))
-SLOT7_CLASS_DESIGN  = $(if $(SLOT7_FLOORPLAN),$(SLOT7_MAP_DIR)/8_grt.odb,$(SLOT7_DIR)/final/kokkola_klt.odb)
 
 ifeq ($(BUILD_DIR),$(RELEASE_DIR))
 
@@ -58,6 +44,18 @@ slot7-sources: $(SLOT7_COPY)/patched
 include $(SLOT7_SOURCE)/bench.mk
 
 # ---- Layout -------------------------------------------------------------------
+
+SLOT7_SCRIPTS := flow/pins_copy.tcl flow/pins_spread.tcl
+
+# SLOT7_THREADS carries the thread count of the command line into the
+# layout settings, so that trials can run on fewer threads
+SLOT7_MAKE     = $(MAKE) --no-print-directory BUILD_DIR=$(SLOT7_DIR) RTL_FILES="$(SLOT7_RTL)" \
+                     DESIGN_FILE=$(SLOT7_DESIGN) FLOW_GRADE=$(SLOT7_SETTINGS) \
+                     SIGNOFF_CONFIG=$(SLOT7_CONFIG) FLOW_PIN_DEF=$(GRADE_PINS) \
+                     FLOW_FLOORPLAN_SCRIPTS="$(SLOT7_SCRIPTS)" SLOT7_THREADS=$(TOOL_THREADS)
+
+# SLOT7_FLOORPLAN names a floorplan variant of run R33
+SLOT7_FLOORPLAN ?=
 
 all: slot7-gds
 views: slot7-views
@@ -181,6 +179,11 @@ slot7-signoff: slot7-views
         slot7-equivalence slot7-signoff
 
 endif
+
+# A floorplan variant's trial folder, or with SLOT7_FLOORPLAN empty the
+# release's own
+SLOT7_MAP_DIR      = $(if $(SLOT7_FLOORPLAN),$(SLOT7_DIR)_$(SLOT7_FLOORPLAN),$(SLOT7_DIR))
+SLOT7_CLASS_DESIGN = $(if $(SLOT7_FLOORPLAN),$(SLOT7_MAP_DIR)/8_grt.odb,$(SLOT7_DIR)/final/kokkola_klt.odb)
 
 # Routing congestion map of a floorplan variant's placement (run R33) or,
 # with SLOT7_FLOORPLAN empty, of the release's own
