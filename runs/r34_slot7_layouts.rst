@@ -153,7 +153,32 @@ Repair left 3,062 hold cells (release 1.6: 3,057; make slot7-hold-report),
 386 of them on the window banks' write data, 434 on the grid banks' and
 741 on the pixel bus inputs.
 
-4 Open
+4 Other checks
+==============
+
+The spare check's grid coverage takes its macros by master name, and
+release 1.6's script knew only fakeram_ masters. On R34b's layout it took
+the window column for free core and failed three grid points inside it,
+(111.1, 58.9), (111.1, 81.5) and (111.1, 104.2) um; with fakeram7_ masters
+counted as macros the check passes, and its report on release 1.6's final
+layout is unchanged, byte for byte.
+
+The flow's CI part passes on R34b's stitched placement: make
+slot7-floorplan-check (65.0% placed, every floorplan and scan target), make
+slot7-place-spares, make slot7-equivalence (the placed netlist equal to the
+RTL, 21 s) and make slot7-early (lock, placement, exceptions, constrained
+and sdc). After the settings were put in stage order, make slot7-gds built
+the same final DEF again (a5647604, GDS f23f7342), so the layout does not
+depend on the run that built it.
+
+The two shared flow scripts that changed keep the earlier releases'
+layouts. flow/cts.tcl with sram_clock_net_leaves unset rebuilt release
+1.6's tree stage from its placement to the same DEF (a301f0dd), and
+release 1.0's final DEF, rebuilt after the change, is still a94373b5.
+flow/grt.tcl runs its new step only with scan_enable_slew_margin set,
+which only flow/settings_slot7.tcl sets.
+
+5 Open
 ======
 
 The spare cells are 945 of 47,503 cells, 1.99%, within the 2% bound by
