@@ -2253,6 +2253,12 @@ flow/settings_slot7.tcl and its sign-off configuration
 signoff/kokkola_klt_slot7.toml, which adds a power goal of at most 51.5 mW
 at TT to the locked limits (release 1.6: 51.01 mW, run R30).
 
+The release departs from the requirements in its window memories. The
+requirements name four 256x64 window macros holding fourteen slots, and
+give the IR budget for 256x128 and 256x64 macros only. Release 1.7 uses
+four fakeram7_128x64 holding seven slots, and takes 2 mW for each of them
+from its locked limits, which state that figure for the new macro.
+
 The constraints of release 1.6 derate the SRAM arcs and checks by their
 cell name, */fakeram_*, which fakeram7_128x64 does not match.
 constraints/kokkola_klt_slot7.sdc gives it the same 10% on its arcs and its
@@ -2312,10 +2318,10 @@ Below the band                  178.2 x 39.32          7,007       Datapath colu
 Core                            178.2 x 136.08         24,249
 =============================== ====================== =========== ============================
 
-The seven slots take 1,544 flops out, nearly all of them in the
-scheduler, the template unit and the window gather, and the synthesis of
-run R32 gives 6,035.8 um2 of
-cells (39,514 cells) against release 1.6's 6,785.9 um2. The cells may use
+The seven slots take 1,544 flops out, all but two of them in the
+scheduler, the template unit and the window gather (two are in the fill
+ingress), and the synthesis of run R32 gives 6,247.1 um2 of cells (39,514
+cells) against release 1.6's 6,985.7 um2. The cells may use
 the 14,518 um2 outside the macro groups. With taps they take 6,376 um2 at
 the floorplan (43.9% of that area) and 8,009 um2 after global route (55.2%,
 run R33). Counted as in section 6.1, with the macros, that is 61.2% of the
@@ -2323,13 +2329,22 @@ core at the floorplan, against release 1.6's 65.2%, and 67.9% after global
 route. The utilization check aims at 61%, 59 to 63% at the floorplan, and
 the floorplan check allows the placed design up to 68% (65.0% in run R33).
 
+The requirements ask for 52% at the first synthesis, which this outline
+cannot give. At 52% the cells, taps and macros (6,376 + 8,467 um2) need a
+core of 28,544 um2 and a die of about 197.6 x 152.0 um (30,036 um2), more
+than the locked limit of 25,800 um2, so the floorplan starts at 61.2%. This
+is an open deviation, as it was for release 1.6 at 65.2% (review rows V3
+and D7).
+
 The spare clusters of section 12.2 stand on a grid of nine columns and six
 rows at 19.8 x 22.68 um. Nine of the 54 points fall in the band and find no
 free place within half a pitch, which leaves 45 clusters of 21 cells, every
 register within 15.3 um of a full one (run R34b). Release 1.6's pitch would put ten
 columns on the narrower core, and with the smaller cell count the 945
-spare cells of 45 clusters already stand at about 2.0% of the routed
-cells, the top of the share that section 12.3 allows.
+spare cells of 45 clusters stand at 1.99% of the 47,503 routed cells of run
+R34b, the top of the share that section 12.3 allows. At global route the
+share was 1.98% of 47,837 cells (run R33), but the spare check judges the
+routed layout.
 
 The tracks are budgeted as in section 15.2. M7 has 178.2 / 0.064 = 2,784
 tracks over the core, of which the nine strap pairs take about 7.8% and
@@ -2437,8 +2452,8 @@ the datapath columns and the south strip. Below about 24,300 um2 the
 repair, the tree and the hold cells (1,633 um2 from the floorplan to global
 route in run R33) would have to fit in rows fuller than release 1.6's. The
 largest die is taken because it keeps the utilization 4 points below
-release 1.6's and nearer the 52% of the requirements, with the same pins,
-band and power grid.
+release 1.6's, with the same pins, band and power grid, though still 9
+points above the requirements' 52% (section 16.2).
 
 16.5 Pins
 ---------
@@ -2462,10 +2477,11 @@ is 238 ps in release 1.7 against 270 ps, and a 55 ps lead takes a tap on
 one of the five nets of the tree's second level. Each such net fed one
 SRAM leaf, and the four grid banks, timed first, took the nets near the
 template macro, which was clocked 49.7 ps late in run R33. Each tree net
-may now feed two SRAM leaves (sram_clock_net_leaves), and the tree of run
-R34a placed every SRAM leaf within 14.3 ps of its aim at its pin. The
-routed leads of the release's layout, run R34b, are listed below (make
-slot7-clock-report, flow extraction).
+may now feed two SRAM leaves (sram_clock_net_leaves), and at the tree
+stage of run R34a, timed on placement parasitics, every SRAM leaf came
+within 14.3 ps of its aim at its pin (Runs R34: Release 1.7 Layouts). The
+routed leads of the release's layout, run R34b, come within 17.9 ps and
+are listed below (make slot7-clock-report, flow extraction).
 
 =============== ======== ======== ======== ========
 SRAM            Aim (SS) Lead     Off aim  Lead
