@@ -876,9 +876,9 @@ The findings are listed below.
        and plan 16.2 says so only against release 1.6's 65.2%, while 16.4
        calls the die "nearer the 52% of the requirements".
      - medium
-     - None in the layout: both cannot hold. Plan 16.2 states the
-       deviation with these figures, as row V3 did for release 1.6, and
-       the README's known limits list it.
+     - None in the layout: both cannot hold. Plan 16.2 now states the
+       deviation with these figures, and 16.4 no longer calls the die
+       nearer 52%. The README's known limits list it.
      - none (open deviation)
    * - D8
      - The requirements name four 256x64 window macros with 14 window slots,
@@ -888,8 +888,9 @@ The findings are listed below.
        the README says that the release departs from the requirements
        there.
      - low
-     - Plan 16.1 states the departure and that the 2 mW figure of the new
-       macro is the locked limits' own. The README's known limits list it.
+     - Fixed: plan 16.1 states the departure and that the 2 mW figure of
+       the new macro is the locked limits' own. The README's known limits
+       list it.
      - none (document)
    * - D9
      - Plan 16.6 rests on run R34a, which has no run record and no line in
@@ -899,9 +900,11 @@ The findings are listed below.
        0 at +15.0 ps. A 35 ps lead on window bank 0 takes 15 ps from the
        window addresses, the worst SRAM input class (+30.5 ps in R33).
      - low
-     - A record of run R34 in runs/ with the clock report's lines, and plan
-       16.6 says at which stage 14.3 ps holds.
-     - slot7-clock-report on the release's layout
+     - Fixed: Runs R34: Release 1.7 Layouts records R34a and R34b, and
+       plan 16.6 gives 14.3 ps at the tree stage of R34a and 17.9 ps routed
+       in R34b. Window bank 0 keeps a 34.7 ps lead, and its address inputs
+       still have +40.2 ps of setup at SS.
+     - slot7-clock-report on R34b, sign-off slack (R36)
    * - D10
      - Slips: plan 16.2 gives 6,035.8 um2 of synthesized cells against
        release 1.6's 6,785.9, where run R32 and the floorplan log give
@@ -912,8 +915,10 @@ The findings are listed below.
        2.04%) are taken on the global route's 47,837 and 48,478 cells, but
        the spare check judges the routed layout's count.
      - low
-     - Plan 16.2 and 16.3 and section 13.3 corrected, with the share read
-       as a global-route figure.
+     - Fixed: plan 16.2 gives 6,247.1 and 6,985.7 um2, the two flops of
+       the fill ingress and the share on the routed layout (1.99% of
+       47,503 cells, R34b). Section 13.3 lost its example, replaced by run
+       R35's table.
      - none (document); slot7-spares-check on the routed layout
 
 The last column names the runs that cover each row. Rows R1 to R12 and S1
