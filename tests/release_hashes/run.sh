@@ -74,16 +74,14 @@ run_case missing   "$work/tree/runs/release_hashes.tsv" 1 "^FAIL  1.0  netlist  
 
 # ---- Generator ------------------------------------------------------------------
 
-# Every built file linked into a second tree but release 1.0's final DEF,
-# which is copied and changed there. The generator must refuse that tree.
+# A second tree of stand-in files, one for each row, so that the test needs
+# no layout. Release 1.0's final DEF there is not R31's, and the generator
+# must refuse the tree.
 def_file=build/kokkola_klt/final/kokkola_klt.def
 for path in $(grep -v '^#' "$table" | tail -n +2 | cut -f 3); do
     mkdir -p "$work/generator/$(dirname "$path")"
-    ln -s "$(realpath "$path")" "$work/generator/$path" || exit 1
+    echo "stand-in for $path" > "$work/generator/$path" || exit 1
 done
-rm "$work/generator/$def_file"
-cp "$def_file" "$work/generator/$def_file"
-flip "$work/generator/$def_file"
 python3 scripts/release_hashes.py --root "$work/generator" --out "$work/generator.tsv" > "$work/generator.log" 2>&1
 status=$?
 if [ "$status" -ne 1 ] || [ -e "$work/generator.tsv" ] || ! grep -q "^FAIL 1.0 def $def_file .*R31 logged a94373b5" "$work/generator.log"; then
