@@ -89,6 +89,20 @@ kokkola_klt_maxiter,setup_slack_ns,0.021931
 kokkola_klt_maxiter,synth_cells,43076
 kokkola_klt_maxiter,timed_endpoints,52830
 kokkola_klt_maxiter,wire_length_um,482627
+kokkola_klt_slot7,bench_cycles_per_feature,512
+kokkola_klt_slot7,bench_cycles_per_iteration,64
+kokkola_klt_slot7,cell_area_um2,7835.85
+kokkola_klt_slot7,core_area_um2,24249.5
+kokkola_klt_slot7,die_area_um2,25625.8
+kokkola_klt_slot7,excepted_endpoints,1520
+kokkola_klt_slot7,exceptions,6
+kokkola_klt_slot7,hold_slack_ns,0.007689
+kokkola_klt_slot7,max_delays_ns,7.083
+kokkola_klt_slot7,period_ns,0.833
+kokkola_klt_slot7,setup_slack_ns,0.035439
+kokkola_klt_slot7,synth_cells,39514
+kokkola_klt_slot7,timed_endpoints,46753
+kokkola_klt_slot7,wire_length_um,425673
 kokkola_klt_spares,bench_cycles_per_feature,512
 kokkola_klt_spares,bench_cycles_per_iteration,64
 kokkola_klt_spares,cell_area_um2,8873.81
