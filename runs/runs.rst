@@ -99,6 +99,9 @@ R33   Release 1.7 floorplan pairs,  +23.7    0      +7.3     0        n/a   n/a
       global route
 R34a  Release 1.7 first layout      +25.3    0      +7.8     0        n/a   n/a
 R34b  Scan enable tree repaired     +28.1    0      +7.7     0        n/a   n/a
+R36   Release 1.7 sign-off,         +35.4    0      +7.7     0        0     7,836
+      recorded, power open
+R36a  Release 1.7 power stand-in    n/a      n/a    n/a      n/a      n/a   7,836
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -310,3 +313,13 @@ net of the scan enable tree, 0.365 ns of slew against 0.32 ns, which the
 flow's modes do not time. R34b repairs that tree after global route and
 passes the three checks with +35.4 ps of setup and +7.7 ps of hold, and the
 project and spare checks pass on it.
+
+R32 is release 1.7's trial synthesis (Run R32: Trial Synthesis of Release
+1.7) and R35 its fill latency sweep (Run R35: Fill Latency of Release 1.7),
+neither a layout. R36 is the whole sign-off of R34b with --record (Run R36:
+Release 1.7 Sign-off): 25 checks pass with the lock applying, and power, ir
+and goals fail because the locked limits give a macro power for
+fakeram_256x64, which release 1.7 does not have. Those three stand open in
+signoff/pending on tool rows. R36a measures them with a configuration that
+lacks only that entry: 50.40 mW, 1.38% IR drop, every goal met.
+
