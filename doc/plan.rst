@@ -2571,8 +2571,9 @@ Hold cells                     3,057                3,062
 The die stays 174.2 um2 under its limit and the power 1.1 mW under its
 goal. The window memories save 1,364 um2 of macro area and the seven slots
 1,544 flops, and the power is almost unchanged: the window banks keep their
-2 mW of fixed power each, their clock gates already stop them on four
-cycles in ten, and the flops that go held slot state that rarely toggled.
+2 mW of fixed power each, their clock gates already leave them clocked on
+about three cycles in ten (31.3 to 31.6%, R36a), and the flops that go held
+slot state that rarely toggled.
 The IR drop rises by a quarter of a point on the smaller grid with one VDD
 strap fewer on M9. Power and IR drop rest on the SRAMs' typical-only views
 and are estimates.
