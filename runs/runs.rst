@@ -102,6 +102,7 @@ R34b  Scan enable tree repaired     +28.1    0      +7.7     0        n/a   n/a
 R36   Release 1.7 sign-off,         +35.4    0      +7.7     0        0     7,836
       recorded, power open
 R36a  Release 1.7 power stand-in    n/a      n/a    n/a      n/a      n/a   7,836
+R37   Releases 1.0 to 1.7, clone    +35.4    0      +7.7     0        0     7,836
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -322,4 +323,13 @@ and goals fail because the locked limits give a macro power for
 fakeram_256x64, which release 1.7 does not have. Those three stand open in
 signoff/pending on tool rows. R36a measures them with a configuration that
 lacks only that entry: 50.40 mW, 1.38% IR drop, every goal met.
+
+R37 is the release run of release 1.7: make -j 2 signoff in a clean clone
+of commit d3968d8 with the lock beside it, in 5,091 s. It rebuilt every
+release, found releases 1.0 to 1.6 equal to runs/release_hashes.tsv (21 of
+21 files), rebuilt release 1.7's layout bit for bit (DEF a5647604), signed
+release 1.7 off whole (26 checks passed, SIGNOFF OPEN on the tool rows of
+power, ir and goals, so make exited 2) and passed the project checks of all
+eight layouts with the spare checks and release 1.7's stand-in power run.
+The excerpt is runs/r37_release_run.txt.
 
