@@ -1,6 +1,6 @@
 --- a/model/gen_cases.c
 +++ b/model/gen_cases.c
-@@ -787,18 +787,19 @@
+@@ -787,18 +787,18 @@
  
  #define WORKLOAD_FEATURES 160
  
@@ -9,39 +9,47 @@
 -    struct scene  scene;
 -    struct stream st;
 -    int           count = 0, tries = 0;
-+/* Features of eight iterations within the spacing bound, on all cameras */
-+static void eight_iteration_features(struct stream *st, uint64_t seed,
-+                                     uint32_t image, int features)
-+{
-+    struct scene scene;
-+    int          count = 0, tries = 0;
-+
-+    rng_seed(seed);
-+    scene_ring(&scene, 0, image);
-+    start(st);
-+    configure(st, &scene, 0xf);
- 
+-
 -    rng_seed(0x5701);
 -    scene_ring(&scene, 0, 0x1000);
 -    start(&st);
 -    configure(&st, &scene, 0xf);
--
++/* Features of eight iterations within the spacing bound, on all cameras */
++static void eight_iteration_features(struct stream *st, struct scene *scene,
++                                     uint64_t seed, uint32_t image, int features)
++{
++    int count = 0, tries = 0;
++
++    rng_seed(seed);
++    scene_ring(scene, 0, image);
++    start(st);
++    configure(st, scene, 0xf);
+ 
 -    while (count < WORKLOAD_FEATURES) {
 +    while (count < features) {
          int               c = count % 4;
          int32_t           true_u, true_v, u, v;
          struct plan       plan;
-@@ -806,7 +807,7 @@
+@@ -806,20 +806,28 @@
          struct klt_track  t;
  
          if (++tries > 100000)
 -            fail("workload: no scene found");
+-        true_u = absolute_u(&scene, c, rng_int(3 * UNIT, 28 * UNIT));
+-        true_v = absolute_v(&scene, c, rng_int(3 * UNIT, 28 * UNIT));
+-        u = (int32_t)klt_wrap(true_u + rng_int(-20, 20), scene.settings.turn);
 +            fail("no feature of eight iterations found");
-         true_u = absolute_u(&scene, c, rng_int(3 * UNIT, 28 * UNIT));
-         true_v = absolute_v(&scene, c, rng_int(3 * UNIT, 28 * UNIT));
-         u = (int32_t)klt_wrap(true_u + rng_int(-20, 20), scene.settings.turn);
-@@ -817,9 +818,16 @@
-         track(&scene, c, &window, u, v, &t);
++        true_u = absolute_u(scene, c, rng_int(3 * UNIT, 28 * UNIT));
++        true_v = absolute_v(scene, c, rng_int(3 * UNIT, 28 * UNIT));
++        u = (int32_t)klt_wrap(true_u + rng_int(-20, 20), scene->settings.turn);
+         v = true_v + rng_int(-20, 20);
+-        plan_at(&plan, &scene, c, true_u, true_v, u, v, 2);
+-        if (!make_window(&scene, c, &plan, &window))
++        plan_at(&plan, scene, c, true_u, true_v, u, v, 2);
++        if (!make_window(scene, c, &plan, &window))
+             continue;
+-        track(&scene, c, &window, u, v, &t);
++        track(scene, c, &window, u, v, &t);
          if (!tracked(&t) || t.iterations != 8 || t.row_dx > 64 || t.row_dy > 64)
              continue;
 -        feature(&st, c, random_track(), u, v, &window, &t);
@@ -52,9 +60,10 @@
 +
 +static void case_workload(void)
 +{
++    struct scene  scene;
 +    struct stream st;
 +
-+    eight_iteration_features(&st, 0x5701, 0x1000, WORKLOAD_FEATURES);
++    eight_iteration_features(&st, &scene, 0x5701, 0x1000, WORKLOAD_FEATURES);
      write_case("workload", &st, 0, 0);
  }
  
@@ -235,7 +244,7 @@
  }
  
  /* The case after that reset loads the cameras with no global
-@@ -2591,6 +2625,266 @@
+@@ -2591,6 +2625,312 @@
  }
  
  /* --------------------------------------------------------------------------
@@ -382,10 +391,56 @@
 + * its request, for the fill latency runs */
 +static void case_latency(void)
 +{
++    struct scene  scene;
 +    struct stream st;
 +
-+    eight_iteration_features(&st, 0x1a7e, 0x12000, LATENCY_FEATURES);
++    eight_iteration_features(&st, &scene, 0x1a7e, 0x12000, LATENCY_FEATURES);
 +    write_slot_case("latency", &st, 1, 0, SEVEN_SLOTS);
++}
++
++/* Case latency's features from another draw. The bench plays it behind
++ * traffic, so its global configuration waits for every earlier feature to
++ * retire and the first seven requests take all slots at once. */
++static void case_bunched(void)
++{
++    struct scene  scene;
++    struct stream st;
++
++    eight_iteration_features(&st, &scene, 0xb7c4, 0x14000, LATENCY_FEATURES);
++    write_slot_case("bunched", &st, 1, 0, SEVEN_SLOTS);
++}
++
++/* Six features of eight iterations, then request A with its fill left out
++ * and request B with its fill. At seven slots B's header finds A waiting in
++ * the last slot and B without one, so the fill is dropped and A and B stay
++ * held. The case breaks the rule of the Kokkola-KLT Interface
++ * Specification, section 13.1, by one slot, which the generator checks. Its
++ * records are those of eight slots or more, and the bench expects only the
++ * first six at seven. */
++static void case_dropped(void)
++{
++    struct scene      scene;
++    struct stream     st;
++    struct klt_window window;
++    struct klt_run    run;
++    unsigned          tag;
++    int               needed;
++
++    eight_iteration_features(&st, &scene, 0xd5d5, 0x13000, SEVEN_SLOTS - 1);
++    held(&st, &scene, 0, random_track(), &window, KLT_FILL_MISSING);
++    tag = held(&st, &scene, 1, random_track(), &window, -1);
++    fill_packet(&st, tag, 0, &window, KLT_FILL_BEATS, 0);
++
++    if (klt_run_streams(st.req, st.req_count, st.fill, st.fill_count, &run))
++        fail("the stream model reports a hazard");
++    needed = slots_needed(&st, &run);
++    klt_run_free(&run);
++    if (needed != SEVEN_SLOTS + 1) {
++        fprintf(stderr, "gen_cases: dropped needs %d slots, not %d\n", needed,
++                SEVEN_SLOTS + 1);
++        exit(1);
++    }
++    write_case("dropped", &st, 1, 0);
 +}
 +
 +/* Copies into a window the bank word that holds window pixel (x, y): rows
@@ -502,7 +557,7 @@
   * Main
   * -------------------------------------------------------------------------- */
  
-@@ -2621,5 +2915,10 @@
+@@ -2621,5 +2961,12 @@
      case_cap_set();
      case_cap_reset();
      case_regrid();
@@ -511,5 +566,7 @@
 +    case_slots();
 +    case_latency();
 +    case_refill();
++    case_bunched();
++    case_dropped();
      return 0;
  }
