@@ -52,7 +52,9 @@ slot7-cases-check: $(SLOT7_COPY)/patched
 # join them here: the locked converge and cap runs, the cap runs on the
 # seven-slot cases, release 1.5's regrid run, then the seven-slot runs.
 # Run latency takes one fill delay inside the bound of 1,100 cycles and one
-# far past it.
+# far past it. Run bunched repeats the first behind a global configuration
+# that waits for earlier traffic, and run dropped plays the held pair of
+# section 13.1 at seven slots.
 SLOT7_EXTRA_RUNS := "+test=converge +seed=2" \
                     "+test=max_iter +seed=13" \
                     "+test=max_iter +seed=13 +case_override=$(SLOT7_CASES)/seven" \
@@ -60,7 +62,9 @@ SLOT7_EXTRA_RUNS := "+test=converge +seed=2" \
                     "+test=slots +seed=16 +slots=7 +case_override=$(SLOT7_CASES)" \
                     "+test=refill +seed=15 +case_override=$(SLOT7_CASES)" \
                     "+test=latency +seed=17 +slots=7 +fill_delay=800 +fill_bound=1100 +case_override=$(SLOT7_CASES)" \
-                    "+test=latency +seed=18 +slots=7 +fill_delay=6000 +fill_bound=1100 +case_override=$(SLOT7_CASES)"
+                    "+test=latency +seed=18 +slots=7 +fill_delay=6000 +fill_bound=1100 +case_override=$(SLOT7_CASES)" \
+                    "+test=bunched +seed=20 +slots=7 +fill_delay=800 +fill_bound=1100 +case_override=$(SLOT7_CASES)" \
+                    "+test=dropped +seed=19 +slots=7 +case_override=$(SLOT7_CASES)"
 
 # Known misses, one a line: the run's log name, then the reason. Each must
 # fail, and every other run must pass.

@@ -281,7 +281,7 @@
    endfunction
  
    always @(negedge core_clk) begin
-@@ -1599,6 +1614,241 @@
+@@ -1599,6 +1614,338 @@
    endtask
  
    // ==========================================================================
@@ -405,7 +405,7 @@
 +  real measured_fill_latency;
 +  int  measured_fill_latency_max;
 +
-+  task automatic test_latency();
++  task automatic test_latency(input bit bunched = 1'b0);
 +    int     request_base;
 +    int     fill_base;
 +    int     results_base;
@@ -419,17 +419,34 @@
 +    result_ready_percent = 100;
 +    request_gap_percent  = 10;
 +    fill_gap_percent     = 10;
-+    load_case("latency");
++    results_base         = results_received;
++
++    // Case short ahead, so that case bunched's global configuration waits
++    // for it to retire. Its first requests are held until then, because L
++    // counts from a request's transfer.
++    if (bunched) begin
++      load_case("short");
++      request_base = expect_count;
++      append_case();
++      results_base += expect_count - request_base;
++    end
++
++    load_case(bunched ? "bunched" : "latency");
 +    if (!case_fill_after_request) begin
 +      fail("latency: the case does not hold its fills for their requests");
 +      finish_run();
 +    end
 +    request_base = play_req_count;
 +    fill_base    = play_fill_count;
-+    results_base = results_received;
 +    append_case();
 +    for (int feature = slots; feature < case_feature_count; feature++)
 +      request_need_results[request_base + case_feature_beat[feature]] = results_base + feature - slots + 1;
++    if (bunched) begin
++      for (int feature = 0; feature < slots && feature < case_feature_count; feature++)
++        request_need_results[request_base + case_feature_beat[feature]] = results_base;
++      wait_until_results(results_base, 200000);
++      $display("INFO latency: case short retired at core cycle %0d, case bunched takes every slot at once", core_cycle);
++    end
 +
 +    measure_on = 1'b1;
 +    wait_done("latency", 350000);
@@ -485,6 +502,86 @@
 +                     measured_cycles_per_feature, measured_fill_latency, slots, slot_limit));
 +  endtask
 +
++  // Case dropped. The header of B's fill finds A waiting in the last free
++  // slot and B without one, so the packet must be taken and dropped before
++  // any of the six retires. The six must then retire exactly, and A and B
++  // stay held with no record until a core reset. Case short must then be
++  // exact. With more slots than the case needs, B holds a slot at its
++  // header and the case's own records are expected.
++  localparam int HELD_WAIT = 6000;
++
++  task automatic test_dropped();
++    int     fill_base;
++    int     results_base;
++    int     late;
++    int     header;
++    int     held_count;
++    int     stalled;
++    longint start;
++    load_case("dropped");
++    fill_base    = play_fill_count;
++    results_base = results_received;
++    append_case();
++
++    late   = -1;
++    header = -1;
++    for (int feature = 0; feature < case_feature_count; feature++)
++      if (case_feature_fill[feature] > header) begin
++        header = case_feature_fill[feature];
++        late   = feature;
++      end
++    if (late < 0) begin
++      fail("dropped: the case has no fill");
++      finish_run();
++    end
++    if (late < slots) begin
++      $display("INFO dropped: request %0d holds one of %0d slots at its fill header, so the case's records are expected",
++               late, slots);
++      wait_done("dropped", 60000);
++      return;
++    end
++
++    // Held requests
++    held_count = 0;
++    for (int feature = 0; feature < case_feature_count; feature++)
++      if (case_feature_fill[feature] < 0 || feature == late) begin
++        close_entry(case_feature_entry[feature]);
++        held_count++;
++        $display("INFO dropped: no record may come for tag %0d", request_tag(case_req[case_feature_beat[feature]][127:0]));
++      end
++
++    // Dropped fill
++    stalled = 0;
++    start   = core_cycle;
++    while (fill_pos < play_fill_count) begin
++      @(posedge core_clk);
++      if (fill_pos >= fill_base + header && fill_tvalid && fill_tready !== 1'b1)
++        stalled++;
++      if (results_received > results_base) begin
++        fail($sformatf("dropped: a feature retired before the fill of request %0d was taken (fill beat %0d of %0d)",
++                       late, fill_pos, play_fill_count));
++        finish_run();
++      end
++      if (core_cycle - start > 20000) begin
++        fail($sformatf("dropped: the fill of request %0d was not taken (fill beat %0d of %0d)", late, fill_pos, play_fill_count));
++        finish_run();
++      end
++    end
++    $display("INFO dropped: fill of request %0d taken in %0d cycles from its header, fill_tready low in %0d, no result yet",
++             late, fill_transfer_cycle[play_fill_count - 1] - fill_transfer_cycle[fill_base + header], stalled);
++
++    // Six results, then the hold
++    wait_until_results(results_base + case_feature_count - held_count, 100000);
++    wait_cycles(HELD_WAIT);
++    if (req_pos != play_req_count)
++      fail($sformatf("dropped: request beat %0d of %0d transferred", req_pos, play_req_count));
++    $display("INFO dropped: %0d results exact, %0d requests held with no record %0d cycles later",
++             results_received - results_base, held_count, HELD_WAIT);
++
++    core_reset_in_traffic("reset with two requests held", 4 + random_below(8));
++    wait_done("short after a reset with two requests held", 200000);
++  endtask
++
 +  // Case refill, then the case again with its fills held, so that every
 +  // slot waits for a fill and requests wait in the port buffer when a core
 +  // reset comes. Case short must then be exact, its first feature starting
@@ -523,13 +620,15 @@
    // Main sequence
    // ==========================================================================
  
-@@ -1631,6 +1881,9 @@
+@@ -1631,6 +1978,11 @@
        "reset_fabric" : test_reset_fabric();
        "stress"       : test_stress();
        "max_iter"     : test_max_iter();
 +      "slots"        : test_slots();
 +      "latency"      : test_latency();
 +      "refill"       : test_refill();
++      "bunched"      : test_latency(1'b1);
++      "dropped"      : test_dropped();
        default        : fail($sformatf("unknown test %s", test_name));
      endcase
  
