@@ -67,7 +67,17 @@ latency         96       96      Features of eight iterations within the spacing
 refill          17       17      Two rounds of seven features of eight iterations
                                  and a refill of the first slot to free, with a
                                  broken fill between the rounds
+bunched         96       96      Case latency's structure from another draw, for
+                                 run bunched
+dropped         8        8       Six features of eight iterations, request A with
+                                 its fill left out and request B with its fill.
+                                 The records are those of eight slots
 =============== ======== ======= ==================================================
+
+Case dropped breaks the rule of section 13.1 by one slot on purpose, and
+the generator writes it only when it needs exactly eight slots by the count
+above. At seven slots B's fill is dropped, A and B stay held, and the bench
+expects the records of the six features only.
 
 Case missing was written for fourteen slots. Each of its groups waits
 behind a global configuration, and the one fill of a group comes behind up
@@ -120,6 +130,11 @@ Plusarg               Meaning
                       the throughput measured as in run workload
 +test=refill          Case refill, then case refill cut by a core reset with
                       every slot held, then case short
++test=bunched         Case short, then run latency on case bunched, whose
+                      first seven requests are held until case short has
+                      retired
++test=dropped         Case dropped, a core reset with A and B held, then
+                      case short
 +slots=N              Slot count of the design (14 if absent)
 +fill_delay=N         Cycles from a request's transfer to the offer of its
                       fill header in a timed case (16 if absent)
@@ -140,6 +155,13 @@ Run slots expects exactly slots + 4 feature requests to transfer while
 every slot waits for its fill (seven slots, the request ingress's output
 stage and three buffer beats, 11 in all), and the next one to stay offered
 with req_tready low.
+
+Run dropped finds B as the feature of the case's last fill. When B is
+request +slots or later, no record may come for A or B, and the whole fill
+of B must transfer before the first of the six retires. The six must then
+be exact, and after 6,000 cycles with no record the run resets the core and
+plays case short. With more slots B holds one at its header, and the run
+expects the case's own records.
 
 Run latency takes the fill latency L at the ports, from a request's
 transfer to that of its fill's last beat, leaving out start-up and drain,
@@ -182,6 +204,8 @@ Plusargs                                                                        
 +test=refill +seed=15 +case_override=eco/slot7/cases                                            A slot refilled under load
 +test=latency +seed=17 +slots=7 +fill_delay=800 +fill_bound=1100 +case_override=eco/slot7/cases  Fills within the bound
 +test=latency +seed=18 +slots=7 +fill_delay=6000 +fill_bound=1100 +case_override=eco/slot7/cases Fills far past the bound
++test=bunched +seed=20 +slots=7 +fill_delay=800 +fill_bound=1100 +case_override=eco/slot7/cases  Bunched start within the bound
++test=dropped +seed=19 +slots=7 +case_override=eco/slot7/cases                                   Dropped fill, held pair
 =============================================================================================== ================================
 
 The known misses are listed in bench.mk with their reasons. The target
@@ -209,8 +233,8 @@ never took.
 The results on the patched RTL are listed below. The twelve sign-off runs
 pass in Verilator (signoff groups lock, design, bench and coverage, 16 of
 16 bench items), with bench_cycles_per_feature 512 and
-bench_cycles_per_iteration 64. make slot7-bench-assertions passes 18 of its
-20 runs in about 15 s, with the two known misses failing.
+bench_cycles_per_iteration 64. make slot7-bench-assertions passes 20 of its
+22 runs in about 16 s, with the two known misses failing.
 
 =============================== ========== ======================================
 Run                             Result     Figures
@@ -222,7 +246,20 @@ regrid, refill                  pass
 slots                           pass       11 transfers in both phases
 latency within the bound        pass       L at most 1,017, 509.97 cycles
 latency far past the bound      pass       L = 6,122.5, 1,023.00 against 1,020.9
+bunched                         pass       L = 925.8 (at most 1,019), 509.97
+                                           cycles a feature, 63.75 an iteration
+dropped                         pass       B's fill taken in 102 cycles,
+                                           fill_tready low in 2, six results
 =============================== ========== ======================================
+
+Run bunched meets the bound of section 13.3 with a bunched start, at
+509.97 cycles a feature against the limit of 512 plus 1%. Its window leaves
+out the first 16 results as run latency does, so it judges the steady state
+that follows the bunched start. Both new checks were seen to fail on a bad
+input. Run dropped with +slots=8 expects the case's records and ends with
+the FILL_MISSING record of A and B's result missing. Run bunched with
++fill_delay=2150 +fill_bound=3000 fails its within-bound limit (L at most
+2,279, 542.83 cycles a feature and 67.85 an iteration).
 
 make slot7-latency-sweep plays run latency at eleven fill delays from 500
 to 10,000 cycles, four at once, and prints a table of the delay, L (mean
@@ -299,6 +336,10 @@ The open items are listed below.
   both the features held open and the limit.
 * The within-bound latency run has L at most 1,017. No run has L between
   that and 1,100 cycles, and every latency run uses one seed.
+* Run bunched and the within-bound run latency both use a fill delay of
+  800. No bunched start was played with L between 1,019 and 1,100 cycles.
+* Run dropped shows one arrangement of the held pair, with A in slot 6 and
+  B in the ingress's output stage.
 * The choice of the lowest free slot is not visible at the ports, and no
   run checks it.
 * A window bank's held read flag kept through a core reset was tried by
