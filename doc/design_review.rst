@@ -789,10 +789,13 @@ The findings are listed below.
        transfer to its fill's last beat (512 cycles a feature at 1,128,
        518.7 at 1,326), explain the groups, and give release 1.5's about
        3,600 (R35: 512 to 3,723). No derivation of the bunched bound was
-       written, and the RTL keeps its admission order. Open: no latency
-       phase starts with every slot taken at once behind a configuration.
-     - run latency at fill delay 800 (slot7-bench-assertions), run R35
-       (make slot7-latency-sweep and slot7-latency-sweep-fourteen)
+       written, and the RTL keeps its admission order. Run bunched takes
+       all seven slots at once behind a global configuration and reads
+       509.97 cycles a feature at L up to 1,019, but it judges the steady
+       state after the first 16 results, not the start itself.
+     - runs latency at fill delay 800 and bunched
+       (slot7-bench-assertions), run R35 (make slot7-latency-sweep and
+       slot7-latency-sweep-fourteen)
    * - D2
      - Past the bound, section 13.3 gives (F + I) / 7 with I at most 1,024
        cycles. A bunch of up to six features iterates together, so I
@@ -847,9 +850,12 @@ The findings are listed below.
      - Fixed in the specification: section 13.1 counts the features that
        iterate or wait to iterate, the requests whose fills are left out
        and the request whose fill retires them, at most seven together.
-       Open: no run shows the drop of this case.
-     - slot7-cases-check (the generator refuses a case that breaks the
-       rule)
+       Run dropped plays this case (six iterating, A's fill left out, B's
+       fill sent): B's fill is taken and dropped, the six retire exactly,
+       no record comes for A or B, and case short is exact after a core
+       reset.
+     - run dropped (slot7-bench-assertions), slot7-cases-check (the
+       generator refuses a case that breaks the rule)
    * - D6
      - Resets with every slot held: in run converge a core reset cuts case
        cap_set while all seven slots are held and the request of tag 15 is
