@@ -157,9 +157,9 @@ Repair left 3,062 hold cells (release 1.6: 3,057; make slot7-hold-report),
 ==============
 
 The spare check's grid coverage takes its macros by master name, and
-release 1.6's script knew only fakeram_ masters. On R34b's layout it took
+release 1.6's script knew only ``fakeram_`` masters. On R34b's layout it took
 the window column for free core and failed three grid points inside it,
-(111.1, 58.9), (111.1, 81.5) and (111.1, 104.2) um; with fakeram7_ masters
+(111.1, 58.9), (111.1, 81.5) and (111.1, 104.2) um; with ``fakeram7_`` masters
 counted as macros the check passes, and its report on release 1.6's final
 layout is unchanged, byte for byte.
 

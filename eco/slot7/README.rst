@@ -192,21 +192,21 @@ eco/slot7/cases/seven by runs errors and converge. make
 slot7-bench-assertions repeats them in four states with the RTL's
 assertions and the index checks on, together with the runs below.
 
-=============================================================================================== ================================
-Plusargs                                                                                        Content
-=============================================================================================== ================================
-+test=converge +seed=2                                                                          Locked cases, known miss
-+test=max_iter +seed=13                                                                         Release 1.4's cap cases, known
-                                                                                                miss
-+test=max_iter +seed=13 +case_override=eco/slot7/cases/seven                                    The cap cases with seven/cap_set
-+test=short +seed=14 +cases=eco/low_power/cases/regrid                                          Release 1.5's regrid case
-+test=slots +seed=16 +slots=7 +case_override=eco/slot7/cases                                    Every slot held
-+test=refill +seed=15 +case_override=eco/slot7/cases                                            A slot refilled under load
-+test=latency +seed=17 +slots=7 +fill_delay=800 +fill_bound=1100 +case_override=eco/slot7/cases  Fills within the bound
+================================================================================================ ================================
+Plusargs                                                                                         Content
+================================================================================================ ================================
++test=converge +seed=2                                                                           Locked cases, known miss
++test=max_iter +seed=13                                                                          Release 1.4's cap cases, known
+                                                                                                 miss
++test=max_iter +seed=13 +case_override=eco/slot7/cases/seven                                     The cap cases with seven/cap_set
++test=short +seed=14 +cases=eco/low_power/cases/regrid                                           Release 1.5's regrid case
++test=slots +seed=16 +slots=7 +case_override=eco/slot7/cases                                     Every slot held
++test=refill +seed=15 +case_override=eco/slot7/cases                                             A slot refilled under load
++test=latency +seed=17 +slots=7 +fill_delay=800 +fill_bound=1100 +case_override=eco/slot7/cases   Fills within the bound
 +test=latency +seed=18 +slots=7 +fill_delay=6000 +fill_bound=1100 +case_override=eco/slot7/cases Fills far past the bound
-+test=bunched +seed=20 +slots=7 +fill_delay=800 +fill_bound=1100 +case_override=eco/slot7/cases  Bunched start within the bound
-+test=dropped +seed=19 +slots=7 +case_override=eco/slot7/cases                                   Dropped fill, held pair
-=============================================================================================== ================================
++test=bunched +seed=20 +slots=7 +fill_delay=800 +fill_bound=1100 +case_override=eco/slot7/cases   Bunched start within the bound
++test=dropped +seed=19 +slots=7 +case_override=eco/slot7/cases                                    Dropped fill, held pair
+================================================================================================ ================================
 
 The known misses are listed in bench.mk with their reasons. The target
 passes only when exactly these runs fail and every other run passes, and
