@@ -72,8 +72,9 @@ top_supply_layer = "M9"
 
 [power]
 # A window bank keeps its 2 mW when it moves to the half-depth macro, since
-# the specification gives no lower figure for that macro
-macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 2.0, fakeram7_128x64 = 2.0 }
+# the specification gives no lower figure for that macro; the derivative has
+# no 256x64 macro, so none is listed
+macro_mw = { fakeram_256x128 = 3.0, fakeram7_128x64 = 2.0 }
 
 [[goal]]
 figure = "bench_cycles_per_iteration"
