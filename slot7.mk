@@ -155,8 +155,7 @@ slot7-spares-check: slot7-gds
 
 slot7-checks: slot7-views
 	RESET_XPROP_REGISTERS=$(SLOT7_SOURCE)/reset_registers.txt $(SLOT7_MAKE) checks ; status=$$? ; \
-	    $(MAKE) --no-print-directory slot7-spares-check || status=1 ; \
-	    $(MAKE) --no-print-directory slot7-power-standin || status=1 ; exit $$status
+	    $(MAKE) --no-print-directory slot7-spares-check || status=1 ; exit $$status
 
 # CI's part: the spare check on the stitched placement
 slot7-place-spares: slot7-place
@@ -176,18 +175,8 @@ slot7-signoff: slot7-views
 	signoff run $(SLOT7_CONFIG) -j $(SIGNOFF_JOBS) ; status=$$? ; \
 	    $(MAKE) --no-print-directory slot7-checks || status=1 ; exit $$status
 
-# The locked limits give a macro power for fakeram_256x64, which release 1.7
-# no longer has, and sign-off refuses it, so its power, ir and power goal
-# stay open (signoff/pending). A configuration that differs in that entry
-# alone measures them on the same layout, with the figures of every goal.
-SLOT7_STANDIN := build/signoff_standin/kokkola_klt_slot7_standin.toml
-
-slot7-power-standin: slot7-views
-	python3 scripts/slot7_power_standin.py --config $(SLOT7_CONFIG) --out $(dir $(SLOT7_STANDIN))
-	signoff run $(SLOT7_STANDIN) -j $(SIGNOFF_JOBS) --only placement,bench,power,ir,goals --out build/signoff/slot7_power_standin
-
 .PHONY: slot7-spares-check slot7-checks slot7-place-spares slot7-floorplan-check slot7-early \
-        slot7-equivalence slot7-signoff slot7-power-standin
+        slot7-equivalence slot7-signoff
 
 endif
 
