@@ -128,7 +128,7 @@ VIEWS      := $(VIEW_FILES) $(VIEWS_DIR)/README.txt
 
 $(VIEWS_DIR)/views.stamp: $(FINAL_DEF) FORCE
 	$(call stamp,$(FINAL_DEF) flow/views.tcl flow/open.tcl flow/constraints.tcl \
-	    flow/reports.tcl $(SETTINGS) $(LAYOUT_HOOKS) $(SDC_FILES))
+	    flow/reports.tcl $(SETTINGS) $(LAYOUT_HOOKS) $(SDC_FILES) $(VIEWS_MODEL_SDC))
 
 $(VIEWS_DIR)/kokkola_klt.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -156,8 +156,12 @@ $(VIEW_SPEFS) &: $(VIEWS_DIR)/views.stamp
 
 # Each corner's timing model is written in a session of its own, or the
 # fast model takes the slow corner's clock-to-output times.
+# VIEWS_MODEL_SDC names SDC files that the models read after the functional
+# constraints
+VIEWS_MODEL_SDC ?=
+
 $(VIEW_LIBS): $(VIEWS_DIR)/kokkola_klt_%.lib: $(VIEWS_DIR)/views.stamp $(VIEWS_DIR)/kokkola_klt_%.spef
-	FLOW_BUILD=$(BUILD_DIR) VIEW_KIND=timing VIEW_CORNER=$* $(LAYOUT) flow/views.tcl \
+	FLOW_BUILD=$(BUILD_DIR) VIEWS_MODEL_SDC="$(VIEWS_MODEL_SDC)" VIEW_KIND=timing VIEW_CORNER=$* $(LAYOUT) flow/views.tcl \
 	    > $(VIEWS_DIR)/timing_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
 
 # The SDC of a mode is written with every corner's parasitics loaded
@@ -167,7 +171,7 @@ $(VIEW_SDCS): $(VIEWS_DIR)/kokkola_klt_%.sdc: $(VIEWS_DIR)/views.stamp $(VIEW_SP
 	@grep "^views:" $(VIEWS_DIR)/constraints_$*.log
 
 $(VIEWS_DIR)/README.txt: $(VIEW_FILES)
-	FLOW_BUILD=$(BUILD_DIR) VIEW_KIND=listing tclsh flow/views.tcl
+	FLOW_BUILD=$(BUILD_DIR) VIEWS_MODEL_SDC="$(VIEWS_MODEL_SDC)" VIEW_KIND=listing tclsh flow/views.tcl
 
 views: $(VIEWS)
 

@@ -52,7 +52,11 @@ SLOT7_SCRIPTS := flow/pins_copy.tcl flow/pins_spread.tcl
 SLOT7_MAKE     = $(MAKE) --no-print-directory BUILD_DIR=$(SLOT7_DIR) RTL_FILES="$(SLOT7_RTL)" \
                      DESIGN_FILE=$(SLOT7_DESIGN) FLOW_GRADE=$(SLOT7_SETTINGS) \
                      SIGNOFF_CONFIG=$(SLOT7_CONFIG) FLOW_PIN_DEF=$(GRADE_PINS) \
-                     FLOW_FLOORPLAN_SCRIPTS="$(SLOT7_SCRIPTS)" SLOT7_THREADS=$(TOOL_THREADS)
+                     FLOW_FLOORPLAN_SCRIPTS="$(SLOT7_SCRIPTS)" SLOT7_THREADS=$(TOOL_THREADS) \
+                     VIEWS_MODEL_SDC="$(SLOT7_MODEL_SDC)"
+
+# The timing models carry the SRAM check derates and the window memories'
+SLOT7_MODEL_SDC = constraints/kokkola_klt_sram_checks.sdc constraints/kokkola_klt_slot7.sdc
 
 # SLOT7_FLOORPLAN names a floorplan variant of run R33
 SLOT7_FLOORPLAN ?=

@@ -113,6 +113,14 @@ if {$kind eq "timing"} {
     set flow_sdc [file join $sdc_dir ${design_top}_func.sdc]
     source flow/constraints.tcl
 
+    # A release may time its SRAMs with check derates of its own, which
+    # the models must carry too
+    set model_sdc [expr {[info exists ::env(VIEWS_MODEL_SDC)] ? $::env(VIEWS_MODEL_SDC) : {}}]
+    foreach file $model_sdc {
+        file copy -force $file [file join $sdc_dir [file tail $file]]
+        read_sdc [file join $sdc_dir [file tail $file]]
+    }
+
     write_timing_model -library_name ${design_top}_$corner \
         [file join $views ${design_top}_$corner.lib]
 }
@@ -269,6 +277,11 @@ if {$kind eq "listing"} {
     puts $output "header of each file gives in ps. The kit has one set of extraction"
     puts $output "rules, so the three SPEF files hold the same extraction."
     puts $output ""
+    set model_sdc [expr {[info exists ::env(VIEWS_MODEL_SDC)] ? $::env(VIEWS_MODEL_SDC) : {}}]
+    if {[llength $model_sdc]} {
+        puts $output "The timing models are written with the SRAM derates of"
+        puts $output "[join [lmap file $model_sdc {file tail $file}] { and }]."
+    }
     puts $output "The timing models are written in the functional mode, so scan_en and"
     puts $output "test_mode carry no arcs in them. In OpenSTA the kit's ICG cells pass"
     puts $output "no clock edge once SE or ENA is held at 1, because their CLK to GCLK"
