@@ -332,8 +332,10 @@ The open items are listed below.
   the locked bench books a cap for a request that has not transferred
   (section 4). The sign-off converge run passes on seven/cap_set only.
 * Past the bound, run latency's lower limit (512 cycles and
-  (L + 1,024) / slots, less 2%) was not seen to fail, because +slots sets
-  both the features held open and the limit.
+  (L + 1,024) / slots, less 2%) fails only on a planted slot count, because
+  +slots sets both the features held open and the limit. Run R39 (make
+  slot7-probe-latency-limit) plants six slots for the limit with seven
+  held open, and the run fails on that limit alone.
 * The within-bound latency run has L at most 1,017. No run has L between
   that and 1,100 cycles, and every latency run uses one seed.
 * Run bunched and the within-bound run latency both use a fill delay of
@@ -345,4 +347,6 @@ The open items are listed below.
 * A window bank's held read flag kept through a core reset was tried by
   hand in four states and is caught by none of runs refill, reuse and
   reset_core. The four-state reset check of the release holds those flags
-  (reset_registers.txt).
+  (reset_registers.txt), and run R39 (make slot7-probe-reset-flag) shows it
+  failing on bank 0's flag kept through the reset, with no other register
+  or output unknown.

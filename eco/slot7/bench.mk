@@ -185,3 +185,80 @@ slot7-bench: $(SLOT7_COPY)/patched
 	signoff run $(SLOT7_CONFIG) -j 4 --only lock,design,bench,coverage --out build/signoff/slot7_bench
 
 .PHONY: slot7-bench
+
+# ---- Probes of checks -----------------------------------------------------------
+
+# Each probe runs its check once on the release as it is, which must pass,
+# and once on a bad input, where it must fail with its own message. The
+# target passes only then. A simulation that runs past the time-out fails it.
+SLOT7_PROBE_DIR     := $(SLOT7_DIR)/probes
+SLOT7_PROBE_TIMEOUT := 90
+
+# Run latency far past the bound, with the slot count of its limits planted
+# one below the features held open
+SLOT7_PROBE_LATENCY := +test=latency +seed=18 +slots=7 +fill_delay=6000 +fill_bound=1100 +case_override=$(SLOT7_CASES)
+SLOT7_PROBE_PLANT   := +plant_slots=6
+
+slot7-probe-latency-limit: $(SLOT7_COPY)/patched
+	@rm -rf $(SLOT7_PROBE_DIR)/latency_limit
+	@mkdir -p $(SLOT7_PROBE_DIR)/latency_limit
+	cp -r $(SLOT7_COPY)/tb $(SLOT7_PROBE_DIR)/latency_limit/tb
+	cp $(SLOT7_SOURCE)/probes/plant_slots.sv $(SLOT7_PROBE_DIR)/latency_limit/tb/
+	echo tb/plant_slots.sv >> $(SLOT7_PROBE_DIR)/latency_limit/tb/files.f
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["plusargs"] = [sys.argv[3]]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(SLOT7_DESIGN) $(SLOT7_PROBE_DIR)/latency_limit/design.json \
+	    "$(SLOT7_PROBE_LATENCY)"
+	-BENCH_SIMULATE="timeout $(SLOT7_PROBE_TIMEOUT) $(BENCH_SIMULATE)" BENCH_PARALLEL=1 scripts/run_release_bench.sh \
+	    $(SLOT7_PROBE_DIR)/latency_limit/design.json $(SLOT7_COPY)/rtl $(SLOT7_PROBE_DIR)/latency_limit/tb \
+	    $(SLOT7_PROBE_DIR)/latency_limit/logs "$(SLOT7_PROBE_LATENCY) $(SLOT7_PROBE_PLANT)"
+	@logs=$(SLOT7_PROBE_DIR)/latency_limit/logs; \
+	run=$$(echo "$(SLOT7_PROBE_LATENCY)" | tr -d '+' | tr ' /' ',_'); \
+	planted=$$run,$$(echo "$(SLOT7_PROBE_PLANT)" | tr -d '+'); \
+	value=$$(echo "$(SLOT7_PROBE_PLANT)" | sed 's/.*=//'); \
+	grep -qx "PASS $$run" $$logs/results.txt \
+	    || { echo "FAIL probe latency limit: the run without a plant does not pass ($$logs/$$run.log)"; exit 1; }; \
+	grep -q "^FAIL $$planted " $$logs/results.txt \
+	    || { echo "FAIL probe latency limit: the planted run does not fail ($$logs/$$planted.log)"; exit 1; }; \
+	grep -q "^PLANT slots 7 to $$value at core cycle " $$logs/$$planted.log \
+	    || { echo "FAIL probe latency limit: the slot count was not planted"; exit 1; }; \
+	first=$$(grep -m1 '^ERROR' $$logs/$$planted.log); \
+	echo "$$first" | grep -q " latency: [0-9.]* cycles per feature, faster than $$value slots allow at L = [0-9.]* ([0-9.]*)$$" \
+	    || { echo "FAIL probe latency limit: first error is not the lower limit's: $${first:-none}"; exit 1; }; \
+	grep -qx 'BENCH FAIL latency with 1 errors' $$logs/$$planted.log \
+	    || { echo "FAIL probe latency limit: another check failed too: $$(grep -m1 '^BENCH' $$logs/$$planted.log)"; exit 1; }; \
+	echo "$$first"; \
+	echo "PASS probe latency limit: the lower limit past the bound fails on its own"
+
+# The four-state reset check with window bank 0's held read flag left out of
+# the reset in the RTL. The netlists stay as built, so only the RTL run may
+# show unknown samples, and only of that register.
+SLOT7_PROBE_RECIPE := $(SLOT7_SOURCE)/probes/klt_window_gather.sv.sed
+SLOT7_RESET_CHECK   = BUILD_DIR=$(SLOT7_DIR) DESIGN_FILE=$(SLOT7_DESIGN) FLOW_GRADE=$(SLOT7_SETTINGS) \
+                      RESET_XPROP_REGISTERS=$(SLOT7_SOURCE)/reset_registers.txt \
+                      CHECK_SIMULATE="timeout $(SLOT7_PROBE_TIMEOUT) $(CHECK_SIMULATE)" scripts/check_reset_xprop.sh
+
+slot7-probe-reset-flag: $(SLOT7_COPY)/patched
+	@rm -rf $(SLOT7_PROBE_DIR)/reset_flag
+	@mkdir -p $(SLOT7_PROBE_DIR)/reset_flag
+	@logs=$(SLOT7_PROBE_DIR)/reset_flag; \
+	$(SLOT7_RESET_CHECK) > $$logs/unedited.log 2>&1; \
+	tail -1 $$logs/unedited.log; \
+	tail -1 $$logs/unedited.log | grep -q '^PASS reset_xprop: ' \
+	    || { echo "FAIL probe reset flag: the check does not pass without the recipe ($$logs/unedited.log)"; exit 1; }; \
+	$(SLOT7_RESET_CHECK) $(SLOT7_PROBE_RECIPE) > $$logs/recipe.log 2>&1; \
+	status=$$?; \
+	cp build/checks/reset_xprop/rtl.log $$logs/recipe_rtl.log 2>/dev/null; \
+	grep -v '^[a-z]*: UNKNOWN ' $$logs/recipe.log | grep -v '^[a-z]*: [a-z]* \(registers \)\?0 unknown \|scan_out '; \
+	test $$status -ne 0 || { echo "FAIL probe reset flag: the check passes with the recipe"; exit 1; }; \
+	grep -qx 'Edited by $(SLOT7_PROBE_RECIPE)' $$logs/recipe.log \
+	    || { echo "FAIL probe reset flag: the recipe was not applied"; exit 1; }; \
+	tail -1 $$logs/recipe.log | grep -qx 'FAIL reset_xprop: rtl 0, synth 0, routed 0 unknown control samples and rtl [1-9][0-9]*, synth 0, routed 0 unknown register samples in three scenarios' \
+	    || { echo "FAIL probe reset flag: not the register result expected: $$(tail -1 $$logs/recipe.log)"; exit 1; }; \
+	named=$$(sed -n 's/^UNKNOWN [a-z]* \([^ ]*\) at .*/\1/p' $$logs/recipe_rtl.log | sort -u); \
+	test "$$named" = u_window_gather.held_valid \
+	    || { echo "FAIL probe reset flag: unknown samples name '$$(echo $$named)', not u_window_gather.held_valid alone"; exit 1; }; \
+	echo "PASS probe reset flag: the reset check fails on u_window_gather.held_valid alone"
+
+slot7-probes: slot7-probe-latency-limit slot7-probe-reset-flag
+
+.PHONY: slot7-probe-latency-limit slot7-probe-reset-flag slot7-probes
