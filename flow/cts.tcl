@@ -455,7 +455,7 @@ if {[info exists sram_hold_pins]} {
     source flow/sram_hold.tcl
 }
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_utilization \
-    -max_buffer_percent $hold_buffer_percent
+    -max_buffer_percent $hold_buffer_percent {*}$hold_tool_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement

@@ -57,10 +57,10 @@ if {$setup_miss || $hold_miss || $limit_misses} {
     repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization \
-        -max_buffer_percent $hold_buffer_percent
+        -max_buffer_percent $hold_buffer_percent {*}$hold_tool_options
     repair_design -max_utilization $max_utilization
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization \
-        -max_buffer_percent $hold_buffer_percent
+        -max_buffer_percent $hold_buffer_percent {*}$hold_tool_options
     set_dont_use $hold_cells
 
     # Only new and resized cells may move, so the router keeps the rest

@@ -41,10 +41,10 @@ repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $max_utili
 # once more after that.
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $grt_hold_margin -max_utilization $max_utilization \
-    -max_buffer_percent $hold_buffer_percent
+    -max_buffer_percent $hold_buffer_percent {*}$hold_tool_options
 repair_design -max_utilization $max_utilization
 repair_timing -hold -hold_margin $grt_hold_margin -max_utilization $max_utilization \
-    -max_buffer_percent $hold_buffer_percent
+    -max_buffer_percent $hold_buffer_percent {*}$hold_tool_options
 set_dont_use $hold_cells
 
 # With spare_enable_driver set, each buffer that drives the spare flops'

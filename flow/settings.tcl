@@ -244,6 +244,7 @@ set cts_hold_margin      3
 set hold_cells           {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
                           HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent  40
+set hold_tool_options    {}
 
 # ---- Routing ----------------------------------------------------------------
 
