@@ -159,7 +159,11 @@ slot7-spares-check: slot7-gds
 
 slot7-checks: slot7-views
 	RESET_XPROP_REGISTERS=$(SLOT7_SOURCE)/reset_registers.txt $(SLOT7_MAKE) checks ; status=$$? ; \
-	    $(MAKE) --no-print-directory slot7-spares-check || status=1 ; exit $$status
+	    $(MAKE) --no-print-directory slot7-spares-check || status=1 ; \
+	    $(MAKE) --no-print-directory slot7-probes || status=1 ; exit $$status
+
+# The reset probe reads the synthesized and routed netlists
+slot7-probe-reset-flag: slot7-views
 
 # CI's part: the spare check on the stitched placement
 slot7-place-spares: slot7-place

@@ -59,7 +59,7 @@ CI_STEPS := model-check cases-check bench-assertions index-plant stitch floorpla
             maxiter-model-check maxiter-cases-check maxiter-cone-check maxiter-bench-assertions maxiter-mutant-test \
             lowpower-unchanged-check lowpower-cases-check lowpower-bench-assertions lowpower-mutant-test lowpower-bench \
             release-hashes-test \
-            slot7-model-check slot7-cases-check slot7-bench-assertions slot7-index-plant slot7-mutant-test slot7-bench \
+            slot7-model-check slot7-cases-check slot7-bench-assertions slot7-index-plant slot7-probe-latency-limit slot7-mutant-test slot7-bench \
             slot7-place slot7-floorplan-check slot7-equivalence slot7-early slot7-place-spares
 
 ci:

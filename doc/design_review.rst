@@ -863,17 +863,18 @@ The findings are listed below.
        packet after the reset (section 4.4), and the bench books a cap for
        it, which it then matches to case cap_reset's tag 15 (one error,
        Run R32: Trial Synthesis of Release 1.7, section 4). The run is in
-       the sign-off bench group, so release 1.7 cannot reach SIGNOFF PASS.
+       the sign-off bench group, so it would keep release 1.7 from SIGNOFF
+       PASS.
        Section 13.4 covers only requests that transferred.
      - high
      - Fixed: section 13.4 states that a beat offered while req_tready is
        low is not touched by the reset and is offered again as a new
        packet. The bench keeps its bookkeeping, the locked runs converge
-       and max_iter stay listed misses (signoff/pending), and the sign-off
+       and max_iter stay listed misses (tb/pending), and the sign-off
        converge run plays case seven/cap_set, cut where no request is
        still offered.
-     - sign-off bench group (converge on seven/cap_set), run max_iter on
-       seven/cap_set (slot7-bench-assertions)
+     - sign-off bench group (converge on seven/cap_set, R38), run max_iter
+       on seven/cap_set (slot7-bench-assertions)
    * - D7
      - The requirements ask for 52% starting utilization. At 52% release
        1.7's cells, taps and macros (6,376 + 8,467 um2) need a core of
@@ -910,7 +911,7 @@ The findings are listed below.
        plan 16.6 gives 14.3 ps at the tree stage of R34a and 17.9 ps routed
        in R34b. Window bank 0 keeps a 34.7 ps lead, and its address inputs
        still have +40.2 ps of setup at SS.
-     - slot7-clock-report on R34b, sign-off slack (R36)
+     - slot7-clock-report on R34b, sign-off slack (R36, R38)
    * - D10
      - Slips: plan 16.2 gives 6,035.8 um2 of synthesized cells against
        release 1.6's 6,785.9, where run R32 and the floorplan log give
@@ -936,6 +937,9 @@ release 1.3's sign-off R19 and the trial ECO R20, and rows Q1 to Q10 by
 release 1.4's runs R22 and R23, rows W1 to W5 by release 1.5's runs
 R26, rows V1 to V11 by release 1.6's runs R29 and R30, and rows D1 to D10
 by release 1.7's bench runs and layouts, where the last column names them.
+Release 1.7 is signed off with these rows closed or listed: its whole
+sign-off R38 ends in SIGNOFF PASS, and rows D1, D6 and D7 leave the open
+points that the README lists.
 A row whose last column says none is a document change or stays open. The
 release 1.7 review found no fault in the window address map (words 0 to
 125, slot bases 18 s, 7-bit write queue and bank addresses), the slot index

@@ -680,6 +680,9 @@ build/kokkola_klt_slot7/views by make views, in the set of section 2. make
 slot7-views-check holds its LEF pins to release 1.0's by name, direction,
 layer, edge and order, and its outline to the derivative's die. Like
 release 1.6, it does not fit release 1.0's place in the SoC floorplan.
+Release 1.7 is signed off at its targets (run R38). Its timing models
+carry the SRAM check derates and the window memories' own, as its SDC
+files do.
 
 15.1 Outline
 ------------
@@ -805,4 +808,5 @@ falls (release 1.6: 18).
   so the SoC's constraints need no change beyond the block's new views, and
   the SoC balances its port registers to the latencies above.
 - Power and IR drop are given in the README with the run that measured
-  them; they are estimates on the SRAMs' typical-only views.
+  them (R38 for release 1.7); they are estimates on the SRAMs'
+  typical-only views.

@@ -2542,17 +2542,16 @@ setting are release 1.6's.
 16.8 Results
 ------------
 
-Release 1.7's layout is run R34b, and its whole sign-off run R36 with
---record (Run R36: Release 1.7 Sign-off). Twenty-five checks pass with the
-lock applying. Power, ir and the power goal cannot run, because the locked
-limits give a macro power for fakeram_256x64, which the release no longer
-has, and the sign-off command refuses it. They stand open on tool rows in
-signoff/pending, and the stand-in run R36a measures them with a
-configuration that lacks only that entry. The main figures are listed
-below beside release 1.6's.
+Release 1.7's layout is run R34b. Its whole sign-off under the locked
+limits as corrected, run R38 with --record (Run R38: Release 1.7 Sign-off
+under the Corrected Limits), ends in SIGNOFF PASS with 28 checks passed and
+the lock applying. The earlier run R36 had stopped power and ir on a locked
+macro power for fakeram_256x64, which the release does not have, and its
+stand-in run R36a had measured the figures that R38 now gives. The main
+figures are listed below beside release 1.6's.
 
 ============================== ==================== ====================
-Figure                         Release 1.6 (R30)    Release 1.7 (R36)
+Figure                         Release 1.6 (R30)    Release 1.7 (R38)
 ============================== ==================== ====================
 Die                            27,430.6 um2         25,625.8 um2
 Synthesized, placed cells      43,328, 52,584       39,514, 47,503
@@ -2560,8 +2559,8 @@ Standard-cell area             8,826 um2            7,836 um2
 Utilization, floorplan/routed  65.2%, 72.2%         61.2%, 67.8%
 Wire length                    499,636 um           425,673 um
 Setup at SS, hold at FF        +32.5 ps, +7.7 ps    +35.4 ps, +7.7 ps
-Power at TT, workload          51.01 mW             50.40 mW (R36a)
-Static IR drop, VDD and VSS    1.13%, 0.96%         1.38%, 1.20% (R36a)
+Power at TT, workload          51.01 mW             50.40 mW
+Static IR drop, VDD and VSS    1.13%, 0.96%         1.38%, 1.20%
 SLVT share                     12.2%                11.3%
 Slot displacement              97.1%                98.5%
 Spare clusters, share, reach   48, 1.92%, 16.50 um  45, 1.99%, 15.23 um
@@ -2572,7 +2571,7 @@ The die stays 174.2 um2 under its limit and the power 1.1 mW under its
 goal. The window memories save 1,364 um2 of macro area and the seven slots
 1,544 flops, and the power is almost unchanged: the window banks keep their
 2 mW of fixed power each, their clock gates already leave them clocked on
-about three cycles in ten (31.3 to 31.6%, R36a), and the flops that go held
+about three cycles in ten (31.3 to 31.6%, R36a and R38), and the flops that go held
 slot state that rarely toggled.
 The IR drop rises by a quarter of a point on the smaller grid with one VDD
 strap fewer on M9. Power and IR drop rest on the SRAMs' typical-only views

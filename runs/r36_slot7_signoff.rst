@@ -55,3 +55,8 @@ Cycles a feature, iteration    512, 64              512, 64
 
 The figures are the command's own, taken on the SRAMs' typical-only views,
 so power and IR drop are estimates, and R36a is no sign-off.
+
+The stand-in script and its make target were retired once the locked
+limits listed only release 1.7's macros and run R38 measured the same
+figures in the whole sign-off; they remain in the history at commit
+d3968d8.

@@ -103,6 +103,9 @@ R36   Release 1.7 sign-off,         +35.4    0      +7.7     0        0     7,83
       recorded, power open
 R36a  Release 1.7 power stand-in    n/a      n/a    n/a      n/a      n/a   7,836
 R37   Releases 1.0 to 1.7, clone    +35.4    0      +7.7     0        0     7,836
+R38   Release 1.7 sign-off,         +35.4    0      +7.7     0        0     7,836
+      corrected limits, recorded
+R39   Release 1.7 probes of checks  n/a      n/a    n/a      n/a      n/a   n/a
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -332,4 +335,11 @@ release 1.7 off whole (26 checks passed, SIGNOFF OPEN on the tool rows of
 power, ir and goals, so make exited 2) and passed the project checks of all
 eight layouts with the spare checks and release 1.7's stand-in power run.
 The excerpt is runs/r37_release_run.txt.
+
+R38 is the whole sign-off of R34b with --record under release 1.7's locked
+limits as corrected, which list only the macros that the release has (Run
+R38: Release 1.7 Sign-off under the Corrected Limits). It ends in SIGNOFF
+PASS with 28 checks passed: 50.40 mW and 1.38% IR drop, R36a's figures.
+R39 shows the latency runs' lower limit and the reset register check each
+failing on a planted input (Run R39: Probes of Release 1.7 Checks).
 

@@ -99,6 +99,7 @@ kokkola_klt_slot7,exceptions,6
 kokkola_klt_slot7,hold_slack_ns,0.007689
 kokkola_klt_slot7,max_delays_ns,7.083
 kokkola_klt_slot7,period_ns,0.833
+kokkola_klt_slot7,power_mw,50.4001
 kokkola_klt_slot7,setup_slack_ns,0.035439
 kokkola_klt_slot7,synth_cells,39514
 kokkola_klt_slot7,timed_endpoints,46753

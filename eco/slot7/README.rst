@@ -37,8 +37,9 @@ cases/                  The cases of cases.patch as the generator writes
 mutants/                Mutants of the new logic for slot7-mutant-test
 index_plant.sh          Planted index values for slot7-index-plant
 latency_sweep.sh        Run latency over a list of fill delays
-bench.mk                Model, case, bench, plant, mutant and sweep
-                        targets, and the list of known misses
+probes/                 Planted inputs for slot7-probes (run R39)
+bench.mk                Model, case, bench, plant, mutant, sweep and
+                        probe targets, and the list of known misses
 reset_registers.txt     Registers that must be known after each reset
 design.json             The release's design file for sign-off
 ======================= ===================================================
