@@ -731,6 +731,385 @@ if {$worst_setup ne ""} {
     }
 }
 
+# ---- Hold paths -------------------------------------------------------------
+
+# Paths of a full_clock report, each with its data and capture lines as
+# {incr time edge text}. A line that fits nowhere stops the run.
+proc parse_paths {text} {
+    set number {-?[0-9]+\.[0-9]+}
+    set step_pattern  [string map [list NUM $number] {^\s*(NUM)\s+(NUM) ([\^v ]) (\S.*)$}]
+    set total_pattern [string map [list NUM $number] \
+                           {^\s*(NUM)\s+(data arrival time|data required time|slack \((?:MET|VIOLATED)\))$}]
+    set paths {}
+    set state none
+    foreach line [split $text \n] {
+        if {[regexp {^Startpoint: (\S+)(.*)$} $line -> start rest]} {
+            if {$state ne "none"} {
+                error "hold_report: hold path from $start begins inside the one before it"
+            }
+            set path [dict create start $start header $rest data {} capture {}]
+            set state header
+            continue
+        }
+        set step  [regexp $step_pattern $line -> incr time edge text]
+        set total [regexp $total_pattern $line -> time label]
+        switch -- $state {
+            none continue
+            header {
+                if {[regexp {^-+$} $line]} {
+                    set state data
+                } else {
+                    dict append path header " [string trim $line]"
+                }
+                continue
+            }
+            data {
+                if {$step} {
+                    dict lappend path data [list $incr $time $edge $text]
+                    continue
+                }
+                if {$total && $label eq "data arrival time"} {
+                    dict set path arrival $time
+                    set state gap
+                    continue
+                }
+            }
+            gap - capture {
+                if {$state eq "gap" && [string trim $line] eq ""} continue
+                if {$step} {
+                    dict lappend path capture [list $incr $time $edge $text]
+                    set state capture
+                    continue
+                }
+                if {$state eq "capture" && $total && $label eq "data required time"} {
+                    dict set path required $time
+                    set state summary
+                    continue
+                }
+            }
+            summary {
+                if {[regexp {^-+$} $line] || ($total && [string match "data *" $label])} continue
+                if {$total} {
+                    dict set path slack $time
+                    lappend paths $path
+                    set state none
+                    continue
+                }
+            }
+        }
+        error "hold_report: cannot parse the hold path from [dict get $path start] at \"$line\""
+    }
+    if {$state ne "none"} {
+        error "hold_report: hold path from [dict get $path start] ends before its slack"
+    }
+    return $paths
+}
+
+# Pin and port lines
+proc pin_line {text} {
+    if {[regexp {^(\S+) \((\S+)\)$} $text -> name cell]} { return [list $name $cell] }
+    return ""
+}
+
+proc instance_part {name} {
+    return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+
+set clock_line_pattern {^clock (\S+ \((rise|fall) edge\)|source latency|network delay \(\S+\))$}
+set check_line_pattern {^(clock uncertainty|clock reconvergence pessimism|library (hold|removal) time|output external delay)$}
+
+# Figures of one path. A port launches at the reference of its input
+# delay, and the leaf of a clock pin is the driver on the line above it.
+#
+# Capture takes the reconvergence credit. Launch is early and capture late,
+# so without it a flop that captures its own output would show the derates'
+# spread over the common tree as skew.
+proc path_figures {path} {
+    set start [dict get $path start]
+    set fail "hold_report: hold path from $start:"
+    set lines [dict get $path data]
+
+    set launch ""
+    set launch_leaf ""
+    set index 0
+    foreach line $lines {
+        lassign $line incr time edge text
+        set pin [pin_line $text]
+        if {$text eq "input external delay"} {
+            set launch [expr {$time - $incr}]
+            break
+        }
+        if {$pin ne "" && [string first "$start/" [lindex $pin 0]] == 0} {
+            set launch $time
+            set above [pin_line [lindex $lines $index-1 3]]
+            if {$above ne ""} { set launch_leaf [instance_part [lindex $above 0]] }
+            break
+        }
+        if {$pin eq "" && ![regexp $::clock_line_pattern $text]} {
+            error "$fail unknown line \"$text\" ahead of the launch"
+        }
+        incr index
+    }
+    if {$launch eq ""} { error "$fail no launch clock pin or input delay" }
+
+    # Hold cells on the path
+    set holds {}
+    set hold_delay 0.0
+    set previous ""
+    foreach line [lrange $lines $index+1 end] {
+        lassign $line incr time edge text
+        set pin [pin_line $text]
+        if {$pin eq ""} { error "$fail unknown line \"$text\" in the data path" }
+        set inst [instance_part [lindex $pin 0]]
+        if {$inst eq $previous && [regexp $::hold_name_pattern $inst]} {
+            lappend holds $inst
+            set hold_delay [expr {$hold_delay + $incr}]
+        }
+        set previous $inst
+    }
+    lassign [pin_line [lindex $lines end 3]] endpoint endpoint_cell
+    if {$endpoint eq ""} { error "$fail no endpoint pin" }
+
+    set capture ""
+    set capture_leaf ""
+    set capture_lines [dict get $path capture]
+    set index 0
+    foreach line $capture_lines {
+        lassign $line incr time edge text
+        if {[regexp $::check_line_pattern $text]} break
+        if {[pin_line $text] eq "" && ![regexp $::clock_line_pattern $text]} {
+            error "$fail unknown line \"$text\" in the capture clock"
+        }
+        set capture $time
+        incr index
+    }
+    if {$capture eq "" || $index == [llength $capture_lines]} { error "$fail no capture clock or no check" }
+    if {$index > 1 && [pin_line [lindex $capture_lines $index-1 3]] ne ""} {
+        set above [pin_line [lindex $capture_lines $index-2 3]]
+        if {$above ne ""} { set capture_leaf [instance_part [lindex $above 0]] }
+    }
+    set credit 0.0
+    foreach line [lrange $capture_lines $index end] {
+        lassign $line incr time edge text
+        if {![regexp $::check_line_pattern $text]} {
+            error "$fail unknown line \"$text\" in the hold check"
+        }
+        if {$text eq "clock reconvergence pessimism"} { set credit $incr }
+    }
+    set capture [expr {$capture + $credit}]
+
+    set arrival  [dict get $path arrival]
+    set required [dict get $path required]
+    set slack    [dict get $path slack]
+    if {abs($arrival - $required - $slack) > 0.002} {
+        error "$fail slack $slack is not arrival $arrival less required $required"
+    }
+    set master [[ord::get_db] findMaster $endpoint_cell]
+    return [dict create start $start port [string match "*(input port*" [dict get $path header]] \
+        endpoint $endpoint macro [expr {$master ne "NULL" && [$master isBlock]}] \
+        launch $launch launch_leaf $launch_leaf capture $capture capture_leaf $capture_leaf \
+        credit $credit skew [expr {$capture - $launch}] requirement [expr {$required - $capture}] \
+        data [expr {$arrival - $launch}] slack $slack holds $holds hold_delay $hold_delay \
+        need [expr {$hold_delay - $slack}]]
+}
+
+proc keep_worst {object figures} {
+    if {![dict exists $::worst_paths $object] ||
+        [dict get $figures slack] < [dict get $::worst_paths $object slack]} {
+        dict set ::worst_paths $object $figures
+    }
+}
+
+# Worst hold path of each endpoint
+set report_options [list -path_delay min -scenes $hold_corner -format full_clock -fields {input_pins} \
+                        -digits 3 -endpoint_path_count 1]
+set endpoint_names [dict create]
+set report_pins {}
+dict for {object info} $endpoint_info {
+    if {[dict get $info kind] eq "logic"} continue
+    set pin [sta_pin $object]
+    lappend report_pins $pin
+    dict set endpoint_names [get_full_name $pin] $object
+}
+set worst_paths [dict create]
+sta::with_output_to_variable text {
+    report_checks {*}$report_options -group_path_count 1000000 -to $report_pins
+}
+foreach path [parse_paths $text] {
+    set figures [path_figures $path]
+    set name [dict get $figures endpoint]
+    if {![dict exists $endpoint_names $name]} {
+        error "hold_report: hold path to $name, which is none of the endpoints asked for"
+    }
+    keep_worst [dict get $endpoint_names $name] $figures
+}
+dict for {object info} $endpoint_info {
+    if {[dict get $info kind] ne "logic"} continue
+    sta::with_output_to_variable text {
+        report_checks {*}$report_options -group_path_count 1 -through [sta::db_to_sta_pin $object]
+    }
+    foreach path [parse_paths $text] {
+        keep_worst $object [path_figures $path]
+    }
+}
+
+# Path checks
+dict for {object info} $endpoint_info {
+    set name [get_full_name [sta_pin $object]]
+    if {![dict exists $worst_paths $object]} {
+        error "hold_report: no hold path at $hold_corner to $name"
+    }
+    set figures [dict get $worst_paths $object]
+    foreach inst [dict get $info holds] {
+        if {[$inst getName] ni [dict get $figures holds]} {
+            error "hold_report: [$inst getName] is not on the worst hold path to $name"
+        }
+    }
+    if {[dict exists $hold_slack $object] && [dict get $hold_slack $object] ne "" &&
+        abs([dict get $hold_slack $object] - [dict get $figures slack]) > 0.01} {
+        error "hold_report: hold slack at $name is [dict get $figures slack] ps in the report\
+            and [dict get $hold_slack $object] ps in the path search"
+    }
+}
+
+# ---- Causes -----------------------------------------------------------------
+
+set causes {
+    "port minimum delay"
+    "SRAM hold time"
+    "clock skew across leaves"
+    "scan hop without logic"
+    "short path"
+}
+set offset_causes [lrange $causes 0 2]
+
+proc cause_of {object info figures} {
+    if {[dict get $figures port]} { return "port minimum delay" }
+    if {[dict get $figures macro]} { return "SRAM hold time" }
+    set launch_leaf  [dict get $figures launch_leaf]
+    set capture_leaf [dict get $figures capture_leaf]
+    set skew [dict get $figures skew]
+    if {$launch_leaf ne "" && $capture_leaf ne "" && $launch_leaf ne $capture_leaf &&
+        $skew > 0 && [dict get $figures need] - $skew <= 0} {
+        return "clock skew across leaves"
+    }
+    if {[dict get $info kind] eq "register SI"} {
+        set origin [lindex [trace_back $object] 0]
+        if {$origin ne "" && ![string match *dbBTerm* $origin] &&
+            [[[$origin getInst] getMaster] isSequential]} {
+            return "scan hop without logic"
+        }
+    }
+    return "short path"
+}
+
+set endpoint_rows [dict create]
+set cell_owner [dict create]
+dict for {object info} $endpoint_info {
+    lassign [class_of $object $info] order class
+    set figures [dict get $worst_paths $object]
+    set cause [cause_of $object $info $figures]
+    dict set endpoint_rows $object [list $order $class [lsearch $causes $cause] $cause]
+
+    # Owner of each hold cell
+    set need [dict get $figures need]
+    set name [get_full_name [sta_pin $object]]
+    foreach inst [dict get $info holds] {
+        if {[dict exists $cell_owner $inst]} {
+            lassign [dict get $cell_owner $inst] other other_need other_name
+            if {$need < $other_need || ($need == $other_need && [string compare $name $other_name] > 0)} continue
+        }
+        dict set cell_owner $inst [list $object $need $name]
+    }
+}
+
+# Cell table and areas
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cell_lines {}
+set unowned {}
+set row_cells [dict create]
+set row_area [dict create]
+set total_area 0.0
+foreach inst $hold_insts {
+    if {![dict exists $cell_owner $inst]} {
+        lappend unowned [$inst getName]
+        continue
+    }
+    lassign [dict get $cell_owner $inst] object need name
+    set row [dict get $endpoint_rows $object]
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    dict incr row_cells $row
+    dict set row_area $row [expr {([dict exists $row_area $row] ? [dict get $row_area $row] : 0.0) + $area}]
+    set total_area [expr {$total_area + $area}]
+    lappend cell_lines [list [$inst getName] [$master getName] [format %.5f $area] [lindex $row 1] \
+        [lindex $row 3] $name [format %.1f $need] [dict get $worst_paths $object endpoint]]
+}
+if {[llength $unowned]} {
+    error "hold_report: [llength $unowned] hold cells have no class or cause: [lrange $unowned 0 9]"
+}
+if {[llength $cell_lines] != [llength $hold_insts]} {
+    error "hold_report: [llength $cell_lines] hold cells in the cell table, [llength $hold_insts] in the design"
+}
+set cell_lines [lsort -dictionary -index 0 $cell_lines]
+
+proc median {values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    set middle [expr {$count / 2}]
+    if {$count % 2} { return [lindex $values $middle] }
+    return [expr {([lindex $values $middle-1] + [lindex $values $middle]) / 2.0}]
+}
+
+proc need_row {class cause objects cells area} {
+    set needs {}
+    set requirements {}
+    set skews {}
+    foreach object $objects {
+        set figures [dict get $::worst_paths $object]
+        lappend needs [dict get $figures need]
+        lappend requirements [dict get $figures requirement]
+        lappend skews [dict get $figures skew]
+    }
+    set needing 0
+    foreach need $needs {
+        if {$need > 0} { incr needing }
+    }
+    set offset [expr {$cause in $::offset_causes ? [mean $skews] : ""}]
+    return [list $class $cause [llength $objects] $needing $cells $area [tcl::mathfunc::max {*}$needs] \
+        [median $needs] [mean $requirements] $offset]
+}
+
+# Rows by class, then cause
+set need_rows {}
+set endpoint_sum 0
+set cell_sum 0
+set area_sum 0.0
+foreach row [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 \
+                 [lsort -unique [dict values $endpoint_rows]]]]] {
+    set objects [dict keys [dict filter $endpoint_rows script {object key} {expr {$key eq $row}}]]
+    set cells [expr {[dict exists $row_cells $row] ? [dict get $row_cells $row] : 0}]
+    set area  [expr {[dict exists $row_area $row] ? [dict get $row_area $row] : 0.0}]
+    lappend need_rows [need_row [lindex $row 1] [lindex $row 3] $objects $cells $area]
+    incr endpoint_sum [llength $objects]
+    incr cell_sum $cells
+    set area_sum [expr {$area_sum + $area}]
+}
+if {$endpoint_sum != [dict size $endpoint_info] || $cell_sum != [llength $hold_insts] ||
+    abs($area_sum - $total_area) > 1e-6} {
+    error "hold_report: cause rows hold $endpoint_sum endpoints, $cell_sum cells and [format %.3f $area_sum] um2,\
+        the design [dict size $endpoint_info], [llength $hold_insts] and [format %.3f $total_area] um2"
+}
+# The total leaves out the means that mix causes
+lappend need_rows [lreplace [need_row total "" [dict keys $endpoint_rows] $cell_sum $total_area] end-1 end "" ""]
+
+# Tables beside the report. A suffix of the report's name carries over, so
+# hold_classes_8_grt.rpt gets hold_cells_8_grt.tsv.
+set suffix ""
+regexp {^hold_classes(.*)$} [file rootname [file tail $report_file]] -> suffix
+set cell_table     [file join [file dirname $report_file] hold_cells$suffix.tsv]
+set endpoint_table [file join [file dirname $report_file] hold_endpoints$suffix.tsv]
+
 # ---- Report -----------------------------------------------------------------
 
 set lines {}
@@ -819,9 +1198,70 @@ line [format "%8s  %s" slack "startpoint -> endpoint"]
 foreach row $setup_rows { line $row }
 line ""
 line $worst_text
+line ""
+line "6. Hold need by class and cause"
+line ""
+line "Each endpoint is taken with its worst hold path at $hold_corner, and a logic gate input with"
+line "the worst path through it and that path's endpoint. Launch is the clock arrival at the"
+line "launching pin, or for a path from an input port the arrival at the reference of its input"
+line "delay. Capture is the clock arrival at the endpoint's clock pin less the reconvergence"
+line "credit, and skew is capture less launch. The requirement is the required time less capture,"
+line "which is the derated hold time and the uncertainty. Need is the $hold_corner delay of the hold"
+line "cells on the path, as the timer counts it, less the slack, so a positive need is the delay"
+line "that the path lacked without its hold cells. Need is an estimate, because it leaves out the"
+line "change of load and slew that the hold cells made at the pins ahead of them."
+line ""
+line "Causes are given in this order:"
+line ""
+line [format "  %-26s %s" "port minimum delay" "the path starts at an input port"]
+line [format "  %-26s %s" "SRAM hold time" "the endpoint is a macro input"]
+line [format "  %-26s %s" "clock skew across leaves" "launch and capture clock pins hang on different leaf drivers,"]
+line [format "  %-26s %s" "" "the skew is positive and the need less the skew is 0 or less"]
+line [format "  %-26s %s" "scan hop without logic" "an SI input fed from a flop through repeaters and hold cells only"]
+line [format "  %-26s %s" "short path" "every other endpoint"]
+line ""
+line "Each hold cell is counted once, with the endpoint of largest need among those it serves."
+line "Need > 0 counts the endpoints that lacked delay. Clock offset is the mean skew of the causes"
+line "that rest on it, which for a port is the capture clock's offset from the port reference and"
+line "for an SRAM the macro's clock lead. Every hold cell is listed in [file tail $cell_table], and every"
+line "endpoint with its path in [file tail $endpoint_table], beside this report."
+line ""
+line "The table gives the endpoints, hold cells, cell area (um2) and need (ps) of each class and"
+line "cause."
+line ""
+set class_width [tcl::mathfunc::max {*}[lmap row $need_rows {string length [lindex $row 0]}]]
+set need_format "%-${class_width}s %-24s %9s %8s %10s %9s %10s %11s %11s %12s"
+line [format $need_format class cause endpoints "need > 0" "hold cells" "area" "worst need" "median need" \
+    requirement "clock offset"]
+foreach row $need_rows {
+    lassign $row class cause endpoints needing cells area worst middle requirement offset
+    line [format $need_format $class $cause $endpoints $needing $cells [format %.2f $area] \
+        [format %.1f $worst] [format %.1f $middle] [number $requirement] [number $offset]]
+}
 
 set file [open $report_file w]
 puts $file [join $lines \n]
+close $file
+
+set file [open $cell_table w]
+puts $file [join {cell master area_um2 class cause endpoint need_ps path_endpoint} \t]
+foreach cell_line $cell_lines { puts $file [join $cell_line \t] }
+close $file
+
+set endpoint_lines {}
+dict for {object row} $endpoint_rows {
+    set figures [dict get $worst_paths $object]
+    set fields [list [get_full_name [sta_pin $object]] [lindex $row 1] [lindex $row 3] \
+        [dict get $figures endpoint] [dict get $figures start]]
+    foreach name {launch capture credit skew requirement data hold_delay slack need} {
+        lappend fields [format %.3f [dict get $figures $name]]
+    }
+    lappend endpoint_lines [lappend fields [llength [dict get $figures holds]]]
+}
+set file [open $endpoint_table w]
+puts $file [join {endpoint class cause path_endpoint startpoint launch_ps capture_ps credit_ps skew_ps
+                  requirement_ps data_ps hold_delay_ps slack_ps need_ps path_hold_cells} \t]
+foreach endpoint_line [lsort -dictionary -index 0 $endpoint_lines] { puts $file [join $endpoint_line \t] }
 close $file
 
 # ---- Summary ----------------------------------------------------------------
@@ -837,3 +1277,9 @@ if {$worst_setup ne ""} {
         [get_full_name [get_property $worst_setup endpoint]]]
 }
 foreach fault $chain_faults { puts "hold_report: chain fault: $fault" }
+foreach row $need_rows {
+    lassign $row class cause endpoints needing cells area worst middle
+    set name [expr {$cause eq "" ? $class : "$class | $cause"}]
+    puts [format "hold_report: cause %s endpoints %d cells %d area %.2f worst %.1f median %.1f" \
+        $name $endpoints $cells $area $worst $middle]
+}
