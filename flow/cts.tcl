@@ -259,6 +259,50 @@ foreach entry $sram_clocks {
     puts [format "cts: %s clocked beside %s, %.1f um away, aim %.1f ps (%g ps ahead), %.1f ps off" \
         [$macro getName] [$best getName] [expr {double($best_distance) / $dbu}] $target $advance $best_miss]
 }
+
+# ---- Clock gates off the mean -----------------------------------------------
+
+# clock_gate_offsets pairs a clock gate with early or late. An early gate
+# takes its clock from the input net of the tree buffer that drives it, one
+# stage up; a late gate gets a buffer of clock_offset_buffer in front. Both
+# move every register behind the gate the same way.
+if {[info exists clock_gate_offsets]} {
+    foreach {name side} $clock_gate_offsets {
+        set gate [$block findInst $name]
+        if {$gate eq "NULL"} {
+            error "clock gate offsets: no instance $name"
+        }
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "clock gate offsets: $name is not driven by a tree buffer"
+        }
+        if {$side eq "early"} {
+            $clock_pin disconnect
+            $clock_pin connect [[$driver findITerm A] getNet]
+            puts "cts: $name clocked early, from the input of [$driver getName]"
+        } elseif {$side eq "late"} {
+            set suffix [string map {. _} $name]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_offset_buffer] clkbuf_late_$suffix]
+            set later [odb::dbNet_create $block clknet_late_$suffix]
+            $later setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $later
+            $clock_pin disconnect
+            $clock_pin connect $later
+            set box [$gate getBBox]
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            puts "cts: $name clocked late, behind [$buffer getName] ($clock_offset_buffer)"
+        } else {
+            error "clock gate offsets: $name is neither early nor late"
+        }
+    }
+}
 detailed_placement
 
 # ---- Scan order by clock leaf ----------------------------------------------

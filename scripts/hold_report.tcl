@@ -37,6 +37,14 @@ read_db $design
 set ::clock_tree_built 1
 source flow/constraints.tcl
 
+# HOLD_SDC_EXTRA names files read after the flow's constraints, such as the
+# SRAM check derates that a release times with
+if {[info exists ::env(HOLD_SDC_EXTRA)]} {
+    foreach file $::env(HOLD_SDC_EXTRA) {
+        read_sdc $file
+    }
+}
+
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
