@@ -215,8 +215,9 @@ clock_report: $(FINAL_DEF)
 # Hold-repair cells by the endpoints they serve, of the final layout unless
 # HOLD_DESIGN names another database
 HOLD_DESIGN ?= $(FINAL_DIR)/kokkola_klt.odb
+HOLD_REPORT ?= $(BUILD_DIR)/reports/hold_classes.rpt
 hold_report: $(FINAL_DEF)
-	FLOW_BUILD=$(BUILD_DIR) HOLD_DESIGN=$(HOLD_DESIGN) HOLD_REPORT=$(BUILD_DIR)/reports/hold_classes.rpt \
+	FLOW_BUILD=$(BUILD_DIR) HOLD_DESIGN=$(HOLD_DESIGN) HOLD_REPORT=$(HOLD_REPORT) \
 	    $(LAYOUT) scripts/hold_report.tcl > $(BUILD_DIR)/hold_report.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/hold_report.log; exit 1; }
 	@grep "^hold_report:" $(BUILD_DIR)/hold_report.log
@@ -232,3 +233,4 @@ include eco/max_iter/max_iter.mk
 include low_power.mk
 include compact.mk
 include slot7.mk
+include slot7_hold.mk

@@ -2576,3 +2576,113 @@ slot state that rarely toggled.
 The IR drop rises by a quarter of a point on the smaller grid with one VDD
 strap fewer on M9. Power and IR drop rest on the SRAMs' typical-only views
 and are estimates.
+
+17 Release 1.8: hold cells in the seven-slot derivative
+========================================================
+
+Release 1.8 is release 1.7's function, outline, pins, floorplan, periods
+and uncertainties, laid out again with fewer hold-repair cells. Release 1.7
+(layout R34b) carries 3,062 of them among 47,503 placed cells, 224.6 um2 of
+its 7,835.9 um2 of cell area. The targets are at most 2,000 hold cells in
+the project's hold report, at most 7,800 um2 of cell area and at most 50.4
+mW at TT on the workload, with the hold margins of release 1.7's flow (3 ps
+at the tree, 4 ps at global route, 2 ps at the ECO stage) and no less than
+0 ps of hold at FF and SS with the 8 ps uncertainty.
+
+17.1 Causes
+-----------
+
+The hold report (make slot7-hold-report, section 6 of its report) follows
+each hold cell to the endpoint it serves, times that endpoint's worst hold
+path at FF with the SRAM check derates, and takes the cells' own delay off
+its slack, which gives the delay that the path needed before repair. The
+figure leaves out the load that the cells add, so it is an estimate. Each
+endpoint gets one cause, in this order: a path from an input port (port
+minimum delay), an SRAM input pin (SRAM hold time), launch and capture on
+different clock leaves with a need that the skew explains (clock skew), a
+scan hop through repeaters alone, and else a path short by construction.
+Release 1.7's cells are listed below by class.
+
+================================ ========= ======= ======== ======= ======= ==============
+Class, cause                     Endpoints Cells   Area um2 Worst   Median  Clock offset
+                                                            need ps need ps or lead ps
+================================ ========= ======= ======== ======= ======= ==============
+Pixel bus inputs, port delay     513       743     65.8     20.1    15.7    +16.5
+Fill port registers, port delay  66        238     17.8     23.4    17.9    +22.9
+Request port registers, port     130       190     14.8     1.6     -2.8    -0.7
+Scan-in ports, port delay        20        45      3.5      18.6    10.5    +16.8
+Window bank write data, SRAM     256       386     32.7     31.4    20.2    lead 1.3
+Grid and template write data     448       434     27.5     13.7    -5.6    lead 11.5
+Other SRAM pins                  18        18      1.1      2.6     -2.3
+Scan hops, clock skew            179       223     13.3     16.9    -7.2    skew 13.6
+Register to register, skew/short 574       655     39.2     21.5    -12.3   skew 19.5
+Logic gate inputs                299       130     9.1      24.0    -11.2
+Total                            2,503     3,062   224.6    31.4    -3.6
+================================ ========= ======= ======== ======= ======= ==============
+
+The clock offset is the capture register's clock arrival less the port's
+reference arrival at FF, and the lead the SRAM's clock ahead of the
+launching registers. Figures are from the hold report on R34b.
+
+Four causes account for the cells:
+
+- Padding by the router. 1,461 of the 2,503 endpoints had no need at FF
+  before repair, and the 1,383 cells that serve them take 86.0 um2. The
+  router's hold repair pads ends that already meet the hold margin, against
+  coupling that sign-off does not time: at global route it found one end
+  under the 4 ps margin and added 1,063 cells, then 172 more (release 1.7,
+  8_grt log). This is the largest cause in every class but the ports and
+  the window banks' write data.
+- The ports' minimum delay. Every input has 0 ps of minimum delay at the
+  clock arrival of the register nearest the mean, and the capture register
+  takes that arrival with the early and late 5% derates on two clock paths
+  with no common part, the 8 ps uncertainty and its hold time. The pixel
+  bus's first stage sits 16.5 ps after the reference at FF behind its own
+  clock gate, so each pixel input needed 15.7 ps (median).
+- The SRAMs' hold time. The views give 50 ps, 55 ps with the check derate,
+  plus the 8 ps uncertainty, against the launching register's clock to
+  output and the SRAM clock lead. The window banks run 20 ps ahead at SS
+  (about 13 ps at FF), so their write data needed 20.2 ps (median).
+- Clock skew between leaves, on register, scan and logic paths. With the
+  padding left out, 26 register endpoints and 11 scan hops needed delay.
+
+17.2 Fixes
+----------
+
+Each fix is made at its cause. Release 1.8's settings file
+(flow/settings_slot7_hold.tcl) gives each value that differs from release
+1.7 with its reason and class.
+
+- Padding, every class. The router's hold repair runs with padding off
+  (hold_padding 0, which the layout hooks turn into the router's own
+  option) at the tree, global route and ECO stages. The margins stay 3, 4
+  and 2 ps, and every end under its margin is still repaired. The cells
+  at ends without need should go, about 1,380 cells and 86 um2.
+- Pixel bus inputs. The first stage's clock gate (u_pixel_bus.u_s1_gate)
+  takes its clock from the input of the tree buffer that drove it, one
+  stage up, so the 512 first-stage registers capture ahead of the mean
+  while the output stage and the two valid registers stay on it. The port
+  reference is the register nearest the mean, a valid register, so each
+  input gains that stage's delay, about 20 ps at FF against a median need
+  of 15.7 ps. The inputs had +288 ps of setup in release 1.0 (+359 ps at
+  SS in R34b), and the first stage to the output stage had +41 ps of hold
+  at FF, which the skew between them takes. Both stages must stay within
+  sign-off's port window, 5% of the 1,250 ps period (62.5 ps) from the
+  mean at every corner. All 743 cells should go.
+- Scan-in ports, fill and request ports. Their need has the pixel bus's
+  cause, on core_clk, whose port registers hang on leaves shared with other
+  registers. An early leaf of their own would save about 370 cells (37 um2)
+  and is not built in release 1.8.
+- SRAM write data. A lead that covers the window banks' median need at FF
+  would be 20 ps more, about 30 ps more at SS, and the window banks'
+  address inputs hold the worst setup paths of the design (+32.8 ps at SS
+  with padding off), so the aims stay 55, 55 and 20 ps and the write data
+  keep their cells. The grid and template banks' median need is below 0,
+  and their cells were padding.
+- Scan hops, register and logic paths. The chains are already ordered by
+  clock leaf. The hops that still cross leaves (1,225 of 10,844) need a cell
+  only where the skew exceeds the hop's own delay, 11 hops in release 1.7.
+  Nothing beyond the padding fix is made for them.
+- Cell choice. Repair chooses the delay cell for each need from HB1 to HB4
+  (0.058 to 0.102 um2), and the largest gives the most delay for its area,
+  so the choice is left to it.
