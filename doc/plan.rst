@@ -2659,16 +2659,13 @@ Each fix is made at its cause. Release 1.8's settings file
   and 2 ps, and every end under its margin is still repaired. The cells
   at ends without need should go, about 1,380 cells and 86 um2.
 - Pixel bus inputs. The first stage's clock gate (u_pixel_bus.u_s1_gate)
-  takes its clock from the input of the tree buffer that drove it, one
-  stage up, so the 512 first-stage registers capture ahead of the mean
-  while the output stage and the two valid registers stay on it. The port
-  reference is the register nearest the mean, a valid register, so each
-  input gains that stage's delay, about 20 ps at FF against a median need
-  of 15.7 ps. The inputs had +288 ps of setup in release 1.0 (+359 ps at
-  SS in R34b), and the first stage to the output stage had +41 ps of hold
-  at FF, which the skew between them takes. Both stages must stay within
-  sign-off's port window, 5% of the 1,250 ps period (62.5 ps) from the
-  mean at every corner. All 743 cells should go.
+  was to take its clock from the input of the tree buffer that drove it,
+  one stage up, so that the 512 first-stage registers capture ahead of the
+  port reference. The inputs had +288 ps of setup in release 1.0 (+359 ps
+  at SS in R34b), the first stage to the output stage +41 ps of hold at FF,
+  and sign-off's port window is 5% of the 1,250 ps period (62.5 ps) from
+  the mean at every corner. Section 17.3 gives the two trials and why
+  release 1.8 does not keep the fix: the inputs keep their cells.
 - Scan-in ports, fill and request ports. Their need has the pixel bus's
   cause, on core_clk, whose port registers hang on leaves shared with other
   registers. An early leaf of their own would save about 370 cells (37 um2)
@@ -2686,3 +2683,68 @@ Each fix is made at its cause. Release 1.8's settings file
 - Cell choice. Repair chooses the delay cell for each need from HB1 to HB4
   (0.058 to 0.102 um2), and the largest gives the most delay for its area,
   so the choice is left to it.
+
+17.3 Layouts
+------------
+
+Four layouts were made, each judged at global route before any detailed
+routing (Runs R41: Release 1.8 Layouts). The hold cells of each, by the
+classes of section 17.1, are listed below against release 1.7's at the
+same stage. Release 1.7 and R41a add no cell after global route, so their
+global route and final counts are equal.
+
+================================ ========== ========== ========== ==========
+Class                            Release    R41a       R41b       R41c
+                                 1.7        padding    first      first
+                                            off        stage      stage
+                                                       early,     early
+                                                       output
+                                                       late
+================================ ========== ========== ========== ==========
+Pixel bus inputs                 743        531        1          1
+Fill port registers              238        132        132        132
+Request port registers           190        128        128        127
+Scan-in ports                    45         32         27         27
+Window bank write data           386        349        349        349
+Grid and template write data     434        127        123        129
+Other SRAM pins                  18         3          2          0
+Scan hops                        223        54         57         55
+Register to register             655        57         721        63
+Logic gate inputs                130        57         51         53
+Total                            3,062      1,470      1,591      936
+Cell area of the hold cells      224.6 um2  131.9 um2  135.2 um2  78.3 um2
+================================ ========== ========== ========== ==========
+
+R41a turns the padding off and nothing else. It removed 1,592 cells, most
+of them at ends with no need, and left the causes of section 17.1: the
+ports' minimum delay and the window banks' SRAM hold time take 1,172 of
+the 1,470 cells that remain. Its setup at SS is +32.8 ps and its hold at
+FF +0.5 ps in sign-off's own timing, so no hold margin of the flow was
+given up, but the 7.7 ps that release 1.7's padding left at the worst end
+is gone.
+
+R41b clocked the first stage one tree stage early and the output stage one
+buffer late. The pixel bus inputs lost every cell, but the two stages drew
+apart by more than the 41 ps that the first stage to the output stage had,
+and global route repair put 663 cells on the output stage's inputs. It was
+stopped at global route.
+
+R41c clocked the first stage early alone and was routed, with 937 hold
+cells and +28.6 ps of setup in the flow. Sign-off then failed hold on 519
+ends, the pixel bus and fabric scan inputs, by up to 18.2 ps at FF. The
+port budgets count from the register nearest the mean clock arrival, and
+the early stage splits the 1,026 fabric registers into two groups with the
+mean between them. The flow's timing took a register of the output stage
+as the reference, and sign-off's extraction a register of the early first
+stage, against which the inputs gained nothing. A split that keeps a
+register at the mean would need the two stages equally far from it, no
+more than about 18 ps each at FF for the 41 ps between them, which is
+about the pixel inputs' median need of 15.7 ps, and the flow's estimates
+of the tree's arrivals before routing were off by tens of ps. Release 1.8
+therefore keeps R41a's clocking, and the pixel bus inputs keep their cells.
+
+R41a is release 1.8's layout. Built again from the committed settings at
+the flow's thread count (R41d), it came out bit for bit the same (final
+DEF fed0339b, GDS 68d17345), and its synthesized netlist equals release
+1.7's (974aa072).
+

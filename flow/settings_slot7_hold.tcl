@@ -9,18 +9,6 @@
 
 source flow/settings_slot7.tcl
 
-# ---- Clock trees ------------------------------------------------------------
-
-# Pixel bus inputs. A pixel input arrives with 0 ps of minimum delay at the
-# clock arrival of the register nearest the mean, and the first stage
-# captured 16.5 ps after it at FF, so each input needed 15.7 ps (median) of
-# delay cell (release 1.7, 743 cells). The first stage's clock gate takes
-# its clock one tree stage up, and the output stage and the valid registers
-# stay on the mean. A late output stage as well (run R41b) took the first
-# stage to the output stage past its 41 ps of hold slack at FF, and global
-# route repair put 663 cells there (plan 17.2).
-set clock_gate_offsets  {u_pixel_bus.u_s1_gate.u_icg early}
-
 # ---- Hold repair --------------------------------------------------------------
 
 # Every class. The router padded ends that already met the hold margin:
@@ -29,3 +17,9 @@ set clock_gate_offsets  {u_pixel_bus.u_s1_gate.u_icg early}
 # The margins stay 3, 4 and 2 ps, and only ends under them are repaired
 # (plan 17.2, run R41a).
 set hold_padding        0
+
+# The pixel bus, fill and request inputs keep their cells. Clocking the
+# pixel bus's first stage a tree stage early split the fabric registers in
+# two groups, and sign-off's port reference, the register nearest the mean,
+# then fell in the early group, so the inputs missed hold by 18 ps at FF
+# (runs R41b and R41c, plan 17.3).
