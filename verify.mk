@@ -49,9 +49,10 @@ floorplan-check: $(CI_DATABASE).odb
 # the spare check on its stitched placement. Release 1.4's mapping needs
 # release 1.3's routed layout, so CI checks its model, cases, gates, cap
 # runs and mutants only. Release 1.5's RTL checks and locked bench run here.
-# Release 1.6's flow, which make signoff rebuilds and holds to the release
-# hash table, gives way to release 1.7's, which goes as far as release 1.3's
-# flow, with release 1.7's cases, bench runs, index plants and mutants.
+# Release 1.7's flow, which make signoff rebuilds and holds to the release
+# hash table, gives way to release 1.8's, which goes as far as release 1.3's
+# flow. Both share release 1.7's cases, bench runs, index plants, probes and
+# mutants.
 CI_STEPS := model-check cases-check bench-assertions index-plant stitch floorplan-check equivalence early bench \
             eco-model-check eco-cases-check \
             grade-place grade-floorplan-check grade-equivalence grade-early \
@@ -60,7 +61,8 @@ CI_STEPS := model-check cases-check bench-assertions index-plant stitch floorpla
             lowpower-unchanged-check lowpower-cases-check lowpower-bench-assertions lowpower-mutant-test lowpower-bench \
             release-hashes-test \
             slot7-model-check slot7-cases-check slot7-bench-assertions slot7-index-plant slot7-probe-latency-limit slot7-mutant-test slot7-bench \
-            slot7-place slot7-floorplan-check slot7-equivalence slot7-early slot7-place-spares
+            slot7-hold-place slot7-hold-floorplan-check slot7-hold-equivalence slot7-hold-early \
+            slot7-hold-place-spares
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -94,10 +96,10 @@ checks:
 
 # ---- Whole sign-off -------------------------------------------------------------
 
-# make signoff builds every release, holds releases 1.0 to 1.6 to the files
-# of their signed-off layouts (runs/release_hashes.tsv, run R31) and signs
-# off the newest release whole, whose targets and configuration
-# NEWEST_RELEASE names (slot7-views, slot7-checks). make signoff-all signs
+# make signoff builds every release, holds releases 1.0 to 1.7 to the files
+# of their signed-off layouts (runs/release_hashes.tsv, runs R31 and R40) and
+# signs off the newest release whole, whose targets and configuration
+# NEWEST_RELEASE names (slot7_hold-views, slot7_hold-checks). make signoff-all signs
 # off every release whole, at most SIGNOFF_RELEASE_RUNS at once with
 # SIGNOFF_RELEASE_JOBS checks each (memory bounds the runs at once,
 # scripts/signoff_releases.sh). The project checks of every release follow
@@ -105,13 +107,14 @@ checks:
 # runs, and any failing fails the target.
 SIGNOFF_RELEASE_JOBS ?= 3
 SIGNOFF_RELEASE_RUNS ?= 3
-NEWEST_RELEASE       ?= slot7
+NEWEST_RELEASE       ?= slot7_hold
 NEWEST_CONFIG         = signoff/kokkola_klt_$(NEWEST_RELEASE).toml
 RELEASE_CONFIGS      := $(SIGNOFF_CONFIG) signoff/kokkola_klt_handoff.toml signoff/kokkola_klt_1200.toml \
                         signoff/kokkola_klt_spares.toml signoff/kokkola_klt_maxiter.toml \
-                        signoff/kokkola_klt_low_power.toml signoff/kokkola_klt_compact.toml
+                        signoff/kokkola_klt_low_power.toml signoff/kokkola_klt_compact.toml \
+                        signoff/kokkola_klt_slot7.toml
 RELEASE_CHECKS        = checks eco-checks grade-checks spares-checks maxiter-checks lowpower-checks \
-                        compact-checks $(NEWEST_RELEASE)-checks
+                        compact-checks slot7-checks $(NEWEST_RELEASE)-checks
 RELEASE_HASHES       := runs/release_hashes.tsv
 
 # The project checks run through a variable, since make -n runs every recipe

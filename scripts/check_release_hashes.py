@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 # =============================================================================
 # check_release_hashes.py
-# Built files of releases 1.0 to 1.6 against the hash table
+# Built files of releases 1.0 to 1.7 against the hash table
 # =============================================================================
 """Compares the synthesized netlist, final DEF and final GDS of releases 1.0
-to 1.6 under --root with the table that scripts/release_hashes.py wrote, one
+to 1.7 under --root with the table that scripts/release_hashes.py wrote, one
 line a file, and ends with a summary line. Exits 1 when a file differs from
 its row or is missing, when a file has no row, or when a table line does not
 parse, and 2 when the table cannot be read.
@@ -66,7 +66,7 @@ def main():
     known = {path: (release, kind) for release, kind, path in release_files()}
     for path in args.only:
         if path not in known:
-            print(f"release_hashes: FAIL {path} is no built file of releases 1.0 to 1.6")
+            print(f"release_hashes: FAIL {path} is no built file of releases 1.0 to 1.7")
             sys.exit(2)
     rows, faults = read_table(args.table, known)
     for fault in faults:
@@ -101,7 +101,7 @@ def main():
         print(f"release_hashes: FAIL {failed} of {checked} files differ from {args.table} "
               f"or lack a row, {len(faults)} table lines do not parse")
         sys.exit(1)
-    print(f"release_hashes: PASS {checked} of {checked} files equal {args.table} (run {RUN}'s layouts)")
+    print(f"release_hashes: PASS {checked} of {checked} files equal {args.table} (the layouts of runs {RUN})")
 
 
 if __name__ == "__main__":
