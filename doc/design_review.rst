@@ -927,6 +927,109 @@ The findings are listed below.
        47,503 cells, R34b). Section 13.3 lost its example, replaced by run
        R35's table.
      - none (document); slot7-spares-check on the routed layout
+   * - H1
+     - Plan 17.2 clocks the first pixel bus stage one tree stage early and
+       takes the port reference to be a valid register, so that each pixel
+       input gains about 20 ps. In R41c the stage is 26.9 ps at FF and 35.5
+       ps at SS, and the 512 first-stage registers pull the fab_clk mean
+       13.5 ps ahead of the output stage at FF, half the stage. Sign-off
+       times each corner in a session of its own, and at FF and TT the
+       register nearest the mean is u_pixel_bus.s1_data[76] in the early
+       stage, 10.9 ps before the mean. At SS it is pxw_n_valid. The flow
+       loads slow and fast together and takes pxw_n_valid, 13.5 ps after
+       the mean, where the pixel inputs meet hold at FF by +6.1 ps without
+       cells. The partial sign-off of R41c fails hold at FF on 519 ends,
+       worst -18.2 ps at pxw_s_data[79]: the 512 pixel inputs, pxw_s_valid
+       (-7.9 ps) and fab_scan_in[0] to [3] into first-stage flops (-17.3
+       ps), in both modes. At TT 516 ends fail, worst -19.9 ps. Against the
+       mean itself the inputs would still miss by about 7 ps (estimate).
+     - high
+     - Withdraw clock_gate_offsets, so that both stages stay on the mean as
+       in release 1.7 and repair times the reference that sign-off takes.
+       Trial R41a (padding off alone) keeps 530 cells on the pixel inputs
+       and ends at 1,470 hold cells and 7,752.9 um2, with +0.45 ps of hold
+       at FF in its partial sign-off (see H2). Plan 17.2 drops the early
+       gate and its saving of 743 cells.
+     - R41c laid out again, R42
+   * - H2
+     - Plan 17.2 keeps the hold margins of 3, 4 and 2 ps and drops the
+       router's padding, which had covered the difference between the
+       flow's parasitics and sign-off's. The ECO stage of R41c ends at
+       +2.7 ps at FF on window bank 2's wd_in[7] and +2.8 ps on window bank
+       1's addr_in[1]. Sign-off times the same paths at -2.2 and -0.7 ps,
+       with the SRAM clock 2.9 ps later and the data 2.0 ps shorter. Trial
+       R41a ends at +3.0 ps in the flow and +0.45 ps in sign-off. Release
+       1.7, padded, showed +7.7 ps in both. The requirements ask for hold
+       of at least 0 at FF with the 8 ps uncertainty.
+     - high
+     - Raise the ECO stage's hold margin to 7 ps, the 4.9 ps difference
+       seen here and the flow's 2 ps. Repair still treats only ends under
+       the margin, and sign-off of R41c has 9 ends outside the pixel bus
+       under 5 ps at FF.
+     - R41c laid out again, R42
+   * - H3
+     - Integration notes 15.4 give the SoC fab_clk means of 189.7, 144.9
+       and 121.4 ps (SS, TT, FF) with every port register within 5.4 ps,
+       to which the SoC balances its own registers, and 2.2 says each
+       hand-off SDC references the register nearest the mean. In R41c
+       (sign-off latencies) the mean is 169.7, 129.3 and 108.2 ps, the
+       first stage lies 15.1 to 20.4 ps before it at SS and the output
+       stage 15.9 to 19.1 ps after it, and no register lies closer to it
+       than 10.9 ps. The hand-off SDC, written with three corners, takes
+       pxw_n_valid and shows +6.1 ps of pixel input hold at FF where
+       sign-off shows -18.2 ps. Against the fab_clk pin the first stage
+       captures 27.9 ps earlier at FF and 39.0 ps earlier at SS than in
+       R38, and the output stage launches 2.4 and 5.2 ps earlier. The
+       output setup slack at FF falls from +540.1 to +513.0 ps, since the
+       FF reference moved into the early stage.
+     - medium
+     - With H1 both stages return to the mean and the figures to release
+       1.7's within a few ps. The integration notes get a release 1.8
+       section with the means and port-register distances of its own
+       sign-off and the reference register of each hand-off SDC.
+     - R42 (clocks check, views)
+   * - H4
+     - Plan 17 removes hold cells without a word on the spare share, which
+       plan 12.3 holds to 1 to 2% of the routed cells and which release 1.7
+       left at 1.99%. R41c keeps 45 clusters of 21 cells, 945 spares of
+       45,387 placed cells, 2.08%, and the spare check fails on it, though
+       the reach stays 15.23 um. Trial R41a would give 2.06% of 45,911.
+     - medium
+     - At most 906 spares keep 2% of the other 44,442 cells. Clusters of
+       20 cells (one of the two INVx1 dropped) give 900 spares at 1.98%,
+       and plan 17 states the share.
+     - slot7-hold-spares-check on R41c laid out again, R42
+   * - H5
+     - Plan 17.2 keeps the SRAM aims of 55, 55 and 20 ps because the window
+       banks' address inputs hold the worst setup paths, +32.8 ps at SS with
+       padding off. In R41a that figure is u_template_unit.mul_high[33],
+       and the window bank addresses have +36.5 ps (window bank 1
+       addr_in[4]), in R41c +50.0 ps. Plan 17.1 lists the window banks'
+       write data at lead 1.3, where the hold report's +1.3 ps is capture
+       less launch, a lag after derates, and puts the window banks about
+       13 ps ahead at FF, where R34b and R41c measure 15.2 to 23.8 ps.
+     - low
+     - Plan 17.2 takes the reason from the addresses' own margin. A lead
+       30 ps longer at SS would leave them +6.5 ps in R41a and about +20 ps
+       in R41c, so the aims stay 55, 55 and 20 ps. Plan 17.1 gives the
+       window banks' offset as +1.3 ps of skew and the leads at FF as
+       measured.
+     - none (document)
+   * - H6
+     - Plan 17.1 counts 1,461 endpoints without need, served by 1,383 cells
+       of 86.0 um2, and 17.2 and the release's settings expect about 1,380
+       cells and 86 um2 to go. These come from the hold report before it
+       read the SRAM check derates (1,042 endpoints with need, worst 26.4
+       ps). The table beside them is from the derated report, in which
+       1,099 endpoints have a need and 1,404 have none, served by 1,327
+       cells of 82.1 um2. Plan 17.2 gives 1,225 of 10,844 scan hops as
+       crossing leaves, where 1,404 cross (tree stage log of R34b), 179 of
+       them with hold cells.
+     - low
+     - Plan 17.1 and 17.2 and the settings' comment give 1,404 endpoints,
+       1,327 cells and 82.1 um2 from the derated report, and 1,404
+       crossing hops.
+     - none (document)
 
 The last column names the runs that cover each row. Rows R1 to R12 and S1
 to S5 pass in run R08, with the twelve bench runs, the gate-level
@@ -952,3 +1055,17 @@ one of them over the window column and one over the east logic). The static
 IR drop over the window column was not computed before routing. The
 mutation check leaves five survivors, which are listed with their reasons
 in the testbench notes (Kokkola-KLT Top-Level Testbench, section 9).
+Rows H1 to H6 are the review of release 1.8's plan (Kokkola-KLT Design
+Plan, section 17), made on its layout R41c, the trial R41a and the partial
+sign-off of R41c (slack, electrical and clocks), before the whole sign-off
+R42. That review found no fault in the port window, where both pixel stages
+stay within 20.4 ps of the mean at every corner against 62.5 ps, or in the
+first stage's clock gate, whose enable keeps +272.8 ps of setup at SS and
++81.4 ps of hold at FF and whose clock input now hangs 6.3 um from the root
+buffer with an 18.8 ps slew. It found none in the first stage to the output
+stage (+13.7 ps of hold at FF), the four fabric chain hops from the first
+stage to the output stage in shift mode (at least +31.4 ps at FF), the
+routed SRAM leads of R41c (within 18.7 ps of their aims at SS), the spare
+reach (15.23 um against 25 um), the two-cycle latency of the pixel bus or
+the sums of plan 17.1's table against the hold report of R34b. Power and IR
+drop of R41c were not measured, since its partial sign-off leaves them out.
