@@ -106,6 +106,11 @@ R37   Releases 1.0 to 1.7, clone    +35.4    0      +7.7     0        0     7,83
 R38   Release 1.7 sign-off,         +35.4    0      +7.7     0        0     7,836
       corrected limits, recorded
 R39   Release 1.7 probes of checks  n/a      n/a    n/a      n/a      n/a   n/a
+R40   Releases 1.0 to 1.7, clone    +35.4    0      +7.7     0        0     7,836
+R41a  Release 1.8, padding off      +32.8    0      +0.5     0        n/a   7,753
+R41b  First stage early, output     +14.2    0      +3.6     0        n/a   n/a
+      late, global route
+R41c  First stage early             n/a      0      -18.2    519      n/a   n/a
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -342,4 +347,12 @@ R38: Release 1.7 Sign-off under the Corrected Limits). It ends in SIGNOFF
 PASS with 28 checks passed: 50.40 mW and 1.38% IR drop, R36a's figures.
 R39 shows the latency runs' lower limit and the reset register check each
 failing on a planted input (Run R39: Probes of Release 1.7 Checks).
+
+R40 is the release run of release 1.7 as signed off: make -j 2 signoff in a
+clean clone of commit 050e2a5, 4,539 s, exit 0. Releases 1.0 to 1.6 equal
+the hash table, release 1.7 rebuilt bit for bit and ended in SIGNOFF PASS
+(29 checks), and every release's project checks passed
+(runs/r40_release_run.txt). R41a to R41d are release 1.8's layouts (Runs
+R41: Release 1.8 Layouts). R41a's and R41c's figures are sign-off's slack
+check, R41b's the flow's at global route; R41d rebuilt R41a bit for bit.
 
