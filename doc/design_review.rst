@@ -949,8 +949,10 @@ The findings are listed below.
        Trial R41a (padding off alone) keeps 530 cells on the pixel inputs
        and ends at 1,470 hold cells and 7,752.9 um2, with +0.45 ps of hold
        at FF in its partial sign-off (see H2). Plan 17.2 drops the early
-       gate and its saving of 743 cells.
-     - R41c laid out again, R42
+       gate and its saving of 743 cells. Applied: release 1.8's settings
+       set no clock_gate_offsets (R41e, R41f), and plan 17.3 gives the
+       cause.
+     - R41f, R42
    * - H2
      - Plan 17.2 keeps the hold margins of 3, 4 and 2 ps and drops the
        router's padding, which had covered the difference between the
@@ -965,8 +967,11 @@ The findings are listed below.
      - Raise the ECO stage's hold margin to 7 ps, the 4.9 ps difference
        seen here and the flow's 2 ps. Repair still treats only ends under
        the margin, and sign-off of R41c has 9 ends outside the pixel bus
-       under 5 ps at FF.
-     - R41c laid out again, R42
+       under 5 ps at FF. Applied: eco_hold_margin 7 in release 1.8's
+       settings. In R41e the 7 ps repair put a cell on a window bank address
+       pin and left +13.0 ps of setup in sign-off, so the ECO stage also
+       keeps 20 ps of setup (eco_setup_margin 20, R41f).
+     - R41e, R41f, R42
    * - H3
      - Integration notes 15.4 give the SoC fab_clk means of 189.7, 144.9
        and 121.4 ps (SS, TT, FF) with every port register within 5.4 ps,
@@ -986,7 +991,8 @@ The findings are listed below.
      - With H1 both stages return to the mean and the figures to release
        1.7's within a few ps. The integration notes get a release 1.8
        section with the means and port-register distances of its own
-       sign-off and the reference register of each hand-off SDC.
+       sign-off and the reference register of each hand-off SDC. Applied:
+       Kokkola-KLT Integration Notes, section 16.
      - R42 (clocks check, views)
    * - H4
      - Plan 17 removes hold cells without a word on the spare share, which
@@ -997,8 +1003,9 @@ The findings are listed below.
      - medium
      - At most 906 spares keep 2% of the other 44,442 cells. Clusters of
        20 cells (one of the two INVx1 dropped) give 900 spares at 1.98%,
-       and plan 17 states the share.
-     - slot7-hold-spares-check on R41c laid out again, R42
+       and plan 17 states the share. Applied: release 1.8's spare mix has
+       one INVx1 (R41e: 1.97%).
+     - slot7-hold-spares-check on R41e and R41f, R42
    * - H5
      - Plan 17.2 keeps the SRAM aims of 55, 55 and 20 ps because the window
        banks' address inputs hold the worst setup paths, +32.8 ps at SS with
@@ -1013,7 +1020,7 @@ The findings are listed below.
        30 ps longer at SS would leave them +6.5 ps in R41a and about +20 ps
        in R41c, so the aims stay 55, 55 and 20 ps. Plan 17.1 gives the
        window banks' offset as +1.3 ps of skew and the leads at FF as
-       measured.
+       measured. Applied in plan 17.1 and 17.2.
      - none (document)
    * - H6
      - Plan 17.1 counts 1,461 endpoints without need, served by 1,383 cells
@@ -1028,7 +1035,7 @@ The findings are listed below.
      - low
      - Plan 17.1 and 17.2 and the settings' comment give 1,404 endpoints,
        1,327 cells and 82.1 um2 from the derated report, and 1,404
-       crossing hops.
+       crossing hops. Applied.
      - none (document)
 
 The last column names the runs that cover each row. Rows R1 to R12 and S1

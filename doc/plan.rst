@@ -2605,14 +2605,14 @@ Release 1.7's cells are listed below by class.
 
 ================================ ========= ======= ======== ======= ======= ==============
 Class, cause                     Endpoints Cells   Area um2 Worst   Median  Clock offset
-                                                            need ps need ps or lead ps
+                                                            need ps need ps or skew ps
 ================================ ========= ======= ======== ======= ======= ==============
 Pixel bus inputs, port delay     513       743     65.8     20.1    15.7    +16.5
 Fill port registers, port delay  66        238     17.8     23.4    17.9    +22.9
 Request port registers, port     130       190     14.8     1.6     -2.8    -0.7
 Scan-in ports, port delay        20        45      3.5      18.6    10.5    +16.8
-Window bank write data, SRAM     256       386     32.7     31.4    20.2    lead 1.3
-Grid and template write data     448       434     27.5     13.7    -5.6    lead 11.5
+Window bank write data, SRAM     256       386     32.7     31.4    20.2
+Grid and template write data     448       434     27.5     13.7    -5.6
 Other SRAM pins                  18        18      1.1      2.6     -2.3
 Scan hops, clock skew            179       223     13.3     16.9    -7.2    skew 13.6
 Register to register, skew/short 574       655     39.2     21.5    -12.3   skew 19.5
@@ -2621,13 +2621,13 @@ Total                            2,503     3,062   224.6    31.4    -3.6
 ================================ ========= ======= ======== ======= ======= ==============
 
 The clock offset is the capture register's clock arrival less the port's
-reference arrival at FF, and the lead the SRAM's clock ahead of the
-launching registers. Figures are from the hold report on R34b.
+reference arrival at FF, and the skew the capture clock less the launch
+clock. Figures are from the hold report on R34b.
 
 Four causes account for the cells:
 
-- Padding by the router. 1,461 of the 2,503 endpoints had no need at FF
-  before repair, and the 1,383 cells that serve them take 86.0 um2. The
+- Padding by the router. 1,404 of the 2,503 endpoints had no need at FF
+  before repair, and the 1,327 cells that serve them take 82.1 um2. The
   router's hold repair pads ends that already meet the hold margin, against
   coupling that sign-off does not time: at global route it found one end
   under the 4 ps margin and added 1,063 cells, then 172 more (release 1.7,
@@ -2641,8 +2641,8 @@ Four causes account for the cells:
   clock gate, so each pixel input needed 15.7 ps (median).
 - The SRAMs' hold time. The views give 50 ps, 55 ps with the check derate,
   plus the 8 ps uncertainty, against the launching register's clock to
-  output and the SRAM clock lead. The window banks run 20 ps ahead at SS
-  (about 13 ps at FF), so their write data needed 20.2 ps (median).
+  output and the SRAM clock lead. The window banks aim 20 ps ahead at SS
+  (15.2 to 23.8 ps at FF), so their write data needed 20.2 ps (median).
 - Clock skew between leaves, on register, scan and logic paths. With the
   padding left out, 26 register endpoints and 11 scan hops needed delay.
 
@@ -2657,7 +2657,7 @@ Each fix is made at its cause. Release 1.8's settings file
   (hold_padding 0, which the layout hooks turn into the router's own
   option) at the tree, global route and ECO stages. The margins stay 3, 4
   and 2 ps, and every end under its margin is still repaired. The cells
-  at ends without need should go, about 1,380 cells and 86 um2.
+  at ends without need should go, about 1,330 cells and 82 um2.
 - Pixel bus inputs. The first stage's clock gate (u_pixel_bus.u_s1_gate)
   was to take its clock from the input of the tree buffer that drove it,
   one stage up, so that the 512 first-stage registers capture ahead of the
@@ -2671,13 +2671,14 @@ Each fix is made at its cause. Release 1.8's settings file
   registers. An early leaf of their own would save about 370 cells (37 um2)
   and is not built in release 1.8.
 - SRAM write data. A lead that covers the window banks' median need at FF
-  would be 20 ps more, about 30 ps more at SS, and the window banks'
-  address inputs hold the worst setup paths of the design (+32.8 ps at SS
-  with padding off), so the aims stay 55, 55 and 20 ps and the write data
-  keep their cells. The grid and template banks' median need is below 0,
+  would be 20 ps more, about 30 ps more at SS. The window banks' address
+  inputs, timed on the same clock pin, have +36.5 ps of setup at SS with
+  padding off (R41a), so 30 ps more lead would leave them +6.5 ps, under
+  the +25 ps that release 1.7's setup keeps. The aims stay 55, 55 and 20
+  ps and the write data keep their cells. The grid and template banks' median need is below 0,
   and their cells were padding.
 - Scan hops, register and logic paths. The chains are already ordered by
-  clock leaf. The hops that still cross leaves (1,225 of 10,844) need a cell
+  clock leaf. The hops that still cross leaves (1,404 of 10,844) need a cell
   only where the skew exceeds the hop's own delay, 11 hops in release 1.7.
   Nothing beyond the padding fix is made for them.
 - Cell choice. Repair chooses the delay cell for each need from HB1 to HB4
@@ -2733,18 +2734,58 @@ R41c clocked the first stage early alone and was routed, with 937 hold
 cells and +28.6 ps of setup in the flow. Sign-off then failed hold on 519
 ends, the pixel bus and fabric scan inputs, by up to 18.2 ps at FF. The
 port budgets count from the register nearest the mean clock arrival, and
-the early stage splits the 1,026 fabric registers into two groups with the
-mean between them. The flow's timing took a register of the output stage
-as the reference, and sign-off's extraction a register of the early first
-stage, against which the inputs gained nothing. A split that keeps a
-register at the mean would need the two stages equally far from it, no
-more than about 18 ps each at FF for the 41 ps between them, which is
-about the pixel inputs' median need of 15.7 ps, and the flow's estimates
-of the tree's arrivals before routing were off by tens of ps. Release 1.8
-therefore keeps R41a's clocking, and the pixel bus inputs keep their cells.
+the early stage, 26.9 ps ahead at FF, splits the 1,026 fabric registers
+into two groups with the mean between them. Sign-off times each corner on
+its own and took a register of the early stage as the reference at FF and
+TT, against which the inputs gained nothing, while the flow, which loads
+the corners together, took pxw_n_valid and added no cell (review row H1).
+A split that keeps a register at the mean would need the two stages
+equally far from it, no more than about 18 ps each at FF for the 41 ps
+between them, which is about the pixel inputs' median need of 15.7 ps.
+Release 1.8 therefore keeps R41a's clocking, and the pixel bus inputs keep
+their cells.
 
-R41a is release 1.8's layout. Built again from the committed settings at
-the flow's thread count (R41d), it came out bit for bit the same (final
-DEF fed0339b, GDS 68d17345), and its synthesized netlist equals release
-1.7's (974aa072).
+R41a left 945 spare cells at 2.06% of its routed cells, over the spare
+check's 2% (review row H4), and its sign-off hold at FF was +0.45 ps, the
+flow's 2 ps ECO margin less the 2 to 5 ps by which sign-off's extraction
+reads some SRAM inputs shorter than the flow's (review row H2). R41e takes
+one INVx1 out of each of the 45 clusters (900 spares, 1.97%) and repairs
+hold to 7 ps at the ECO stage. Its sign-off hold rose to +6.0 ps, but the
+ECO stage's hold repair put a delay cell on window bank 0's addr_in[4],
+where the address's short and long paths meet, and took its setup to the 3
+ps setup margin: +5.0 ps in the flow, +13.0 ps in sign-off. R41f keeps 20
+ps of setup at the ECO stage (eco_setup_margin 20), which resized that
+path and swapped 46 cells to SLVT: +20.4 ps of setup and +7.1 ps of hold
+in the flow, with 1,329 hold cells. R41e and R41f are the same layout up
+to detailed routing. Their hold cells by class, at global route and in
+R41f's final layout, are listed below.
+
+================================ ========== ========== ==========
+Class                            R41e/R41f  R41f       Release
+                                 global     final      1.7
+                                 route
+================================ ========== ========== ==========
+Pixel bus inputs                 524        524        743
+Fill port registers              65         66         238
+Request port registers           207        207        190
+Scan-in ports                    25         25         45
+Window bank write data           324        324        386
+Grid and template write data     12         12         434
+Other SRAM pins                  11         12         18
+Scan hops                        49         77         223
+Register to register             24         64         655
+Logic gate inputs                18         18         130
+Total                            1,259      1,329      3,062
+Cell area of the hold cells      116.6 um2  120.7 um2  224.6 um2
+================================ ========== ========== ==========
+
+The classes move between layouts as the placement moves: R41e's fill and
+grid write data inputs needed far fewer cells than R41a's, its request
+inputs more. The ports' minimum delay and the window banks' SRAM hold time
+hold 1,146 of R41f's 1,329 cells.
+
+R41f is release 1.8's layout (final DEF 1db56bdc, GDS bc8e1152). R41a,
+built again from the committed settings at the flow's thread count (R41d),
+had come out bit for bit the same (final DEF fed0339b), and the
+synthesized netlist of every run equals release 1.7's (974aa072).
 

@@ -29,6 +29,10 @@ R41c   R41a, the first stage's gate early alone         936 hold cells, routed;
 R41d   R41a's settings as committed, at the flow's      bit for bit R41a
        thread count of 8 (R41a's early stages ran on
        4)
+R41e   R41a with 20-cell spare clusters (900 spares)    1,329 hold cells; sign-off
+       and a 7 ps ECO hold margin                       setup +13.0 ps, hold +6.0
+R41f   R41e with a 20 ps ECO setup margin               1,329 hold cells, release
+                                                        1.8's layout
 ====== ================================================ ===========================
 
 2 Hold cells by class
@@ -96,17 +100,37 @@ hold cells and +28.6 ps of setup in the flow, but sign-off's timing failed:
            fail hold/func/TT: -0.019905 ns (at least 0), fab_scan_in[0] to u_pixel_bus.s1_data[0]$_DFF_P_/SI; 516 of 22708 endpoints miss, by 7.836 ns in all
 
 The port budgets count from the clock arrival of the register nearest the
-mean. With the first stage early, the 1,026 fabric registers form two
-groups with the mean between them, and the nearest register can fall in
-either. The flow's final timing took one of the output stage, and the
-inputs met hold with margin; sign-off's extraction took one of the first
-stage, against which the early clock gains nothing and the inputs, which no
-longer had cells, missed by 18 ps. R41c's first stage measured about 6 ps
-ahead of the output stage at FF on the routed tree (the flow's extraction),
-where the flow's estimate at R41b's global route had put the two stages
-48 ps apart. Release 1.8 keeps R41a.
+mean. The early gate moved the first stage 26.9 ps ahead at FF and 35.5 ps
+at SS, and the 1,026 fabric registers formed two groups with the mean
+between them, where the nearest register can fall in either. Sign-off times
+each corner in a session of its own and took a register of the early stage
+(u_pixel_bus.s1_data[76]) at FF and TT, against which the inputs, which no
+longer had cells, missed by up to 18 ps; at SS it took pxw_n_valid. The
+flow loads the slow and fast corners together and took pxw_n_valid at
+every corner, so it saw +6.1 ps on the inputs and added no cell (review
+row H1). Release 1.8 keeps R41a.
 
-5 Not done
+5 Spares and margins (R41e, R41f)
+================================
+
+R41a's 945 spares were 2.06% of its routed cells, over the spare check's
+2%, and its sign-off hold of +0.45 ps sat 2.6 ps under the flow's own
+reading of the same end (review rows H2 and H4). R41e keeps 20 cells in
+each of the 45 clusters and repairs hold to 7 ps at the ECO stage:
+
+.. code-block:: text
+
+   spares: PASS 45 of 45 clusters full, share 1.97%, farthest register 15.18 um
+   R41e sign-off --only slack,size: setup_slack_ns=0.012967 hold_slack_ns=0.005981
+
+The ECO stage's hold repair had put an HB2 on window bank 0's addr_in[4],
+where the address's short and long paths share their last segment, and
+stopped at the 3 ps setup margin (+5.0 ps in the flow). R41f keeps 20 ps
+of setup at the ECO stage. It routed 30 nets again and swapped 46 cells to
+SLVT, and ended at +20.4 ps of setup and +7.1 ps of hold in the flow, with
+1,329 hold cells (1,259 at global route) and final DEF 1db56bdc.
+
+6 Not done
 ==========
 
 No split of the fabric registers that keeps a register on the mean was

@@ -111,6 +111,9 @@ R41a  Release 1.8, padding off      +32.8    0      +0.5     0        n/a   7,75
 R41b  First stage early, output     +14.2    0      +3.6     0        n/a   n/a
       late, global route
 R41c  First stage early             n/a      0      -18.2    519      n/a   n/a
+R41e  Spares 20 a cluster, ECO      +13.0    0      +6.0     0        n/a   n/a
+      hold margin 7 ps
+R41f  ECO setup margin 20 ps        +20.4    0      +7.1     0        n/a   n/a
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -353,6 +356,7 @@ clean clone of commit 050e2a5, 4,539 s, exit 0. Releases 1.0 to 1.6 equal
 the hash table, release 1.7 rebuilt bit for bit and ended in SIGNOFF PASS
 (29 checks), and every release's project checks passed
 (runs/r40_release_run.txt). R41a to R41d are release 1.8's layouts (Runs
-R41: Release 1.8 Layouts). R41a's and R41c's figures are sign-off's slack
-check, R41b's the flow's at global route; R41d rebuilt R41a bit for bit.
+R41: Release 1.8 Layouts). R41a's, R41c's and R41e's figures are sign-off's
+slack check, R41b's the flow's at global route and R41f's the flow's final
+timing; R41d rebuilt R41a bit for bit. R41f is release 1.8's layout.
 
