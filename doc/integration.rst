@@ -810,3 +810,46 @@ falls (release 1.6: 18).
 - Power and IR drop are given in the README with the run that measured
   them (R38 for release 1.7); they are estimates on the SRAMs'
   typical-only views.
+
+16 Release 1.8 hold-cell recovery
+=================================
+
+Release 1.8 is release 1.7's function, outline, pins, supply straps,
+ports, port budgets, clocks, modes and scan ports, laid out again with
+fewer hold-repair cells (runs R41 and R42). Its views are written to
+build/kokkola_klt_slot7_hold/views by make views, and make
+slot7-hold-views-check holds its LEF pins to release 1.0's and to release
+1.7's by name, direction, layer, edge and order, and its outline to release
+1.7's die. It takes release 1.7's place in the SoC floorplan unchanged, and
+the pin table of section 15.2 (doc/slot7_pins.csv) and the straps of
+section 15.3 stand.
+
+16.1 Clocks
+-----------
+
+The clock trees are built again, so the mean register arrivals differ from
+release 1.7's by a few ps. They are listed below (make
+slot7-hold-clock-report, flow extraction, run R41f) with the worst
+distance of a port register from that mean. The pixel bus stages stay on
+the mean, as in release 1.7.
+
+========== ========== ========== ========== ===========================
+Clock      SS         TT         FF         Port registers off the mean
+========== ========== ========== ========== ===========================
+core_clk   246.4 ps   189.3 ps   159.4 ps   8.9, 7.9, 8.3 ps (479)
+fab_clk    195.5 ps   150.0 ps   126.1 ps   4.0, 2.9, 5.0 ps (1,029)
+========== ========== ========== ========== ===========================
+
+The hand-off SDC files count the port delays from the register nearest
+the mean, which each file names in its header with the arrivals of every
+corner.
+
+16.2 What the SoC changes
+-------------------------
+
+- Nothing in the floorplan, the pins, the straps or the constraints: the
+  SoC takes release 1.8's views in place of release 1.7's.
+- The SoC balances its port registers to the latencies above.
+- The fill latency bound and the seven slots of section 15.5 stand.
+- Power and IR drop are given in the README with the run that measured
+  them (R42); they are estimates on the SRAMs' typical-only views.

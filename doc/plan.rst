@@ -2585,9 +2585,9 @@ and uncertainties, laid out again with fewer hold-repair cells. Release 1.7
 (layout R34b) carries 3,062 of them among 47,503 placed cells, 224.6 um2 of
 its 7,835.9 um2 of cell area. The targets are at most 2,000 hold cells in
 the project's hold report, at most 7,800 um2 of cell area and at most 50.4
-mW at TT on the workload, with the hold margins of release 1.7's flow (3 ps
-at the tree, 4 ps at global route, 2 ps at the ECO stage) and no less than
-0 ps of hold at FF and SS with the 8 ps uncertainty.
+mW at TT on the workload, with hold margins no smaller than release 1.7's
+flow's (3 ps at the tree, 4 ps at global route, 2 ps at the ECO stage) and
+no less than 0 ps of hold at FF and SS with the 8 ps uncertainty.
 
 17.1 Causes
 -----------
@@ -2655,8 +2655,9 @@ Each fix is made at its cause. Release 1.8's settings file
 
 - Padding, every class. The router's hold repair runs with padding off
   (hold_padding 0, which the layout hooks turn into the router's own
-  option) at the tree, global route and ECO stages. The margins stay 3, 4
-  and 2 ps, and every end under its margin is still repaired. The cells
+  option) at the tree, global route and ECO stages. The margins stay 3
+  and 4 ps at the tree and global route, the ECO stage's rises to 7 ps
+  (section 17.3), and every end under its margin is still repaired. The cells
   at ends without need should go, about 1,330 cells and 82 um2.
 - Pixel bus inputs. The first stage's clock gate (u_pixel_bus.u_s1_gate)
   was to take its clock from the input of the tree buffer that drove it,

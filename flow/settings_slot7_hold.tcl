@@ -40,8 +40,9 @@ set spare_mix {
 # Every class. The router padded ends that already met the hold margin:
 # at global route 1 end missed 4 ps and 1,235 cells went in (release 1.7,
 # run R34b), and 1,327 of its 3,062 cells served ends with no need at FF.
-# The margins stay 3, 4 and 2 ps, and only ends under them are repaired
-# (plan 17.2, run R41a).
+# The tree and global route margins stay 3 and 4 ps, the ECO stage's
+# rises (below), and only ends under them are repaired (plan 17.2, run
+# R41a).
 set hold_padding        0
 
 # The pixel bus, fill and request inputs keep their cells. Clocking the
