@@ -46,7 +46,7 @@ SLOT7_HOLD_FOLDER ?= $(SLOT7_HOLD_DIR)
 SLOT7_HOLD_DB      = $(if $(SLOT7_HOLD_STAGE),$(SLOT7_HOLD_FOLDER)/$(SLOT7_HOLD_STAGE).odb,$(SLOT7_HOLD_FOLDER)/final/kokkola_klt.odb)
 SLOT7_HOLD_NAME    = hold_classes$(if $(SLOT7_HOLD_STAGE),_$(SLOT7_HOLD_STAGE))
 
-slot7-hold-report:
+slot7-hold-cells:
 	@test -f $(SLOT7_HOLD_DB) || { echo "FAIL hold report: no $(SLOT7_HOLD_DB)"; exit 1; }
 	@mkdir -p $(SLOT7_HOLD_FOLDER)/reports
 	HOLD_SDC_EXTRA="$(SLOT7_CLASS_SDC)" HOLD_DESIGN=$(SLOT7_HOLD_DB) \
@@ -86,7 +86,7 @@ slot7-hold-picture: slot7-hold-gds slot7-gds
 	    || { tail -20 $(SLOT7_HOLD_DIR)/final/picture.log; exit 1; }
 	@grep -h "^picture:" $(SLOT7_HOLD_DIR)/final/picture17.log $(SLOT7_HOLD_DIR)/final/picture.log
 
-.PHONY: slot7-hold-synth slot7-hold-place slot7-hold-grt slot7-hold-gds slot7-hold-report \
+.PHONY: slot7-hold-synth slot7-hold-place slot7-hold-grt slot7-hold-gds slot7-hold-cells \
         slot7-hold-classes slot7-hold-clock-report slot7-hold-picture
 
 # ---- Views --------------------------------------------------------------------

@@ -2592,7 +2592,7 @@ no less than 0 ps of hold at FF and SS with the 8 ps uncertainty.
 17.1 Causes
 -----------
 
-The hold report (make slot7-hold-report, section 6 of its report) follows
+The hold report (make slot7-hold-cells, section 6 of its report) follows
 each hold cell to the endpoint it serves, times that endpoint's worst hold
 path at FF with the SRAM check derates, and takes the cells' own delay off
 its slack, which gives the delay that the path needed before repair. The

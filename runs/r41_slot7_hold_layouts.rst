@@ -12,7 +12,7 @@ Runs R41: Release 1.8 Layouts
 Each run lays out release 1.7's synthesized netlist (974aa072, equal to
 release 1.7's) on release 1.7's floorplan with flow/settings_slot7_hold.tcl
 and was judged at global route with the hold report (make
-slot7-hold-report SLOT7_HOLD_STAGE=8_grt) before any detailed routing. The
+slot7-hold-cells SLOT7_HOLD_STAGE=8_grt) before any detailed routing. The
 hold report of release 1.7 at the same stage (build/kokkola_klt_slot7,
 8_grt) gives the reference.
 
@@ -39,7 +39,7 @@ R41f   R41e with a 20 ps ECO setup margin               1,329 hold cells, releas
 =====================
 
 The hold cells of each run at global route are listed below by the classes
-of the plan, section 17.1 (make slot7-hold-report, section 6 of the
+of the plan, section 17.1 (make slot7-hold-cells, section 6 of the
 report). Release 1.7 and R41a add no hold cell after global route, and
 R41c one.
 
