@@ -45,7 +45,11 @@ puts "10_eco: setup miss $setup_miss, hold miss $hold_miss, $limit_misses limit 
 
 # ---- Repair -----------------------------------------------------------------
 
-if {$setup_miss || $hold_miss || $limit_misses} {
+# With eco_recover_power set, cells on paths with slack give it up for
+# power, down to the ECO's setup margin, between setup and hold repair
+set recover_power [expr {[info exists eco_recover_power] ? $eco_recover_power : 0}]
+
+if {$setup_miss || $hold_miss || $limit_misses || $recover_power > 0} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -55,6 +59,10 @@ if {$setup_miss || $hold_miss || $limit_misses} {
     global_route -start_incremental
     repair_design -max_utilization $max_utilization
     repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+    if {$recover_power > 0} {
+        repair_timing -recover_power $recover_power -setup_margin $eco_setup_margin \
+            -max_utilization $max_utilization
+    }
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization \
         -max_buffer_percent $hold_buffer_percent {*}$hold_tool_options

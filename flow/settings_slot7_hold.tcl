@@ -65,3 +65,11 @@ set eco_hold_margin     7
 # stage keeps 20 ps of setup in the flow's timing, which sign-off reads
 # about 8 ps higher.
 set eco_setup_margin    20
+
+# Power. The 1,733 hold cells that release 1.7 had more drew 0.056 mW, less
+# than the layouts differ in clock tree power (0.149 mW) and port buffers
+# (0.059 mW), so R41f drew 50.66 mW against the 50.40 mW goal (run R42).
+# The ECO stage gives the setup slack of paths above its margin to power,
+# after its setup repair and ahead of its hold repair (0.10 mW, run R41h).
+# Offering 30% or all of the paths gave the same layout (run R41i).
+set eco_recover_power   100
