@@ -2785,8 +2785,49 @@ grid write data inputs needed far fewer cells than R41a's, its request
 inputs more. The ports' minimum delay and the window banks' SRAM hold time
 hold 1,146 of R41f's 1,329 cells.
 
-R41f is release 1.8's layout (final DEF 1db56bdc, GDS bc8e1152). R41a,
-built again from the committed settings at the flow's thread count (R41d),
-had come out bit for bit the same (final DEF fed0339b), and the
-synthesized netlist of every run equals release 1.7's (974aa072).
+R41a, built again from its settings at the flow's thread count (R41d),
+came out bit for bit the same (final DEF fed0339b), and the synthesized
+netlist of every run equals release 1.7's (974aa072).
 
+
+The power goal was missed with the hold cells cut. R41f drew 50.66 mW
+against at most 50.4: its 1,329 hold cells saved 0.057 mW against release
+1.7, while its new clock tree drew 0.152 mW more and the port input
+buffers, which repair no longer sized into delay cells, 0.059 mW more.
+R41h gave the setup slack above the ECO stage's 20 ps margin to power
+(eco_recover_power), which resized 2,716 cells, 1,219 of them down and
+1,147 to a higher threshold, and saved 0.10 mW (50.56 mW). R41i offered
+every path with slack and came out bit for bit as R41h. R41i is release
+1.8's layout (final DEF a155dc40).
+
+17.4 Results
+------------
+
+Release 1.8's whole sign-off, run R44 with --record on R41i, passes every
+check but the power goal (Runs R41 and R44). The main figures are listed
+below beside release 1.7's.
+
+============================== ==================== ====================
+Figure                         Release 1.7 (R38)    Release 1.8 (R44)
+============================== ==================== ====================
+Hold cells, their area         3,062, 224.6 um2     1,326, 120.5 um2
+Standard-cell area             7,835.8 um2          7,708.9 um2
+Placed cells                   47,503               45,781
+Utilization, floorplan/routed  61.2%, 67.8%         61.2%, 67.2%
+Wire length                    425,673 um           418,490 um
+Setup at SS, hold at FF        +35.4 ps, +7.7 ps    +25.4 ps, +4.9 ps
+Power at TT, workload          50.40 mW             50.56 mW
+Static IR drop, VDD and VSS    1.38%, 1.20%         1.26%, 1.05%
+SLVT share                     11.3%                10.6%
+Slot displacement              98.5%                97.8%
+Spares, share, reach           945, 1.99%, 15.23 um 900, 1.97%, 15.18 um
+============================== ==================== ====================
+
+The hold cells fall by 57% and the cell area by 126.9 um2, under the 2,000
+cells and 7,800 um2 of the targets. The power goal of 50.4 mW is missed by
+0.16 mW, and the miss stands in the project's list of open items with its
+cause. The ports' minimum delay and the window banks' SRAM hold time hold
+1,146 of the 1,326 cells, and the fixes at those causes (an early first
+stage with a register kept on the mean, early core port registers, a
+longer window bank lead with room on the window addresses) are not built.
+Power and IR drop rest on the SRAMs' typical-only views and are estimates.

@@ -114,6 +114,12 @@ R41c  First stage early             n/a      0      -18.2    519      n/a   n/a
 R41e  Spares 20 a cluster, ECO      +13.0    0      +6.0     0        n/a   n/a
       hold margin 7 ps
 R41f  ECO setup margin 20 ps        +20.4    0      +7.1     0        n/a   n/a
+R41h  ECO power recovery            +25.4    0      +4.9     0        n/a   n/a
+R41i  Every path offered, as R41h   +25.4    0      +4.9     0        n/a   7,709
+R42   Release 1.8 sign-off of R41f, n/a      n/a    n/a      n/a      n/a   n/a
+      stopped
+R44   Release 1.8 sign-off,         +25.4    0      +4.9     0        0     7,709
+      recorded, power goal missed
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -358,5 +364,9 @@ the hash table, release 1.7 rebuilt bit for bit and ended in SIGNOFF PASS
 (runs/r40_release_run.txt). R41a to R41d are release 1.8's layouts (Runs
 R41: Release 1.8 Layouts). R41a's, R41c's and R41e's figures are sign-off's
 slack check, R41b's the flow's at global route and R41f's the flow's final
-timing; R41d rebuilt R41a bit for bit. R41f is release 1.8's layout.
+timing; R41d rebuilt R41a bit for bit. R41h and R41i gave setup slack
+to power at the ECO stage, with the same layout, and R41i is release 1.8's
+layout. R44 is its whole sign-off with --record (Run R44: Release 1.8
+Sign-off): every check but the power goal (50.556 mW against 50.4)
+passes. R42, on R41f, was stopped before its last checks.
 

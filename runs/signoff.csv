@@ -104,6 +104,21 @@ kokkola_klt_slot7,setup_slack_ns,0.035439
 kokkola_klt_slot7,synth_cells,39514
 kokkola_klt_slot7,timed_endpoints,46753
 kokkola_klt_slot7,wire_length_um,425673
+kokkola_klt_slot7_hold,bench_cycles_per_feature,512
+kokkola_klt_slot7_hold,bench_cycles_per_iteration,64
+kokkola_klt_slot7_hold,cell_area_um2,7708.91
+kokkola_klt_slot7_hold,core_area_um2,24249.5
+kokkola_klt_slot7_hold,die_area_um2,25625.8
+kokkola_klt_slot7_hold,excepted_endpoints,1520
+kokkola_klt_slot7_hold,exceptions,6
+kokkola_klt_slot7_hold,hold_slack_ns,0.004914
+kokkola_klt_slot7_hold,max_delays_ns,7.083
+kokkola_klt_slot7_hold,period_ns,0.833
+kokkola_klt_slot7_hold,power_mw,50.556
+kokkola_klt_slot7_hold,setup_slack_ns,0.025359
+kokkola_klt_slot7_hold,synth_cells,39514
+kokkola_klt_slot7_hold,timed_endpoints,46753
+kokkola_klt_slot7_hold,wire_length_um,418490
 kokkola_klt_spares,bench_cycles_per_feature,512
 kokkola_klt_spares,bench_cycles_per_iteration,64
 kokkola_klt_spares,cell_area_um2,8873.81
