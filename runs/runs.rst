@@ -120,6 +120,7 @@ R42   Release 1.8 sign-off of R41f, n/a      n/a    n/a      n/a      n/a   n/a
       stopped
 R44   Release 1.8 sign-off,         +25.4    0      +4.9     0        0     7,709
       recorded, power goal missed
+R45   Releases 1.0 to 1.8, clone    +25.4    0      +4.9     0        0     7,709
 ===== ============================= ======== ====== ======== ======== ===== =========
 
 R03 failed only its record check, because runs/signoff.csv did not exist
@@ -369,4 +370,16 @@ to power at the ECO stage, with the same layout, and R41i is release 1.8's
 layout. R44 is its whole sign-off with --record (Run R44: Release 1.8
 Sign-off): every check but the power goal (50.556 mW against 50.4)
 passes. R42, on R41f, was stopped before its last checks.
+
+R45 is the release run of release 1.8: make -j 2 signoff in a clean clone
+of commit 97afcd9. Releases 1.0 to 1.7 equal the hash table (24 of 24
+files), release 1.8 rebuilt bit for bit (DEF a155dc40), and its whole
+sign-off ended in SIGNOFF OPEN with 28 checks passed and the power goal
+open on its tb/pending row (runs/r45_release_run.txt). DRC of release 1.8
+ran on R44's default draw and seeds 2 to 6 (signoff run
+signoff/kokkola_klt_slot7_hold.toml --only drc --seed N, one core each),
+all with no violation: 57, 40, 24, 11, 15 and 12 new windows, 159 of 285
+(scripts/drc_windows.py --grid 19x15). Of the 126 never drawn, 84 lie over
+a macro and 42 in the logic, most of them in the west and east edge
+columns.
 
