@@ -375,11 +375,12 @@ R45 is the release run of release 1.8: make -j 2 signoff in a clean clone
 of commit 97afcd9. Releases 1.0 to 1.7 equal the hash table (24 of 24
 files), release 1.8 rebuilt bit for bit (DEF a155dc40), and its whole
 sign-off ended in SIGNOFF OPEN with 28 checks passed and the power goal
-open on its tb/pending row (runs/r45_release_run.txt). DRC of release 1.8
-ran on R44's default draw and seeds 2 to 6 (signoff run
+open on its tb/pending row, so make exited 2 after 5,710 s; the project
+checks passed on all nine layouts (runs/r45_release_run.txt). DRC of
+release 1.8 ran on R44's default draw and seeds 2 to 12 (signoff run
 signoff/kokkola_klt_slot7_hold.toml --only drc --seed N, one core each),
-all with no violation: 57, 40, 24, 11, 15 and 12 new windows, 159 of 285
-(scripts/drc_windows.py --grid 19x15). Of the 126 never drawn, 84 lie over
-a macro and 42 in the logic, most of them in the west and east edge
-columns.
+all with no violation: 57, 40, 24, 11, 15, 12, 8, 7, 2, 2, 2 and 3 new
+windows, 183 of 285 (scripts/drc_windows.py --grid 19x15). Of the 102
+never drawn, 78 lie over a macro and 24 in the logic, 16 of those in the
+west and east edge columns.
 
