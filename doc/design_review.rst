@@ -777,8 +777,8 @@ The findings are listed below.
        every moment. Features that take their slots together, as after a
        configuration packet or a reset, iterate round-robin, retire close
        together and are refilled together, so the bunch persists. A cycle
-       count of the schedule (64-cycle iterations, 25 cycles of update, six
-       iterating) started with all seven slots taken at once loses
+       count of the schedule (64-cycle iterations, an update loop taken as
+       25 cycles, six iterating) started with all seven slots taken at once loses
        throughput from F of about 800 cycles (530 cycles a feature at
        900), and started 512 cycles apart holds 512 to 2,200. The
        fourteen-slot figure of 13.5 (about 12 x 512) fails the same way,

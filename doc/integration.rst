@@ -259,16 +259,18 @@ Result      res_tvalid, res_tdata, res_tlast, core_clk   425      140.8    69.1 
             res_tready
 Pixel in    pxw_s_valid, pxw_s_data           fab_clk    690      288.2    39.2     391.0    10.4
 Pixel out   pxw_n_valid, pxw_n_data           fab_clk    560      451.2    88.2     542.3    41.0
-Scan        scan_en, test_mode, scan_in,      both       470      231.9    40.4     337.0    7.7
-            scan_out, fab_scan_in,
-            fab_scan_out
+Scan        scan_in, scan_out,                both       470      231.9    40.4     337.0    7.7
+            fab_scan_in, fab_scan_out
 Reset       core_rst_n, fab_rst_n             own        one      810.9             865.8
                                                          period
 =========== ================================= ========== ======== ======== ======== ======== ========
 
-The test pins scan_en and test_mode reach registers of both clocks and are
-timed against each. The budgets assume the BUFx4_ASAP7_75t_R driver and the
-5 fF load of section 2.2.
+The test pins scan_en and test_mode are held constant in both signed-off
+modes, 0 in func and 1 in shift, by case analysis in the sign-off and
+hand-off constraints, so no path from either pin is timed inside the block.
+The SoC must time the scan_en transition ahead of capture itself. The
+budgets assume the BUFx4_ASAP7_75t_R driver and the 5 fF load of section
+2.2.
 
 6 Resets
 ========

@@ -198,8 +198,9 @@ its records have been accepted by the result queue. Until then the packet
 waits at the head of the request port's three-beat buffer, and req_tready
 falls once that buffer is full, so later requests wait behind it. A feature request is accepted when a feature slot is free (14
 slots), and it takes the lowest-numbered free slot. A request for a camera
-whose configured flag is 0 needs no slot. It
-retires at acceptance with status UNCONFIGURED.
+whose configured flag is 0 needs no slot. It retires at acceptance with
+status UNCONFIGURED. It is accepted only while at least two of the result
+queue's seven entries are free.
 
 A grid opener clears the camera's configured flag when it takes effect. The
 256 node beats are then accepted at up to one beat a cycle. The flag is set
@@ -242,13 +243,29 @@ of window row y, pixel x in bits 8 (x & 7) + 7 to 8 (x & 7). Window pixel
 (0 to 7) carries template row j, template luma T(i, j) in bits 8i + 7 to 8i.
 A one-beat packet (a header with tlast) is a null packet and is ignored.
 
+The fill port takes one fill at a time. With the datapath idle, a source
+that never pauses transfers an 81-beat fill in 119 cycles from its header
+to its last beat: 3 for the header and its match, 1 for each of the 36
+beats of window rows 4q and 4q + 1, 2 for each of the 36 beats of rows
+4q + 2 and 4q + 3, which each write two tile words, and 1 for each of the 8
+template beats. While features iterate, each tile word also waits for a
+cycle in which its window bank is not read. Within the spacing bound
+(section 8) every bank has such a cycle in each patch row of eight samples,
+and the intake then takes longer: in run R35 (seven slots, fills offered a
+fixed delay after their requests) a fill's last beat transferred on average
+122 to 128 cycles, and at most 220 cycles, after its header was offered,
+the wait behind the fill before it included.
+
 5.2 Matching and errors
 -----------------------
 
 A request that has been given a slot waits for its fill. A feature request
-is waiting at most 4 cycles after its beat transfers, provided a slot is free
-and no configuration packet is ahead of it. Fills are matched by tag against
-the waiting requests, oldest first, at the moment the header is examined.
+whose beat transfers at edge t is waiting at edge t + 4 at the latest,
+provided a slot is free and no configuration packet, and no request that
+waits for acceptance, is ahead of it, so a fill header that transfers at
+edge t + 4 or later finds it waiting. Fills are matched by tag against the
+waiting requests, oldest first, at the moment the header is examined. The
+fill port's buffer holds three beats.
 
 ============================================ ==================================================
 Case at the header                           Outcome
@@ -341,8 +358,8 @@ Records leave in retirement order, which is not request order. A handoff
 record follows its result record with no other record between them. The
 order of records of two features in flight at the same time is free, also
 when they share a track ID. When res_tready is low, records queue inside the
-block. Once the queue is full, features that are ready to retire wait in
-their slots, and iteration stops.
+block. The queue holds seven records. Once the queue is full, features that
+are ready to retire wait in their slots, and iteration stops.
 
 7 Tracking computation
 ======================
@@ -361,6 +378,7 @@ turn - 1 LSB by the one-step wrap
            a          otherwise
 
 When turn is 0, W(a) = a. A request's u is replaced by W(u) at acceptance.
+When turn is not 0, a request's u must lie within -turn to 2 turn - 1 LSB.
 The axis v never wraps.
 
 7.2 Samples
@@ -435,7 +453,7 @@ differences with the edge sample repeated.
     tr  = Hxx + Hyy      det = Hxx Hyy - Hxy^2
 
 The template is ill-conditioned when 64 det <= tr^2. A flat template and a
-single straight edge are ill-conditioned. Such a feature
+straight edge along either axis are ill-conditioned. Such a feature
 retires with ILL_CONDITIONED before its first iteration. Otherwise, with E
 the bit length of tr (tr >= 2^(E-1) and tr < 2^E), the inverse Hessian is
 
@@ -571,7 +589,7 @@ req_tready, fill_tready,       Low after edge A0 + 2
 res_tvalid forced low
 Logic enters reset             Edge A0 + 3
 Logic leaves reset             Edge R0 + 3 is the first edge of normal operation
-Handshake outputs free         Can be high after edge R0 + 3
+Handshake outputs free         req_tready and fill_tready are 1 after edge R0 + 3
 First transfer possible        Edge R0 + 4
 ============================== =====================================================
 
@@ -670,9 +688,10 @@ every slot held and no fill arriving, 11 feature requests transfer before
 req_tready falls (seven in slots, one in the output stage, three in the
 buffer). The stream stays in order: a configuration packet or a request for
 an unconfigured camera behind a waiting request waits too. The waiting
-request takes the first slot that a retirement frees. A configuration packet
-still waits until every feature accepted before it has retired (section
-4.3), so it never holds a slot.
+request takes the first slot that a retirement frees, and is waiting at
+most 4 cycles after that retirement's result record transfers. A
+configuration packet still waits until every feature accepted before it
+has retired (section 4.3), so it never holds a slot.
 
 Fills are matched as in section 5.2, against the requests that hold a slot
 and wait for a fill. A request that waits for a slot is not waiting in that
@@ -717,9 +736,10 @@ reuses a word of the slot's previous window.
 
 The fill latency L of a feature is counted at the ports, from the edge at
 which its request transfers to the edge at which its fill's last beat
-transfers. With eight-iteration features within the spacing bound, one
-feature retires every 512 cycles, and iteration starts stay 64 cycles
-apart, when every fill meets
+transfers, so it includes the fill's intake (section 5.1). With
+eight-iteration features within the spacing bound, one feature retires
+every 512 cycles, and iteration starts stay 64 cycles apart, when every
+fill meets
 
 ::
 
@@ -781,10 +801,10 @@ and all seven slots are free at edge R0 + 3. A request beat that the source
 offers while req_tready is low, because every slot is held, has not
 transferred and is not part of the block's state: the reset neither accepts
 nor discards it, and a source that still needs it offers it again after the
-reset as the first beat of a new packet (section 4.4). The first feature
-request after the reset takes slot 0. Window contents are kept but unused,
-and each bank's held read word is invalid after the reset, so no word of a
-slot's earlier window is reused.
+null packet that section 4.4 requires. The first feature request after the
+reset takes slot 0. Window contents are kept but unused, and each bank's
+held read word is invalid after the reset, so no word of a slot's earlier
+window is reused.
 
 13.5 What the SoC sees
 ----------------------
@@ -793,7 +813,7 @@ The differences that a source or sink of the streams can see are listed
 below.
 
 =================================== ====================== ======================
-Property                            Release 1.5 and 1.6    Release 1.7
+Property                            Releases 1.0 to 1.6    Release 1.7
 =================================== ====================== ======================
 Feature slots                       14                     7
 Features iterating at once          6                      6
@@ -803,8 +823,14 @@ Requests taken before req_tready    18                     11
 falls, every slot held
 Throughput within the bound         512 cycles a feature   512 cycles a feature
 Time in flight of a feature         about 6 x 512 cycles   about 6 x 512 cycles
-Ports, packets, records, results    release 1.5's          unchanged
+Ports, packets, records, results    each release's own     release 1.5's
 =================================== ====================== ======================
+
+Run R35 measured the fourteen-slot bound on release 1.5's RTL. Releases 1.1
+to 1.5 add to release 1.0's RTL the handoff mask, the iteration cap, the
+SRAM clock gates and the grid read reuse. With handoff_off and max_iter at
+0, none of them moves a transfer or a sample issue by a cycle, so the
+column holds for release 1.0 as well.
 
 A source that delivers each fill's last beat within 1,100 cycles of its
 request's transfer sees release 1.5's throughput, results and records. A

@@ -235,12 +235,17 @@ At 6 the bench measures 64 cycles per iteration and 512 cycles per
 eight-iteration feature (run R03).
 
 A feature is eligible again once its previous iteration's update is written
-back, about 25 cycles after its last sample issues. Twelve of these are the
-path to S12, and the rest is the translation update with its one pipelined
-multiplier. Another feature's iteration occupies the datapath for 64 cycles
-meanwhile, which leaves about 39 cycles of margin. Any two eligible features
-therefore keep the datapath busy, and the rate holds at every legal
-FEATURES_IN_FLIGHT.
+back, and its next iteration issues 35 cycles after its last sample
+issues. Twelve of these are the path to S12. Seventeen are the translation
+update, 16 phases with its one pipelined multiplier and its output register.
+Four are the scheduler's update stages before write-back: the update as
+received, its offset from the grid origin, the offset one turn either way,
+and the seam wrap with the band test. The last two are the scheduler's issue
+offer and its take. Another feature's iteration occupies the datapath for
+64 cycles meanwhile, which leaves 29 cycles of margin. Any two
+eligible features therefore keep the datapath busy, and the rate holds at
+every legal FEATURES_IN_FLIGHT. A feature alone in flight takes 64 + 35 =
+99 cycles an iteration.
 
 A feature needs one window slot and one template slot from its fill until it
 retires. The 14 window slots and 16 template slots let fills run ahead of the
@@ -771,7 +776,10 @@ Every port, shift, fabric   all fab_clk ports                     5,000    1,000
 =========================== ===================================== ======== ======== ====== ========
 
 Each input is driven by BUFx4_ASAP7_75t_R and each output loads 5 fF. The reset pins are asynchronous and are bounded to one
-period of their clock to the synchronizer.
+period of their clock to the synchronizer. The constraints give scan_en and
+test_mode the scan budget, but both signed-off modes hold them constant by
+case analysis, so no path from either pin is timed inside the block
+(Kokkola-KLT Integration Notes, section 5).
 
 8.2 Macro and internal paths
 ----------------------------
